@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size ceiling: twice the tile estimate of 34,000 cells at window depth 16
-cells = 68000
+# Size ceiling: twice the tile's first synthesized count of about 18,600 cells
+# at window depth 18
+cells = 38000
 
 [limits]
 # The tile's share of the 3% static drop budget; the top holds the other 2%
@@ -24,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.022]
+
+# Outline at the starting utilization of 68%: about 5,220 um2 of die
+[[goal]]
+figure = "die_area_um2"
+max = 5300

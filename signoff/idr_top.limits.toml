@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size ceiling: twice the top-level estimate of 40,000 cells, tiles excluded
-cells = 80000
+# Size ceiling: twice the top's own synthesized count of about 73,000 cells,
+# tiles and SRAMs excluded
+cells = 146000
 
 [limits]
 # The top's share of the 3% static drop budget; each tile holds the other 1%
@@ -49,3 +50,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_stream_slot_rate"
 min = 1.0
+
+# Outline of about 2:1 holding eight tiles at 68% starting utilization, channels
+# of at most 12 um and the two SRAM strips: about 86,000 um2 of die
+[[goal]]
+figure = "die_area_um2"
+max = 88000
