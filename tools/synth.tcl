@@ -41,11 +41,14 @@ set_thread_count $threads
 
 # The platform's weak and odd-pin cells stay out, as in the router. Scan
 # flip-flops come from the flow. DFFHQx4 has no scan twin, so every flip-flop
-# is a DFFHQN that the flow can swap for SDFH.
+# is a DFFHQN that the flow can swap for SDFH. The fast RVT XOR and XNOR
+# views carry non-unate arcs that the slow views lack, so a timer with both
+# corners loaded leaves them untimed at FF: those cells stay out too.
 set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   SDF*
   DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+  XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R
 }
 
 read_liberty -dont_use $dont_use {*}$lib
