@@ -61,3 +61,15 @@ cd $$work && { $(EQUIV) --config job.yaml > run.log 2>&1 && status=0 || status=$
 grep -h 'Verdict' run.log || tail -5 run.log; \
 exit $$status
 endef
+
+# ============================================================================
+# Netlist simulation
+# ============================================================================
+
+# $(call simulate_netlist,TOP,SOURCES,DEFINES,PLUSARGS,DIR)
+# Four-state run of a gate-level netlist with the kit's cell models and
+# without their timing checks. The simulator exits 1 on $error.
+define simulate_netlist
+$(SIM) sim -f $(2) --top $(1) --timescale 1ns/1ps -nospecify $(addprefix +define+,$(3)) \
+  --seed 1 --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --cache $(5)/cache $(4)
+endef
