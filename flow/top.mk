@@ -24,7 +24,7 @@ TOP_TILE_VIEWS  := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
 TOP_SETTINGS  := threads=$(TOP_THREADS) sdc=$(TOP_FLOW_SDC) shift=$(TOP_SHIFT_SDC)
 # The stamps take the settings as text, so that other edits of this file
 # rerun nothing.
-TOP_COMMON    := flow/idr_top/setup.tcl flow/idr_top/scan.tcl $(TOP_FLOW_LIB) \
+TOP_COMMON    := flow/idr_top/setup.tcl $(TOP_FLOW_LIB) \
   $(TOP_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_TILE_LIB_TT) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
 
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_PD) TOP_NETLIST=$(TOP_NETLIST) TOP_FINAL_STAGE=$(TOP_FINAL_STAGE) \
@@ -100,12 +100,12 @@ TOP_KIT_GDS  := $(foreach flavor,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_
 TOP_GDS      := $(TOP_PD)/final/idr_top.gds
 
 $(TOP_PD)/final/inputs.sha1: $(TOP_FINAL)/idr_top.odb $(TOP_TILE_GDS) FORCE
-	$(call stamp,$(TOP_FINAL)/idr_top.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/idr_top/gds.py \
+	$(call stamp,$(TOP_FINAL)/idr_top.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/lib/gds.py \
 	  $(TOP_KIT_GDS) $(TOP_KIT_LYT),black_boxes=fakeram_256x64)
 
 $(TOP_GDS): $(TOP_PD)/final/inputs.sha1
 	@mkdir -p $(@D)
-	@$(KLAYOUT) -zz -r flow/idr_top/gds.py -rd design=idr_top -rd def_file=$(TOP_FINAL)/idr_top.def \
+	@$(KLAYOUT) -zz -r flow/lib/gds.py -rd design=idr_top -rd def_file=$(TOP_FINAL)/idr_top.def \
 	  -rd out_file=$@ -rd technology_file=$(TOP_KIT_LYT) -rd black_boxes='fakeram_256x64' \
 	  -rd lef_files="$(abspath $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF) $(TOP_TILE_LEF))" \
 	  -rd cell_gds_files="$(TOP_KIT_GDS)" -rd block_gds_files="$(TOP_TILE_GDS)" \

@@ -14,8 +14,10 @@ set_global_routing_layer_adjustment M2-M7 0.3
 
 global_placement -density $placement_density -skip_io
 
-set chains [order_top_scan_chains 8 2.16]
-puts "scan: chain lengths [stitch_top_scan_chains $chains 32 BUFx2_ASAP7_75t_R]"
+# Eight chains of the top's own flip-flops on scan_in[32] to scan_in[39],
+# after the tiles' 32
+set chains [order_scan_stripes 8 2.16]
+puts "scan: chain lengths [stitch_scan_chains $chains BUFx2_ASAP7_75t_R 32]"
 
 # ============================================================================
 # Placement with the chains, and repair
@@ -72,7 +74,7 @@ group_path -name results -through [get_pins u_tile*/res_*]
 group_path -name inputs  -from [all_inputs -no_clocks]
 group_path -name outputs -to [all_outputs]
 
-puts "scan: chains checked, lengths [check_top_scan_chains 8 32 $build_dir/place/$design.chains.rpt]"
+puts "scan: chains checked, lengths [check_scan_chains 8 $build_dir/place/$design.chains.rpt 32]"
 
 save_stage $build_dir/place $design
 report_stage $build_dir/place $design place

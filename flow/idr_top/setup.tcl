@@ -9,7 +9,6 @@ foreach script {kit.tcl stage.tcl scan.tcl clone.tcl} {
 foreach script [lsort [glob $flow_lib/top_*.tcl]] {
   source $script
 }
-source [file join [file dirname [info script]] scan.tcl]
 
 set design    idr_top
 set build_dir $::env(TOP_BUILD)

@@ -109,6 +109,49 @@ proc order_scan_chains {chain_count strip_height} {
   return $chains
 }
 
+# The flip-flops are cut north to south into stripes of equal count, one
+# chain a stripe. A chain runs down the west half of its stripe and back up
+# the east half, so that it starts near its scan input on the west edge and
+# ends near its scan output on the east edge.
+proc order_scan_stripes {chain_count strip_height} {
+  set block  [ord::get_db_block]
+  set dbu    [[$block getTech] getDbUnitsPerMicron]
+  set die    [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  set flops [lsort -real -decreasing -index 2 $flops]
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    error "scan: $total flip-flops for $chain_count chains"
+  }
+
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+    set west {}
+    set east {}
+    foreach flop [lrange $flops $first $last] {
+      if {[lindex $flop 1] < $middle} {
+        lappend west $flop
+      } else {
+        lappend east $flop
+      }
+    }
+    set down [serpentine $west $strip_height 0]
+    set up   [serpentine $east $strip_height 1]
+    lappend chains [lmap flop [concat $down $up] { lindex $flop 0 }]
+  }
+  return $chains
+}
+
 # ============================================================================
 # Stitching
 # ============================================================================
@@ -178,14 +221,23 @@ proc drive_scan_output {port_name chain_net buffer_master} {
   }
 }
 
-# Chain i runs from scan_in[i] to scan_out[i] through the flip-flops' SI
-# and QN pins.
-proc stitch_scan_chains {chains buffer_master} {
+# Chain i runs from scan_in[first_port + i] to scan_out[first_port + i]
+# through the flip-flops' SI and QN pins. At the top the tiles' chains take
+# the ports below first_port.
+proc stitch_scan_chains {chains buffer_master {first_port 0}} {
   set block [ord::get_db_block]
-  set index 0
+  set index $first_port
   set lengths {}
   foreach chain $chains {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    if {$scan_in eq "NULL"} {
+      error "scan: no port scan_in\[$index\]"
+    }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $net
+    }
     foreach flop $chain {
       set scan_input [$flop findITerm SI]
       if {[$scan_input getNet] ne "NULL"} {
@@ -211,10 +263,10 @@ proc stitch_scan_chains {chains buffer_master} {
 # Check
 # ============================================================================
 
-# Each chain is traced from its scan input through SI pins, across buffers
-# and inverters that repair may add, to its own scan output. Copies of a
-# register (name ending in _clone<n>) share the SI net of the original and
-# are not part of a chain.
+# Each of chain_count chains from scan_in[first_port] on is traced from its
+# scan input through SI pins, across buffers and inverters that repair may
+# add, to its own scan output. Copies of a register (name ending in
+# _clone<n>) share the SI net of the original and are not part of a chain.
 proc scan_outputs {net} {
   lmap bterm [$net getBTerms] {
     expr {[string match scan_out* [$bterm getName]] ? [$bterm getName] : [continue]}
@@ -236,11 +288,11 @@ proc chain_successors {net} {
   list $flops $ports
 }
 
-proc check_scan_chains {chain_count report} {
+proc check_scan_chains {chain_count report {first_port 0}} {
   set block [ord::get_db_block]
   set chained [dict create]
   set lengths {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  for {set chain $first_port} {$chain < $first_port + $chain_count} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {$scan_in eq "NULL"} {
       error "scan check: no port scan_in\[$chain\]"
