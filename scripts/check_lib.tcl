@@ -75,3 +75,18 @@ proc check::run {check_name check_limit body} {
   puts "CHECK $name FAIL none $limit"
   exit 2
 }
+
+# Starts a check that is written as plain commands after this call. The
+# calling script is sourced once more under check::run, so that an error
+# ends as FAIL with no figure, and in that second pass this call returns at
+# once. Commands before it therefore run twice and must print nothing.
+proc check::begin {check_name check_limit} {
+  variable name $check_name
+  variable limit $check_limit
+  variable started
+  if {[info exists started]} {
+    return
+  }
+  set started 1
+  uplevel #0 [list check::run $check_name $check_limit [list source [info script]]]
+}

@@ -56,89 +56,90 @@ proc leaf_sinks {net {depth 0}} {
   return $leaves
 }
 
-check::run clone_fanout [check::setting limit 24] {
-  set limit [check::setting limit 24]
+check::begin clone_fanout [check::setting limit 24]
+set limit [check::setting limit 24]
 
-  foreach lef [check::input_files lefs] {
-    read_lef $lef
-  }
-  if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
-    read_def [check::input_file def]
-  } else {
-    read_verilog [check::input_file netlist]
-    link_design [check::setting design idr_tile]
-  }
-  set block [ord::get_db_block]
-
-  # ==========================================================================
-  # Broadcast registers and their copies
-  # ==========================================================================
-  set registers {}
-  set clones 0
-  set by_data [dict create]
-  foreach inst [$block getInsts] {
-    set name [plain_name [$inst getName]]
-    regsub $clone_pattern $name "" base
-    regsub {\$_[A-Z0-9_]+_$} $base "" base
-    if {![is_flop $inst] || ![regexp $register_pattern $base]} {
-      continue
-    }
-    lappend registers $inst
-    if {[regexp $clone_pattern $name]} {
-      incr clones
-    }
-    set data [[$inst findITerm D] getNet]
-    if {$data ne "NULL"} {
-      dict lappend by_data [$data getName] $inst
-    }
-  }
-  if {[llength $registers] == 0} {
-    error "no broadcast register (bcast_*) in the design"
-  }
-
-  set shared 0
-  dict for {net insts} $by_data {
-    if {[llength $insts] > 1} {
-      incr shared
-    }
-  }
-
-  # ==========================================================================
-  # Sinks
-  # ==========================================================================
-  set counts {}
-  set scan_sinks 0
-  foreach inst $registers {
-    set out [output_iterm $inst]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-      lappend counts [list 0 [plain_name [$inst getName]]]
-      continue
-    }
-    set leaves [leaf_sinks [$out getNet]]
-    incr scan_sinks [llength [lsearch -all $leaves */SI]]
-    lappend counts [list [llength $leaves] [plain_name [$inst getName]]]
-  }
-  set counts [lsort -integer -decreasing -index 0 $counts]
-  set most [lindex $counts 0 0]
-
-  set histogram [dict create]
-  foreach entry $counts {
-    dict incr histogram [lindex $entry 0]
-  }
-  check::note [format "broadcast registers %d, clones %d, data nets shared by several %d" \
-    [llength $registers] $clones $shared]
-  check::note "sinks counted through buffers and inverters, $scan_sinks of them scan inputs"
-  check::note "sinks: registers"
-  foreach sinks [lsort -integer -decreasing [dict keys $histogram]] {
-    check::note [format "  %4d: %d" $sinks [dict get $histogram $sinks]]
-  }
-  foreach entry [lrange $counts 0 4] {
-    check::note [format "  %4d  %s" {*}$entry]
-  }
-
-  set cloned [expr {$clones > 0}]
-  if {!$cloned} {
-    check::note "no clone of a broadcast register exists"
-  }
-  check::finish [expr {$cloned && $most <= $limit}] $most
+foreach lef [check::input_files lefs] {
+  read_lef $lef
 }
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+  read_def [check::input_file def]
+} else {
+  read_verilog [check::input_file netlist]
+  link_design [check::setting design idr_tile]
+}
+set block [ord::get_db_block]
+
+# ============================================================================
+# Broadcast registers and their copies
+# ============================================================================
+
+set registers {}
+set clones 0
+set by_data [dict create]
+foreach inst [$block getInsts] {
+  set name [plain_name [$inst getName]]
+  regsub $clone_pattern $name "" base
+  regsub {\$_[A-Z0-9_]+_$} $base "" base
+  if {![is_flop $inst] || ![regexp $register_pattern $base]} {
+    continue
+  }
+  lappend registers $inst
+  if {[regexp $clone_pattern $name]} {
+    incr clones
+  }
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL"} {
+    dict lappend by_data [$data getName] $inst
+  }
+}
+if {[llength $registers] == 0} {
+  error "no broadcast register (bcast_*) in the design"
+}
+
+set shared 0
+dict for {net insts} $by_data {
+  if {[llength $insts] > 1} {
+    incr shared
+  }
+}
+
+# ============================================================================
+# Sinks
+# ============================================================================
+
+set counts {}
+set scan_sinks 0
+foreach inst $registers {
+  set out [output_iterm $inst]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    lappend counts [list 0 [plain_name [$inst getName]]]
+    continue
+  }
+  set leaves [leaf_sinks [$out getNet]]
+  incr scan_sinks [llength [lsearch -all $leaves */SI]]
+  lappend counts [list [llength $leaves] [plain_name [$inst getName]]]
+}
+set counts [lsort -integer -decreasing -index 0 $counts]
+set most [lindex $counts 0 0]
+
+set histogram [dict create]
+foreach entry $counts {
+  dict incr histogram [lindex $entry 0]
+}
+check::note [format "broadcast registers %d, clones %d, data nets shared by several %d" \
+  [llength $registers] $clones $shared]
+check::note "sinks counted through buffers and inverters, $scan_sinks of them scan inputs"
+check::note "sinks: registers"
+foreach sinks [lsort -integer -decreasing [dict keys $histogram]] {
+  check::note [format "  %4d: %d" $sinks [dict get $histogram $sinks]]
+}
+foreach entry [lrange $counts 0 4] {
+  check::note [format "  %4d  %s" {*}$entry]
+}
+
+set cloned [expr {$clones > 0}]
+if {!$cloned} {
+  check::note "no clone of a broadcast register exists"
+}
+check::finish [expr {$cloned && $most <= $limit}] $most

@@ -81,8 +81,16 @@ proc flat::sessions {script corners} {
 # Session
 # ============================================================================
 
-proc flat::session {body} {
-  if {[catch {uplevel 1 $body} message options] && [dict get $options -code] == 1} {
+# A session is written as plain commands after this call, in the way of
+# check::begin. The script is sourced once more under a catch, which turns an
+# error into a FLAT error line, and the session ends when that pass returns.
+proc flat::begin_session {} {
+  variable started
+  if {[info exists started]} {
+    return
+  }
+  set started 1
+  if {[catch {uplevel #0 [list source [info script]]} message options] && [dict get $options -code] == 1} {
     puts "FLAT error [string map {\n " "} $message]"
     flush stdout
     exit 2
@@ -108,15 +116,12 @@ proc flat::spef_file {key corner} {
   return $path
 }
 
-# Reads both levels at the session's corner, links the top and sets the
-# session's mode. Returns the mode.
-proc flat::load {} {
-  set mode   [check::setting mode]
+# Both levels at the session's corner, with the top linked
+proc flat::read_design {} {
   set corner [check::setting corner]
   set top    [check::setting top idr_top]
   set tile   [check::setting tile idr_tile]
 
-  # Views
   define_corners $corner
   foreach lib [check::input_files libs_$corner] {
     read_liberty $lib
@@ -127,7 +132,6 @@ proc flat::load {} {
     }
   }
 
-  # Netlists
   read_verilog [check::input_file tile_netlist]
   read_verilog [check::input_file top_netlist]
   # The router and OpenROAD keep the tile's boundary only with -hier, and
@@ -138,8 +142,8 @@ proc flat::load {} {
     link_design $top
   }
 
-  # Tile instances. A hierarchical link gives each copy a module name of its
-  # own, such as idr_tile_u_tile1.
+  # A hierarchical link gives each tile copy a module name of its own, such
+  # as idr_tile_u_tile1.
   set instances [check::setting tile_instances]
   set tile_pattern "^${tile}(_\\w+)?\$"
   foreach instance $instances {
@@ -160,8 +164,13 @@ proc flat::load {} {
   if {[llength $unlisted] > 0} {
     error "tile instances missing from CHECK_TILE_INSTANCES: $unlisted"
   }
+}
 
-  # Parasitics
+# Tie cells and unloaded outputs have no wire, so a few drivers go without
+# parasitics. More than one in a thousand cells means that a SPEF does not
+# belong to its netlist.
+proc flat::read_parasitics {} {
+  set corner    [check::setting corner]
   set top_spef  [flat::spef_file top_spef $corner]
   set tile_spef [flat::spef_file tile_spef $corner]
   if {$top_spef eq "" || $tile_spef eq ""} {
@@ -171,15 +180,29 @@ proc flat::load {} {
     read_spef $top_spef
   }
   if {$tile_spef ne ""} {
-    foreach instance $instances {
+    foreach instance [check::setting tile_instances] {
       read_spef -path $instance $tile_spef
     }
   }
-  if {$top_spef ne "" && $tile_spef ne ""} {
-    flat::check_annotation
+  if {$top_spef eq "" || $tile_spef eq ""} {
+    return
   }
 
-  # Constraints of the mode, with the built tree propagated
+  with_output_to_variable text {report_parasitic_annotation}
+  if {![regexp {(\d+) unannotated drivers} $text -> missing]
+      || ![regexp {(\d+) partially unannotated drivers} $text -> partial]} {
+    error "unparsed annotation report: [string range [string trim $text] 0 80]"
+  }
+  set cells [llength [get_cells -hierarchical *]]
+  check::note "parasitics missing on $missing drivers and partly on $partial, of $cells cells"
+  if {$missing + $partial > $cells / 1000} {
+    error "parasitics missing on [expr {$missing + $partial}] drivers, the SPEF does not match the netlist"
+  }
+}
+
+# Constraints of the session's mode, with the built tree propagated
+proc flat::read_mode {} {
+  set mode [check::setting mode]
   set sdc ""
   foreach {name file} [check::setting modes] {
     if {$name eq $mode} {
@@ -192,21 +215,4 @@ proc flat::load {} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  return $mode
-}
-
-# Tie cells and unloaded outputs have no wire, so a few drivers go without
-# parasitics. More than one in a thousand cells means that a SPEF does not
-# belong to its netlist.
-proc flat::check_annotation {} {
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {(\d+) unannotated drivers} $text -> missing]
-      || ![regexp {(\d+) partially unannotated drivers} $text -> partial]} {
-    error "unparsed annotation report: [string range [string trim $text] 0 80]"
-  }
-  set cells [llength [get_cells -hierarchical *]]
-  check::note "parasitics missing on $missing drivers and partly on $partial, of $cells cells"
-  if {$missing + $partial > $cells / 1000} {
-    error "parasitics missing on [expr {$missing + $partial}] drivers, the SPEF does not match the netlist"
-  }
 }

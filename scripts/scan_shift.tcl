@@ -114,44 +114,6 @@ proc read_netlist {path} {
   }
 }
 
-# Connected bits of every pin, by pin bit name, once both netlists are read
-proc index_loads {} {
-  upvar #0 netlist netlist
-  foreach module $netlist(modules) {
-    foreach instance $netlist($module,instances) {
-      set master $netlist($module,master,$instance)
-      dict for {pin bits} $netlist($module,pins,$instance) {
-        if {[info exists netlist($master,port,$pin)]} {
-          lassign $netlist($master,port,$pin) direction msb lsb
-          if {$msb ne ""} {
-            if {[llength $bits] != abs($msb - $lsb) + 1} {
-              error "$module/$instance pin $pin has [llength $bits] bits for \[$msb:$lsb\]"
-            }
-            set step [expr {$msb >= $lsb ? -1 : 1}]
-            set index $msb
-            foreach bit $bits {
-              set netlist($module,bit,$instance,$pin\[$index\]) $bit
-              if {$direction eq "input" && $bit ne "-"} {
-                lappend netlist($module,loads,$bit) [list $instance $pin\[$index\]]
-              }
-              incr index $step
-            }
-            continue
-          }
-          set input [expr {$direction eq "input"}]
-        } else {
-          set input [expr {$pin ni $::output_pins}]
-        }
-        set bit [lindex $bits 0]
-        set netlist($module,bit,$instance,$pin) $bit
-        if {$input && $bit ne "-"} {
-          lappend netlist($module,loads,$bit) [list $instance $pin]
-        }
-      }
-    }
-  }
-}
-
 # ============================================================================
 # Chain trace
 # ============================================================================
@@ -229,78 +191,111 @@ proc block_chain {module index} {
 # Check
 # ============================================================================
 
-check::run scan_shift [check::setting chains 40] {
-  set chains [check::setting chains 40]
-  set top    [check::setting top idr_top]
-  array set netlist {modules {}}
-  foreach path [check::input_files netlists] {
-    read_netlist $path
-  }
-  if {$top ni $netlist(modules)} {
-    error "no module $top in the netlists"
-  }
-  index_loads
-
-  # Expected chains from the netlists
-  set expected [dict create]
-  for {set index 0} {$index < $chains} {incr index} {
-    if {[catch {trace_chain $top "scan_in\[$index\]"} ends]} {
-      dict set expected $index [list - - $ends]
-      continue
-    }
-    set target "scan_out\[$index\]"
-    set found [lsearch -exact -inline -index 0 $ends $target]
-    if {[llength $ends] == 1 && $found ne ""} {
-      lassign $found - length inversions
-      dict set expected $index [list $length [expr {$inversions % 2}] ""]
-    } elseif {[llength $ends] == 0} {
-      dict set expected $index [list - - "reaches no scan output"]
-    } else {
-      dict set expected $index [list - - "reaches [lmap end $ends {lindex $end 0}]"]
-    }
-  }
-
-  # Simulation
-  set binary [check::input_file binary]
-  set seed [check::setting seed 1]
-  catch {exec $binary +verilator+rand+reset+2 +verilator+seed+$seed \
-    +depth=[check::setting depth 4096] 2>@1} output
-  set measured [dict create]
-  foreach line [split $output \n] {
-    if {![string match "SCAN *" $line]} {
-      continue
-    }
-    if {![regexp {^SCAN chain (\d+) length (-?\d+) polarity ([01]) pattern\s+(ok|bad)$} $line -> index length polarity pattern]} {
-      error "unparsed simulation line: $line"
-    }
-    dict set measured $index [list $length $polarity $pattern]
-  }
-  if {[dict size $measured] != $chains} {
-    error "the simulation reported [dict size $measured] of $chains chains: [lindex [split [string trim $output] \n] end]"
-  }
-
-  # Verdict
-  puts [format "  %5s %9s %9s %8s %8s  %s" chain traced shifted inverted output verdict]
-  set good 0
-  for {set index 0} {$index < $chains} {incr index} {
-    lassign [dict get $expected $index] length inversion problem
-    lassign [dict get $measured $index] shifted polarity pattern
-    set verdict ok
-    if {$problem ne ""} {
-      set verdict "FAIL, $problem"
-    } elseif {$shifted < 0} {
-      set verdict "FAIL, the pattern never came out within [check::setting depth 4096] shifts"
-    } elseif {$shifted != $length} {
-      set verdict "FAIL, length differs"
-    } elseif {$polarity != $inversion} {
-      set verdict "FAIL, polarity differs"
-    } elseif {$pattern ne "ok"} {
-      set verdict "FAIL, pattern corrupted"
-    } else {
-      incr good
-    }
-    puts [format "  %5d %9s %9s %8s %8s  %s" $index $length \
-      [expr {$shifted < 0 ? "none" : $shifted}] $inversion $polarity $verdict]
-  }
-  check::finish [expr {$good == $chains}] $good
+check::begin scan_shift [check::setting chains 40]
+set chains [check::setting chains 40]
+set top    [check::setting top idr_top]
+array set netlist {modules {}}
+foreach path [check::input_files netlists] {
+  read_netlist $path
 }
+if {$top ni $netlist(modules)} {
+  error "no module $top in the netlists"
+}
+
+# Connected bits of every pin, by pin bit name
+foreach module $netlist(modules) {
+  foreach instance $netlist($module,instances) {
+    set master $netlist($module,master,$instance)
+    dict for {pin bits} $netlist($module,pins,$instance) {
+      if {[info exists netlist($master,port,$pin)]} {
+        lassign $netlist($master,port,$pin) direction msb lsb
+        if {$msb ne ""} {
+          if {[llength $bits] != abs($msb - $lsb) + 1} {
+            error "$module/$instance pin $pin has [llength $bits] bits for \[$msb:$lsb\]"
+          }
+          set step [expr {$msb >= $lsb ? -1 : 1}]
+          set index $msb
+          foreach bit $bits {
+            set netlist($module,bit,$instance,$pin\[$index\]) $bit
+            if {$direction eq "input" && $bit ne "-"} {
+              lappend netlist($module,loads,$bit) [list $instance $pin\[$index\]]
+            }
+            incr index $step
+          }
+          continue
+        }
+        set input [expr {$direction eq "input"}]
+      } else {
+        set input [expr {$pin ni $output_pins}]
+      }
+      set bit [lindex $bits 0]
+      set netlist($module,bit,$instance,$pin) $bit
+      if {$input && $bit ne "-"} {
+        lappend netlist($module,loads,$bit) [list $instance $pin]
+      }
+    }
+  }
+}
+
+# Expected chains from the netlists
+set expected [dict create]
+for {set index 0} {$index < $chains} {incr index} {
+  if {[catch {trace_chain $top "scan_in\[$index\]"} ends]} {
+    dict set expected $index [list - - $ends]
+    continue
+  }
+  set target "scan_out\[$index\]"
+  set found [lsearch -exact -inline -index 0 $ends $target]
+  if {[llength $ends] == 1 && $found ne ""} {
+    lassign $found - length inversions
+    dict set expected $index [list $length [expr {$inversions % 2}] ""]
+  } elseif {[llength $ends] == 0} {
+    dict set expected $index [list - - "reaches no scan output"]
+  } else {
+    dict set expected $index [list - - "reaches [lmap end $ends {lindex $end 0}]"]
+  }
+}
+
+# Simulation
+set binary [check::input_file binary]
+set seed [check::setting seed 1]
+catch {exec $binary +verilator+rand+reset+2 +verilator+seed+$seed \
+  +depth=[check::setting depth 4096] 2>@1} output
+set measured [dict create]
+foreach line [split $output \n] {
+  if {![string match "SCAN *" $line]} {
+    continue
+  }
+  if {![regexp {^SCAN chain (\d+) length (-?\d+) polarity ([01]) pattern\s+(ok|bad)$} $line -> index length polarity pattern]} {
+    error "unparsed simulation line: $line"
+  }
+  dict set measured $index [list $length $polarity $pattern]
+}
+if {[dict size $measured] != $chains} {
+  error "the simulation reported [dict size $measured] of $chains chains: [lindex [split [string trim $output] \n] end]"
+}
+
+# Verdict
+puts [format "  %5s %9s %9s %8s %8s  %s" chain traced shifted inverted output verdict]
+set good 0
+for {set index 0} {$index < $chains} {incr index} {
+  lassign [dict get $expected $index] length inversion problem
+  lassign [dict get $measured $index] shifted polarity pattern
+  set verdict ok
+  if {$problem ne ""} {
+    set verdict "FAIL, $problem"
+  } elseif {$shifted < 0} {
+    set verdict "FAIL, the pattern never came out within [check::setting depth 4096] shifts"
+  } elseif {$shifted != $length} {
+    set verdict "FAIL, length differs"
+  } elseif {$polarity != $inversion} {
+    set verdict "FAIL, polarity differs"
+  } elseif {$pattern ne "ok"} {
+    set verdict "FAIL, pattern corrupted"
+  } else {
+    incr good
+  }
+  puts [format "  %5d %9s %9s %8s %8s  %s" $index $length \
+    [expr {$shifted < 0 ? "none" : $shifted}] $inversion $polarity $verdict]
+}
+check::finish [expr {$good == $chains}] $good

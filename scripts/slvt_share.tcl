@@ -158,53 +158,52 @@ proc def_counts {path counts_name} {
   }
 }
 
-check::run slvt_share [check::setting limit 28] {
-  set limit [check::setting limit 28]
-  set worst -1.0
-  set missing {}
-  foreach path [check::setting files] {
-    if {![file isfile $path]} {
-      lappend missing $path
+check::begin slvt_share [check::setting limit 28]
+set limit [check::setting limit 28]
+set worst -1.0
+set missing {}
+foreach path [check::setting files] {
+  if {![file isfile $path]} {
+    lappend missing $path
+    continue
+  }
+  array unset counts
+  array set counts {}
+  if {[string match *.def $path]} {
+    def_counts $path counts
+  } else {
+    netlist_counts $path counts
+  }
+
+  set standard 0
+  set slvt 0
+  set other 0
+  set physical 0
+  foreach master [array names counts] {
+    if {![regexp $standard_cell $master -> flavour]} {
+      incr other $counts($master)
       continue
     }
-    array unset counts
-    array set counts {}
-    if {[string match *.def $path]} {
-      def_counts $path counts
-    } else {
-      netlist_counts $path counts
+    if {[regexp $physical_only $master]} {
+      incr physical $counts($master)
+      continue
     }
-
-    set standard 0
-    set slvt 0
-    set other 0
-    set physical 0
-    foreach master [array names counts] {
-      if {![regexp $standard_cell $master -> flavour]} {
-        incr other $counts($master)
-        continue
-      }
-      if {[regexp $physical_only $master]} {
-        incr physical $counts($master)
-        continue
-      }
-      incr standard $counts($master)
-      if {$flavour eq "SL"} {
-        incr slvt $counts($master)
-      }
-    }
-    if {$standard == 0} {
-      error "no standard cells in $path"
-    }
-    set share [expr {100.0 * $slvt / $standard}]
-    check::note [format "%-58s %7d SLVT of %7d cells  %6.2f%%  (%d physical, %d other)" \
-      $path $slvt $standard $share $physical $other]
-    if {$share > $worst} {
-      set worst $share
+    incr standard $counts($master)
+    if {$flavour eq "SL"} {
+      incr slvt $counts($master)
     }
   }
-  if {[llength $missing] > 0} {
-    error "missing input [join $missing {, }]"
+  if {$standard == 0} {
+    error "no standard cells in $path"
   }
-  check::finish [expr {$worst <= $limit}] [format "%.2f" $worst]
+  set share [expr {100.0 * $slvt / $standard}]
+  check::note [format "%-58s %7d SLVT of %7d cells  %6.2f%%  (%d physical, %d other)" \
+    $path $slvt $standard $share $physical $other]
+  if {$share > $worst} {
+    set worst $share
+  }
 }
+if {[llength $missing] > 0} {
+  error "missing input [join $missing {, }]"
+}
+check::finish [expr {$worst <= $limit}] [format "%.2f" $worst]
