@@ -248,6 +248,42 @@ check-ir-sum:
 	$(call check_run,ir_sum,CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) $(TCLSH) scripts/ir_sum.tcl)
 
 # ============================================================================
+# Untimed arcs
+# ============================================================================
+
+# Cells whose fast arcs the slow views lack are untimed at FF in a session
+# with both corners, so none may stand in a final netlist.
+CHECK_ARC_NETLISTS ?= $(BUILD)/idr_tile/eco/idr_tile.v $(BUILD)/idr_top/eco/idr_top.v
+
+untimed_arcs_command = CHECK_WORK=$(2) CHECK_LIBS_SS="$(call check_kit_libs,SS)" \
+  CHECK_LIBS_FF="$(call check_kit_libs,FF)" CHECK_NETLISTS="$(1)" \
+  $(STA) -no_init -no_splash -exit scripts/untimed_arcs.tcl
+
+.PHONY: check-untimed-arcs
+check-untimed-arcs:
+	$(call check_run,untimed_arcs,$(call untimed_arcs_command,$(CHECK_ARC_NETLISTS),$(CHECK_DIR)/untimed_arcs))
+
+# ============================================================================
+# Supply bumps
+# ============================================================================
+
+# The [power] sources of the top's sign-off configuration follow the die and
+# the M9 straps of its floorplan DEF.
+PYTHON             ?= python3
+BUMP_DEF           ?= $(BUILD)/idr_top/floorplan/idr_top.def
+BUMP_TOML          ?= signoff/idr_top.toml
+
+# $(call bump_command,DEF,TOML)
+bump_command = $(PYTHON) scripts/bump_sources.py --def $(1) --toml $(2)
+
+.PHONY: bumps check-bumps
+bumps:
+	$(call bump_command,$(BUMP_DEF),$(BUMP_TOML))
+
+check-bumps:
+	$(call check_run,bumps,$(call bump_command,$(BUMP_DEF),$(BUMP_TOML)) --out $(CHECK_DIR)/bumps.toml --check)
+
+# ============================================================================
 # All checks
 # ============================================================================
 
@@ -275,7 +311,8 @@ check-route:
 	exit $$status
 
 CHECK_TARGETS      := check-floorplan-tile check-floorplan-top check-stage-fill check-latency \
-  check-slvt-share check-clone-fanout check-flat-timing check-clock-flat check-scan-shift check-ir-sum
+  check-slvt-share check-clone-fanout check-flat-timing check-clock-flat check-scan-shift check-ir-sum \
+  check-bumps check-untimed-arcs
 
 # Every check runs even after a failure, and the summary names the failures.
 .PHONY: checks
@@ -314,12 +351,12 @@ endef
 
 SELFTEST_CASES     := floorplan-tile-good floorplan-tile-pin-east floorplan-tile-chain-cut \
   floorplan-tile-sparse floorplan-tile-unstitched floorplan-tile-pending floorplan-tile-layers \
-  floorplan-top-good floorplan-top-unmirrored floorplan-missing \
+  floorplan-top-good floorplan-top-unmirrored floorplan-top-tall floorplan-top-wide-channel floorplan-missing \
   stage-fill-good stage-fill-short clone-fanout-good clone-fanout-wide clone-fanout-none \
   slvt-share-good slvt-share-40 slvt-share-unparsed latency-limit \
   flat-timing-good flat-timing-slow flat-timing-missing clock-flat-good clock-flat-late \
   clock-flat-slew scan-shift-good scan-shift-enable-low ir-sum-good ir-sum-over ir-sum-missing \
-  route-unrouted
+  route-unrouted bumps-good bumps-narrow untimed-arcs-good untimed-arcs-xor
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTEST_CASES))
 
@@ -345,6 +382,10 @@ selftest-floorplan-top-good:
 	$(call selftest_case,$@,PASS,,$(call floorplan_top_command,$(CHECK_CASES)/floorplan_top_good.def,$(CHECK_CASES)/floorplan_tile_abstract.lef,$(CHECK_CASES)/floorplan_top_flow.tcl,expected))
 selftest-floorplan-top-unmirrored:
 	$(call selftest_case,$@,FAIL,FAIL  u_tile5 R0,$(call floorplan_top_command,$(CHECK_CASES)/floorplan_top_unmirrored.def,$(CHECK_CASES)/floorplan_tile_abstract.lef,$(CHECK_CASES)/floorplan_top_flow.tcl,expected))
+selftest-floorplan-top-tall:
+	$(call selftest_case,$@,FAIL,FAIL  outline height/width 2.37,$(call floorplan_top_command,$(CHECK_CASES)/floorplan_top_tall.def,$(CHECK_CASES)/floorplan_tile_abstract.lef,$(CHECK_CASES)/floorplan_top_flow.tcl,expected))
+selftest-floorplan-top-wide-channel:
+	$(call selftest_case,$@,FAIL,FAIL  u_tile0 west of u_tile7. channel 16.00,$(call floorplan_top_command,$(CHECK_CASES)/floorplan_top_wide_channel.def,$(CHECK_CASES)/floorplan_tile_abstract.lef,$(CHECK_CASES)/floorplan_top_flow.tcl,expected))
 
 # A check that cannot run must fail too, here with no figure at all.
 selftest-floorplan-missing:
@@ -459,6 +500,21 @@ selftest-ir-sum-over:
 	$(call selftest_case,$@,FAIL,VSS .* 3.060  FAIL,CHECK_SIGNOFF_DIR=$(CHECK_CASES)/ir_sum_over $(TCLSH) scripts/ir_sum.tcl)
 selftest-ir-sum-missing:
 	$(call selftest_case,$@,FAIL,VSS .* FAIL. figure missing,CHECK_SIGNOFF_DIR=$(CHECK_CASES)/ir_sum_missing $(TCLSH) scripts/ir_sum.tcl)
+
+# Bump sources of a small DEF that holds only its die and M9 straps, against
+# a configuration made from it, and with the die cut to 185 um wide, which
+# drops the east column of VSS bumps
+selftest-bumps-good:
+	$(call selftest_case,$@,PASS,,$(call bump_command,$(CHECK_CASES)/bumps_good.def,$(CHECK_CASES)/bumps.toml) --out $(CHECK_SELFTEST)/$@.toml --check)
+selftest-bumps-narrow:
+	$(call selftest_case,$@,FAIL,differs from make bumps,$(call bump_command,$(CHECK_CASES)/bumps_narrow.def,$(CHECK_CASES)/bumps.toml) --out $(CHECK_SELFTEST)/$@.toml --check)
+
+# The planted XOR is the RVT one, whose fast view carries arcs that the slow
+# view lacks.
+selftest-untimed-arcs-good:
+	$(call selftest_case,$@,PASS,,$(call untimed_arcs_command,$(CHECK_CASES)/untimed_arcs_good.v,$(CHECK_SELFTEST)/$@))
+selftest-untimed-arcs-xor:
+	$(call selftest_case,$@,FAIL,XOR2x2_ASAP7_75t_R 1,$(call untimed_arcs_command,$(CHECK_CASES)/untimed_arcs_xor.v,$(CHECK_SELFTEST)/$@))
 
 checks-selftest:
 	@mkdir -p $(CHECK_SELFTEST)

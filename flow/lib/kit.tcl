@@ -58,9 +58,12 @@ proc read_kit_liberty {corners {extra_files {}}} {
 
 # Weak and odd-pin cells, as in synthesis, and sequential cells that repair
 # must never pick. Scan flip-flops stay free so that repair can size them.
+# The RVT XOR and XNOR cells stay out because their fast views have arcs that
+# the slow views lack, and a timer with both corners loaded drops them at FF.
 proc set_kit_dont_use {} {
   set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
+    XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R
   }
 }
