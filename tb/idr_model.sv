@@ -13,6 +13,7 @@ package idr_model_pkg;
   localparam int SECTORS      = 8;
   localparam int NEVER        = 32'h3fff_ffff;
   localparam int STALL_LIMIT  = 4096;
+  localparam int RESET_MINIMUM = 3;
   localparam logic [7:0] RESTART = 8'hff;
 
   // Port edge at which a slot may leave, counted from the edge that samples
@@ -713,10 +714,11 @@ package idr_model_pkg;
       end
     endfunction
 
-    // Capture edge from which outputs belong to an epoch
+    // Capture edge from which outputs belong to an epoch. Slots, valid and
+    // last are low from the second edge that samples the reset.
     function int epoch_of(int capture);
       int found = -1;
-      foreach (epochs[e]) if (capture >= epochs[e].reset_edge + 3) found = e;
+      foreach (epochs[e]) if (capture >= epochs[e].reset_edge + 1) found = e;
       return found;
     endfunction
 

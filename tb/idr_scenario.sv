@@ -61,6 +61,8 @@ package idr_scenario_pkg;
     bit           silent [SECTORS];
     bit           exact_spacing;
     bit           drops_expected;
+    bit           minimum_resets;
+    bit           busy_resets;
     int           spacing;
 
     function new(string test, int seed);
@@ -413,6 +415,8 @@ package idr_scenario_pkg;
       for (int k = 0; k < SECTORS; k++) silent[k] = 1'b0;
       exact_spacing  = 1'b0;
       drops_expected = 1'b0;
+      minimum_resets = 1'b0;
+      busy_resets    = 1'b0;
       spacing        = 0;
       length         = 0;
       epoch_count    = 0;
@@ -426,6 +430,7 @@ package idr_scenario_pkg;
         "mix":      build_mix();
         "empty":    build_empty();
         "reset":    build_reset();
+        "reset_traffic": build_reset_traffic();
         "spacing":  build_spacing();
         "overflow": build_overflow();
         "stall":    build_stall();
@@ -470,7 +475,7 @@ package idr_scenario_pkg;
       int finish;
       candidate_t list [$];
       description = "partial own groups, late neighbour, latency";
-      t = start_epoch(1, 3);
+      t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 3000);
       fill(counts, 3, 12);
       fill(bands, 1, 3);
@@ -592,7 +597,7 @@ package idr_scenario_pkg;
       int skews [SECTORS];
       int t;
       description = "empty band parts and empty events, 520-event train";
-      t = start_epoch(1, 3);
+      t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 9000);
 
       // Event numbers past bit 9. Every other pair of events is not empty
@@ -640,7 +645,8 @@ package idr_scenario_pkg;
       int cut;
       int edge_zero;
       description = "minimum reset in mid-traffic, restart at edge 1";
-      t = start_epoch(1, 3);
+      minimum_resets = 1'b1;
+      t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 4500);
       for (int round = 0; round < 2; round++) begin
         cut = t + random.range(160, 420);
@@ -654,7 +660,7 @@ package idr_scenario_pkg;
         end
 
         // Words that the reset and the wait for the marker discard
-        edge_zero = reset(cut, 3);
+        edge_zero = reset(cut, RESET_MINIMUM);
         for (int k = 0; k < SECTORS; k++) begin
           for (int u = cut; u <= edge_zero; u++)
             if (!busy(k, u)) put(k, u, noise_word(1'b1, 1'(u % 2)));
@@ -675,6 +681,67 @@ package idr_scenario_pkg;
       end
     endfunction
 
+    // Minimum resets while every input link is inside an event and every
+    // output link is sending an own part. Each reset is followed by a marker
+    // at edge 0, which must be discarded, the marker at edge 1 and an event
+    // from edge 2 under the reset configuration.
+    function void build_reset_traffic();
+      int counts [SECTORS];
+      int bands [SECTORS];
+      int skews [SECTORS];
+      int t;
+      int n;
+      int size;
+      int cut;
+      int edge_zero;
+      description = "minimum resets with every link busy, markers at edges 0 and 1";
+      minimum_resets = 1'b1;
+      busy_resets    = 1'b1;
+      t = 0;
+      edge_zero = reset(1, RESET_MINIMUM);
+      for (int round = 0; round < 4; round++) begin
+        for (int k = 0; k < SECTORS; k++) begin
+          for (int u = edge_zero; u < t + 2; u++) words.delete(u * SECTORS + k);
+          marker(k, edge_zero);
+          marker(k, edge_zero + 1);
+        end
+        t = edge_zero + 2;
+        n = 0;
+
+        fill(counts, 8, 24);
+        fill(bands, 0, 8);
+        constant(skews, 0);
+        t = send_all(t, counts, bands, skews, 25, 2) + 50;
+        n++;
+        t = configure(t, 3000 + 2500 * round);
+        if (round == 3) break;
+
+        // Equal aligned counts keep the own and band parts of every output
+        // link back to back, so the third event's reset meets the second
+        // event's own slots on all links.
+        size = random.range(150, 180);
+        for (int i = 0; i < 3; i++) begin
+          t = event_time(t, n);
+          constant(counts, size);
+          fill(bands, 20, 50);
+          if (i == 2) cut = t + random.range(8, 40);
+          void'(send_all(t, counts, bands, skews, 25, 2));
+          t += size + largest(bands) + 3 + 16 + 12;
+          n++;
+        end
+        edge_zero = reset(cut, RESET_MINIMUM);
+      end
+
+      for (int i = 0; i < 2; i++) begin
+        t = event_time(t, n);
+        fill(counts, 10, 40);
+        fill(bands, 1, 10);
+        fill(skews, 0, 16);
+        t = send_all(t, counts, bands, skews) + 60;
+        n++;
+      end
+    endfunction
+
     // Events exactly D_min apart with the largest skew
     function void build_spacing();
       int counts [SECTORS];
@@ -686,7 +753,7 @@ package idr_scenario_pkg;
       int words;
       description = "events at D_min with skew 16";
       exact_spacing = 1'b1;
-      t = start_epoch(1, 3);
+      t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 2000);
       fill(counts, 2, 6);
       fill(bands, 1, 2);
@@ -727,7 +794,7 @@ package idr_scenario_pkg;
       int n;
       description = "overflow bursts below D_min";
       drops_expected = 1'b1;
-      t = start_epoch(1, 3);
+      t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 7000);
       fill(counts, 2, 6);
       fill(bands, 1, 2);
@@ -774,7 +841,7 @@ package idr_scenario_pkg;
       // reader k+1, so every wait counter is checked on its own.
       foreach (pairs[p]) t = stop_round(t, 2000 + 2500 * p, pairs[p]);
 
-      t = start_epoch(t, 3);
+      t = start_epoch(t, RESET_MINIMUM);
       t = configure(t, 5000);
       for (int n = 0; n < 3; n++) begin
         fill(counts, 3, 20);
@@ -789,7 +856,7 @@ package idr_scenario_pkg;
       int counts [SECTORS];
       int bands [SECTORS];
       int skews [SECTORS];
-      t = start_epoch(t, 3);
+      t = start_epoch(t, RESET_MINIMUM);
       t = configure(t, base);
       for (int n = 0; n < 3; n++) begin
         fill(counts, 3, 20);
@@ -816,7 +883,7 @@ package idr_scenario_pkg;
       int band_count;
       int start;
       description = "repeated track IDs";
-      t = start_epoch(1, 3);
+      t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 1500);
       for (int n = 0; n < 4; n++) begin
         t = event_time(t, n);
@@ -871,7 +938,7 @@ package idr_scenario_pkg;
       int address;
       config_t value;
       description = "configuration mid-event, wraparound, saturation, 256 candidates";
-      t = start_epoch(1, 3);
+      t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 16384 - 7 * 2048 - 300);
       for (int n = 0; n < 6; n++) begin
         t = event_time(t, n);
@@ -951,11 +1018,12 @@ package idr_scenario_pkg;
       int finish;
       bit placed [SECTORS];
       description = "restart markers at the reset boundary and at a running receiver";
+      minimum_resets = 1'b1;
       masked   = random.range(0, 7);
       boundary = (masked + random.range(2, 6)) % SECTORS;
       running  = (boundary + 1) % SECTORS;
       if (running == masked) running = (running + 1) % SECTORS;
-      edge_zero = reset(1, 3);
+      edge_zero = reset(1, RESET_MINIMUM);
       marker(masked, edge_zero - 1);
       marker(boundary, edge_zero);
       for (int k = 0; k < SECTORS; k++) begin
@@ -972,7 +1040,7 @@ package idr_scenario_pkg;
       t = send_all(t, counts, bands, skews);
       marker(running, t + 3);
       t += STALL_LIMIT + 150;
-      t = start_epoch(t, 3);
+      t = start_epoch(t, RESET_MINIMUM);
       t = configure(t, 8000);
       for (int n = 0; n < 3; n++) begin
         fill(counts, 3, 24);

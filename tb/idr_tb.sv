@@ -285,6 +285,37 @@ module idr_tb;
   end
 
   // ==========================================================================
+  // Reset length at the port
+  // ==========================================================================
+
+  // Every edge that the design sees is counted here, also those before the
+  // bench starts, so that a stray edge at time zero shows as a longer reset.
+  int reset_lengths [$];
+  int low_edges = 0;
+
+  task automatic check_reset_length(int e);
+    int expected;
+    if (e >= model.epochs.size()) begin
+      fail($sformatf("reset %0d of %0d edges seen at the port is not in the scenario", e, reset_lengths[e]));
+      return;
+    end
+    expected = model.epochs[e].start_edge - model.epochs[e].reset_edge;
+    if (reset_lengths[e] != expected)
+      fail($sformatf("reset %0d: rst_n sampled low at %0d edges, the scenario has %0d", e, reset_lengths[e], expected));
+    if (scenario.minimum_resets && reset_lengths[e] != RESET_MINIMUM)
+      fail($sformatf("reset %0d: %0d edges low, not the minimum of %0d", e, reset_lengths[e], RESET_MINIMUM));
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) low_edges++;
+    else if (low_edges > 0) begin
+      reset_lengths.push_back(low_edges);
+      low_edges = 0;
+      if (running) check_reset_length(reset_lengths.size() - 1);
+    end
+  end
+
+  // ==========================================================================
   // Output checks
   // ==========================================================================
 
@@ -356,6 +387,11 @@ module idr_tb;
     end
     if (!slot && !last) begin
       if (valid) fail($sformatf("edge %0d link %0d: valid without slot", capture, k));
+      return;
+    end
+    if (capture <= model.epochs[epoch].start_edge) begin
+      fail($sformatf("edge %0d link %0d: slot=%b valid=%b last=%b inside the reset from edge %0d", capture, k,
+                     slot, valid, last, model.epochs[epoch].reset_edge));
       return;
     end
     if (slot) observed_slots++;
@@ -435,10 +471,35 @@ module idr_tb;
     end
   endtask
 
+  // Traffic on every link at the edge before a reset and at its first edge
+  int traffic_links = 0;
+
+  task automatic check_traffic(int capture);
+    link_word_t word;
+    for (int e = 1; e < model.epochs.size(); e++) begin
+      if (capture != model.epochs[e].reset_edge - 1 && capture != model.epochs[e].reset_edge) continue;
+      for (int k = 0; k < SECTORS; k++) begin
+        word = word_at(scenario.words, capture * SECTORS + k);
+        if (!word.valid || word.cfg || word.last)
+          fail($sformatf("reset at edge %0d: input link %0d carries no candidate inside an event at edge %0d",
+                         model.epochs[e].reset_edge, k, capture));
+        else if (vtx_slot[k] !== 1'b1)
+          fail($sformatf("reset at edge %0d: output link %0d sends no slot at edge %0d",
+                         model.epochs[e].reset_edge, k, capture));
+        else if (capture == model.epochs[e].reset_edge) traffic_links++;
+      end
+    end
+  endtask
+
   task automatic finish_run();
-    int   missing;
-    real  rate;
-    real  link_rate;
+    int    missing;
+    real   rate;
+    real   link_rate;
+    string lengths;
+    if (reset_lengths.size() != model.epochs.size())
+      fail($sformatf("%0d resets seen at the port, %0d in the scenario", reset_lengths.size(), model.epochs.size()));
+    if (scenario.busy_resets && traffic_links != SECTORS * (model.epochs.size() - 1))
+      fail($sformatf("%0d of %0d links busy at a reset", traffic_links, SECTORS * (model.epochs.size() - 1)));
     for (int k = 0; k < SECTORS; k++) begin
       missing = model.expected[k].size() - pointer[k];
       if (missing > 0)
@@ -460,8 +521,10 @@ module idr_tb;
       if (rate < 1.0) fail($sformatf("slot rate %0.4f over the train, below one a cycle", rate));
     end
     $display("FIGURE cycles %0d", edge_number);
-    $display("SUMMARY test=%s seed=%0d window=%0d cycles=%0d epochs=%0d slots=%0d markers=%0d killed=%0d headers=%0d dropped=%0d latency_checks=%0d latency_margin=%0d errors=%0d",
-             test, seed, window, edge_number, model.epochs.size(), observed_slots, observed_markers,
+    lengths = "";
+    foreach (reset_lengths[e]) lengths = {lengths, (e > 0) ? "," : "", $sformatf("%0d", reset_lengths[e])};
+    $display("SUMMARY test=%s seed=%0d window=%0d cycles=%0d epochs=%0d resets=%s busy_links=%0d slots=%0d markers=%0d killed=%0d headers=%0d dropped=%0d latency_checks=%0d latency_margin=%0d errors=%0d",
+             test, seed, window, edge_number, model.epochs.size(), lengths, traffic_links, observed_slots, observed_markers,
              model.killed_count, model.header_count, model.dropped_count, latency_checks, latency_margin, errors);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -483,6 +546,7 @@ module idr_tb;
         for (int k = 0; k < SECTORS; k++) check_link(k, capture);
         if (e + 1 >= model.epochs.size() || capture < model.epochs[e + 1].reset_edge) check_flags(capture);
       end
+      if (scenario.busy_resets) check_traffic(capture);
       if (edge_number >= final_edge) finish_run();
     end
   end

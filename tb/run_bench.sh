@@ -28,7 +28,7 @@ shift $((OPTIND - 1))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload partial mix empty reset spacing overflow stall repeat config restart random)
+  tests=(workload partial mix empty reset reset_traffic spacing overflow stall repeat config restart random)
 fi
 
 root=$(pwd)
@@ -59,7 +59,9 @@ sources=(model/fakeram_256x64.sv model/ICGx1_ASAP7_75t_R.sv "$build"/rtl/*.sv
 # Build
 # ----------------------------------------------------------------------------
 
-if ! "$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
+# Registers start from random values, drawn again for every seed, so that
+# each reset is taken from a random state.
+if ! "$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --x-initial unique \
      --top idr_tb --Mdir "$build/obj" -o bench "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "run_bench: build failed, see $build/build.log" >&2
@@ -72,12 +74,13 @@ fi
 
 failed=0
 total_start=$(date +%s.%N)
-printf "%-10s %-6s %-8s %-10s %s\n" test window seconds result summary
+printf "%-14s %-6s %-8s %-10s %s\n" test window seconds result summary
 for test in "${tests[@]}"; do
   log="$build/$test.log"
   start=$(date +%s.%N)
   set +e
-  "$build/obj/bench" +test="$test" +seed="$seed" +window="$window" +period_ns=$period_ns > "$log" 2>&1
+  "$build/obj/bench" +test="$test" +seed="$seed" +window="$window" +period_ns=$period_ns \
+    +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
   set -e
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
@@ -88,9 +91,9 @@ for test in "${tests[@]}"; do
     failed=$((failed + 1))
   fi
   summary=$(grep -m1 '^SUMMARY' "$log" | sed 's/^SUMMARY //; s/test=[^ ]* //; s/seed=[^ ]* //; s/window=[^ ]* //')
-  printf "%-10s %-6s %-8.2f %-10s %s\n" "$test" "$window" "$seconds" "$result" "$summary"
-  grep -m3 "BENCH FAIL" "$log" | sed 's/^/           /' || true
-  grep "^FIGURE stream_slot_rate" "$log" | sed 's/^/           /' || true
+  printf "%-14s %-6s %-8.2f %-10s %s\n" "$test" "$window" "$seconds" "$result" "$summary"
+  grep -m3 "BENCH FAIL" "$log" | sed 's/^/               /' || true
+  grep "^FIGURE stream_slot_rate" "$log" | sed 's/^/               /' || true
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf "total %.2f s, %d of %d runs failed\n" "$total" "$failed" "${#tests[@]}"
