@@ -29,11 +29,19 @@ set outside [at_mean_arrival clk]
 #   input delay                                  280 ps
 #   left for the slot register                   740.7 - 22 - 280 = 439 ps
 #
-# The minimum takes no credit for the top's header registers, which also
-# drive the bus.
+# The fastest feeder source is a reader's header register in the top band,
+# whose clock-to-output and inverter take 33 ps at FF. The minimum leaves
+# 13 ps of that to skew between the top's registers and the tile's mean
+# arrival. A minimum of 0 had hold repair put up to 150 ps of SS delay on
+# the feeder paths, which flat timing showed on the routed block.
+#
+#   reader register clock to output at FF         28 ps
+#   inverter to the bus                            5 ps
+#   skew to the tile's mean arrival              -13 ps
+#   minimum input delay                           20 ps
 set feeder_ports [get_ports {fd_*}]
 set_input_delay {*}$outside -max 280 $feeder_ports
-set_input_delay {*}$outside -min   0 $feeder_ports
+set_input_delay {*}$outside -min  20 $feeder_ports
 
 # ============================================================================
 # Results (east edge)

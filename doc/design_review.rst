@@ -182,3 +182,108 @@ that covers each finding, and results are recorded in runs/.
        never restarts is flagged by its neighbours' stall counters.
      - Bench run test=restart, with markers before and at edge 0, at edge 1
        and later behind discarded words, and at a running receiver.
+
+3. Floorplan review
+===================
+
+The floorplan for the 2:1 outline (*Indigobird-DR track-duplicate merger*,
+section 9) was read against the block requirements alone, without the RTL,
+the flow or the runs. Its findings are listed in the next table. FP-1, FP-4
+and FP-5 were fixed in the text of section 9. The risks name the run or check
+that judges them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FP-1
+     - The fixed widths of 78.8 um do not follow from the named parts
+       (strip 16.72 um and band 20.5 um give 76.6 um), and the table's x
+       positions hold gaps that are not stated.
+     - error
+     - Section 9 now lists margin, strip, halo (1.08 um) and band (20.52 um)
+       and the snapping of band edges and tile origins.
+     - Project check check-floorplan (aspect ratio and channels).
+   * - FP-2
+     - The east column at x = 107.784 um is off the 0.432 um grid of the
+       west column, so its M5 tracks could be half a pitch off the top's.
+     - error
+     - No change. The offset is deliberate: mirroring moves the tile's pins
+       by half an M5 pitch, and the offset puts them back on track. Section 9
+       now says so.
+     - Routed top with no router violation at the tile pins (route record of
+       the top).
+   * - FP-3
+     - The tile of 5,212 um2 starts at slightly over 68% of the cell area of
+       a 5,220 um2 estimate.
+     - note
+     - No change. The width is rounded to 0.432 um steps from the cell area
+       at 68% of the core, not of the die.
+     - Floorplan summary of the tile.
+   * - FP-4
+     - The bank positions have no y coordinate and the halo is not stated.
+     - error
+     - Section 9 gives the bank rows and their offsets.
+     - Floorplan report ``idr_top.macros.rpt``.
+   * - FP-5
+     - The link pin counts (79 and 83) are not derived, and the scan and
+       error-flag pins are not placed.
+     - note
+     - Section 9 lists the pin groups of each link with counts and edges.
+     - Project check check-floorplan (pin sides).
+   * - FP-6
+     - Links 4 to 7 enter on the west edge but are received in the east band,
+       about 166 um away.
+     - risk
+     - No change. The first input stage stands in the west band and the
+       second in the east band, so the crossing has a whole cycle.
+     - Sign-off timing of the top, flat timing.
+   * - FP-7
+     - The results of west-column tiles cross the east column to the east
+       edge.
+     - risk
+     - No change. The port registers stand in the east band and the tile's
+       ``res_*`` budget is 180 ps.
+     - Sign-off timing of the top.
+   * - FP-8
+     - The band feeders of tiles 3 and 7 cross both tile columns, about
+       150 um, with no pipeline stage to spare.
+     - risk
+     - Repeaters in the channels on M6, and two more clock buffers at the
+       clock pins of tiles 3 and 7 for the clock derate on that crossing.
+     - Sign-off timing of the top, flat timing.
+   * - FP-9
+     - All east-west crossings share M6 with the supply via stacks.
+     - risk
+     - No change.
+     - Global route overflow of the top placement, router violations.
+   * - FP-10
+     - The supply grid and the split of the 3% drop between the levels are
+       not stated in the section.
+     - risk
+     - The grid and the drop shares are given in *Indigobird-DR
+       integration*.
+     - Sign-off IR check of both levels, project check check-ir-sum.
+   * - FP-11
+     - The farthest tile clock pin is about 450 um from the clock entry, and
+       no split of insertion and skew between the levels is given.
+     - risk
+     - No change.
+     - Project check check-clock-flat (flat insertion and skew).
+   * - FP-12
+     - Hold at the SRAM inputs at the fast corner.
+     - risk
+     - Each SRAM is clocked from the ungated register tree, and hold repair
+       has the band in front of the SRAM pins.
+     - Sign-off timing of the top at FF.
+   * - FP-13
+     - The band width of 20.5 um is said to suffice without a density
+       figure.
+     - note
+     - Section 9 gives the top's cell area from the placement run.
+     - Top placement record.

@@ -18,7 +18,8 @@ The block is built on ASAP7 at 1.35 GHz (period 740.7 ps). It contains eight
 identical hardened tiles (``idr_tile``, instances ``u_tile0`` to ``u_tile7``)
 under the top level ``idr_top``. The top holds sixteen 256x64 SRAMs, the link
 receivers, the bank writers, the readers, the feeder multiplexers and the output
-registers. The whole block is about 310,000 placed cells.
+registers. The whole block is about 270,000 placed cells at a window depth of
+18, the top of its range (section 8).
 
 Tile k merges sector k. Its stream is sector k's event (the own part) followed
 by the overlap band of sector k+1 modulo 8 (the band part). Output link k
@@ -385,42 +386,97 @@ Block, 8 tiles and top       193,987      213,163      209,987
 ============================ ============ ============ ==================
 
 The W = 8 and W = 16 tile counts come from trial runs of the same RTL, and the
-W = 18 count from the flow's synthesis, which keeps every register. Even at
-the top of its range the block stays below the planned 310,000 cells, so W is
-set to 18. No logic is added to reach the planned size. After placement with
-scan, cloning and repair the block holds 8 x 19,833 + 77,795 = 236,459 cells.
+W = 18 count from the flow's synthesis, which keeps every register. The
+requirements estimate 310,000 placed cells, which assumed about 1,600 cells a
+window entry. Since an entry costs about 300, the block stays near 270,000
+placed cells even at the top of the range, so W is set to 18 and the planned
+size is stated as measured. No logic is added and none is cut to reach a size.
 
 9. Floorplan
 ============
 
-The die is 190.836 um wide and 455.760 um tall. The height follows from four
-tile rows of 101.52 um with three channels of 10.8 um and the margins for the
-power rings, and the width from two tile columns of 51.408 um, the centre
-channel of 11.02 um, and at each edge an SRAM strip of 16.72 um with its halo
-and a 20.5 um band for the writers, readers and feeder multiplexers. The tile
-is sized from its synthesized area at 68% utilization, with every flip-flop
-counted at its scan twin's area.
+The die is 204.660 um wide and 412.560 um tall (2.02:1, 84,434 um2). Across
+the die, from west to east, it holds a margin of 1.08 um, an SRAM strip of
+16.72 um, a halo of 1.08 um, a logic band of 20.52 um, the west tile column,
+the centre channel, the east tile column, a second band, halo and strip, and a
+margin. These fixed widths add up to 2 x 39.4 = 78.8 um. The band edges are
+snapped to the 0.054 um site and the tile origins to a 0.432 um grid, which
+adds 1.0 to 1.1 um at each side. Down the die it holds a margin of 1.08 um, an
+edge band of 7.56 um, four tile rows with three channels of 10.8 um, and a
+second edge band and margin.
+
+The tile shape is chosen for the outline. With the top's fixed widths (78.8 um
+of strips, bands and margins, and an 11 um centre channel) and heights
+(17.3 um of edge bands and margins, and three channels), a tile of area A and
+height h gives a die of height 4h + 49.7 and width 89.8 + 2A/h. For a ratio of
+2 and A of about 5,220 um2 (the synthesized area at 68% utilization, with
+every flip-flop counted at its scan twin's area) this puts h at 90.3 um. The
+tile height is held at 90.72 um, a multiple of the row height (0.27 um) and of
+the M4 pitch (0.048 um), and the width follows from the area in steps of
+0.432 um: the tile is 57.456 um wide (5,212 um2).
+
+Each logic band holds the link stages, receivers, bank maps, readers and
+feeder multiplexers of four sectors. The bands keep their width of 20.5 um,
+because the top's placement density is judged at placement (runs record of
+the top placement) and does not call for more. A sector's two banks (2 x 42 um
+and a gap of 2.16 um) stack beside its 90.72 um tile row.
 
 The placement of the tiles and banks is given in the next table (lower-left
 corners in um). East-column tiles are mirrored so that their feeder pins face
 the east strip, and the west strip is mirrored so that the SRAM pins face east.
+A sector's bank 1 stands 2.16 um above the bottom of its tile row and bank 0
+44.16 um above bank 1, so that both SRAMs' M4 pins stay on the 2.16 um grid of
+the tiles.
 
 =============================== ============ =========== =====================
 Instance                        Orientation  x           y
 =============================== ============ =========== =====================
-u_tile0 to u_tile3              R0           39.312      345.60 down to 8.64
-u_tile7 to u_tile4              MY           100.872     345.60 down to 8.64
-Banks of sectors 0 to 3         MY           1.080       beside tile rows 0-3
-Banks of sectors 7 to 4         R0           173.016     beside tile rows 0-3
+u_tile0 to u_tile3              R0           39.312      313.20 down to 8.64
+u_tile7 to u_tile4              MY           107.784     313.20 down to 8.64
+Banks of sectors 0 to 3         MY           1.080       359.52 down to 10.80
+Banks of sectors 7 to 4         R0           186.840     359.52 down to 10.80
 =============================== ============ =========== =====================
+
+The east column stands 0.216 um (four and a half M5 pitches) off the 0.432 um
+grid on purpose. Mirroring moves the tile's pins by half an M5 pitch relative
+to its origin, and the offset puts them back on the top's M5 tracks.
+
+The channels are 10.8 um between tile rows and 11.016 um between the columns,
+and must not exceed 12 um. The floorplan check of the flow reads the aspect
+ratio (1.9 to 2.1) and the channel widths from the top's floorplan.
 
 Fitter link pins enter on the west edge at the row of their sector (links k
 and 7-k share the row of tile k), and output links, error flags and scan
-outputs leave on the east edge. ``clk`` and ``rst_n`` enter beside the
-southwest corner. Tiles route on M1 to M5 with their supply grid on M1 to M5
-and supply pins on M5. The top routes signals on M1 to M7 and carries power on
-M8 and M9, which reach the tiles' M5 pins and the SRAM supply pins through via
-stacks.
+outputs leave on the east edge. The pin groups of one link are given in the
+next table. The pins stand every 0.448 um (seven M6 tracks), so that each row
+uses 70.8 um of its 90.72 um on the west edge and 74.4 um on the east edge.
+
+=================================== ======= ======= ==================================
+Group of link k                     Pins    Edge    Signals
+=================================== ======= ======= ==================================
+Link input                          75      west    ``fitk_valid``, ``_last``, ``_cfg``,
+                                                    ``_id[7:0]``, ``_data[63:0]``
+Scan inputs                         4       west    ``scan_in[4k+3:4k]``
+Link output                         76      east    ``vtxk_slot``, ``_valid``, ``_last``,
+                                                    ``_band``, ``_id[7:0]``, ``_data[63:0]``
+Error flags                         3       east    ``err_overflow[k]``, ``err_repeat[k]``,
+                                                    ``err_stall[k]``
+Scan outputs                        4       east    ``scan_out[4k+3:4k]``
+=================================== ======= ======= ==================================
+
+The top's own chains (``scan_in[39:32]``, ``scan_out[39:32]``) enter and leave
+in the channels, ``scan_en`` enters on the west edge, and ``clk`` and
+``rst_n`` enter beside the southwest corner.
+
+The tile's feeder pins (``fd_*``, 77) enter on its west edge and its result
+pins (``res_*``, 77) leave on its east edge, on M4 every 0.96 um (20 tracks),
+centred on the edge, so that ``fd_data[i]`` and ``res_data[i]`` stand at the
+same height. Clock, reset and scan pins are at the middle of the south edge.
+Tiles route on M1 to M5 with their supply grid on M1 to M5 and supply pins on
+M5. The top routes signals on M1 to M7 and carries power on M8 and M9, which
+reach the tiles' M5 pins and the SRAM supply pins through via stacks of five
+rows of cuts, so that their M6 pieces stay within the 0.64 um maximum width
+of M6.
 
 10. Tile port budgets
 =====================
@@ -431,18 +487,27 @@ next table, as delays from the mean clock arrival at the registers.
 =================== ========= ===================================================
 Port                Budget    Derivation
 =================== ========= ===================================================
-``fd_*`` in         280 ps    SRAM clock-to-output of 218 ps typical, 240 ps with
+``fd_*`` in, max    280 ps    SRAM clock-to-output of 218 ps typical, 240 ps with
                               the 10% derate of its typical-only view, plus 40 ps
                               of feeder multiplexer and wire. 439 ps remain in the
                               tile for the slot register.
-``res_*`` out       180 ps    About 100 ps for 150 um of repeated wire, 30 ps of
-                              port register setup, 40 ps of skew and 5% derate.
+``fd_*`` in, min    20 ps     The fastest source is a reader's header register:
+                              28 ps clock-to-output and 5 ps of inverter at FF,
+                              less 13 ps of skew to the tile's mean arrival.
+``res_*`` out       180 ps    About 100 ps for up to 150 um of repeated wire to
+                              the port registers in the east band (a west-column
+                              tile's results cross the 11 um channel and the
+                              57.5 um east tile), 30 ps of port register setup,
+                              40 ps of skew and 5% derate.
 ``rst_n`` in        400 ps    Up to 500 um of buffered wire from the top's reset
                               register.
 scan ports          60%       Of the mode's period, because shift runs at 5 ns.
 =================== ========= ===================================================
 
-Figures that rest on the SRAM's typical-only view are estimates.
+Figures that rest on the SRAM's typical-only view are estimates. The minimum
+feeder delay was 0 ps in earlier layouts, which made hold repair pad the
+feeder paths inside the tile with up to 150 ps at SS. Flat timing of the
+routed block judges the minimum.
 
 11. RTL freeze
 ==============

@@ -12,27 +12,26 @@ set dbu   [[$block getTech] getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# The top's outline of about 220 x 450 um holds the tiles in two columns of
-# four, with channels of at most 12 um.
+# The top holds the tiles in two columns of four, with an SRAM strip and a
+# logic band at each side and channels of 10.8 um, and must come out near
+# 2:1. With the top's fixed widths (78.8 um of strips, bands and margins, and
+# the 11 um centre channel) and heights (17.3 um of edge bands and margins,
+# and three channels), a tile of area A and height h gives
 #
-#   Height  four tiles and three channels, and about 7 um at each end for the
-#           top's own rows: (450 - 3 x 12 - 14) / 4 = 100 um.
-#   Width   per row, the west SRAM strip (16.72 um), a feeder band, two tiles
-#           with one channel, a feeder band and the east SRAM strip. With
-#           feeder bands of about 17 um: (220 - 2 x 16.72 - 2 x 17 - 12) / 2
-#           = 70 um.
+#   (4 h + 49.7) / (89.8 + 2 A / h) = 2
 #
-# The height is held at 101.52 um, a multiple of both the row height
-# (0.27 um) and the M4 pitch (0.048 um), so that rows and tracks repeat
-# across the array. The width follows from the cell area at 68%
-# utilization, with every flip-flop counted at the area of its scan twin,
-# in steps of 0.432 um (sites and M5 tracks alike). The core keeps 1.08 um
-# clear of each edge for pins and the top's wires to them.
+# which for A of about 5,220 um2 puts h at 90.3 um. The height is held at
+# 90.72 um, a multiple of both the row height (0.27 um) and the M4 pitch
+# (0.048 um), so that rows and tracks repeat across the array. The width
+# follows from the cell area at 68% utilization, with every flip-flop
+# counted at the area of its scan twin, in steps of 0.432 um (sites and M5
+# tracks alike). The core keeps 1.08 um clear of each edge for pins and the
+# top's wires to them.
 set utilization  0.68
-set die_height   101.52
+set die_height   90.72
 set width_step   0.432
 set core_margin  1.08
-set width_limit  72.0
+set width_limit  64.0
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -113,9 +112,9 @@ proc place_edge_pins {names layer edge start step} {
 # Feeder bus on the west edge and results on the east edge, from south to
 # north: data, ID, then the flags. A word crosses the tile unchanged
 # (res_data is fd_data as received), so fd_data[i] and res_data[i] sit at the
-# same height. Pins stand 24 M4 tracks apart.
-set pin_step  [expr {24 * 0.048}]
-set pin_start [expr {0.012 + 6 * $pin_step}]
+# same height. Pins stand 20 M4 tracks apart, centred on the edge.
+set pin_step  [expr {20 * 0.048}]
+set pin_start [expr {0.012 + 9 * $pin_step}]
 
 set feeder_pins [concat [bus_ports fd_data*] [bus_ports fd_id*] \
   fd_valid fd_header fd_first fd_band fd_end fd_last]

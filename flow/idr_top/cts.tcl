@@ -61,6 +61,31 @@ foreach entry [attach_macro_clocks $sram_clocks clk clk BUFx6f_ASAP7_75t_SL] {
 close $report
 
 # ============================================================================
+# Crossing band reads
+# ============================================================================
+
+# Tiles 3 and 7 read their band from the SRAMs of the far strip, across the
+# die. The launching and capturing branches share little of the tree, so the
+# clock derate costs that crossing about 40 ps, and its worst bit missed by
+# 22 ps on the routed top. Two more buffers at the clock pins of these tiles
+# capture about 30 ps later. Their result paths had more than 50 ps to spare.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach tile {u_tile3 u_tile7} {
+  set box [[[$block findInst $tile] findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMin] / double($dbu) - 2.0}]
+  foreach stage {1 2} {
+    insert_buffer \
+      -buffer_cell BUFx4_ASAP7_75t_SL \
+      -load_pins   $tile/clk \
+      -location    [list $x $y] \
+      -buffer_name ${tile}_clock_delay$stage \
+      -net_name    ${tile}_clock_delay$stage
+  }
+}
+
+# ============================================================================
 # Repair behind the tree
 # ============================================================================
 
@@ -84,7 +109,7 @@ estimate_parasitics -placement
 # Checks and outputs
 # ============================================================================
 
-puts "scan: chains checked, lengths [check_top_scan_chains 8 32 $build_dir/cts/$design.chains.rpt]"
+puts "scan: chains checked, lengths [check_scan_chains 8 $build_dir/cts/$design.chains.rpt 32]"
 
 save_stage $build_dir/cts $design
 report_stage $build_dir/cts $design cts

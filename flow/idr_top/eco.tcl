@@ -31,6 +31,10 @@ proc worst_slacks {} {
   list $setup $hold
 }
 
+# Hold must meet 6 ps on the routed top, as in the tile, so that flat timing
+# with the tiles' own wires keeps a few ps of margin.
+set hold_target 6.0
+
 extract_for_timing $build_dir/eco/$design.spef
 lassign [worst_slacks] setup_before hold_before
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -54,7 +58,7 @@ proc repair_round {setup} {
   if {$setup < 0} {
     repair_timing -setup -skip_pin_swap
   }
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin [expr {$::hold_target + 2}]
 
   foreach inst $placed {
     $inst setPlacementStatus LOCKED
@@ -86,7 +90,7 @@ proc repair_round {setup} {
 set rounds 0
 set violations 0
 lassign [list $setup_before $hold_before] setup hold
-while {($setup < 0 || $hold < 0) && $rounds < 3} {
+while {($setup < 0 || $hold < $hold_target) && $rounds < 3} {
   repair_round $setup
   incr rounds
   set violations [detailed_route_num_drvs]

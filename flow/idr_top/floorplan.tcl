@@ -29,20 +29,19 @@ proc to_dbu {value} {
 #   width  = 2 (margin + sram_width + halo + band) + 2 tile_width + channel
 #   height = 2 (margin + edge_band) + 4 tile_height + 3 channel
 #
-# The tile and SRAM sizes are read from their LEFs. With the 51.408 x 101.52 um
+# The tile and SRAM sizes are read from their LEFs. With the 57.456 x 90.72 um
 # tile and the 16.72 x 42.0 um SRAM:
 #
-#   width  = 2 (1.08 + 16.72 + 1.08 + 20.52) + 2 x 51.408 + 11.02 = 192.6 um
-#   height = 2 (1.08 + 7.56) + 4 x 101.52 + 3 x 10.8              = 455.8 um
+#   width  = 2 (1.08 + 16.72 + 1.08 + 20.52) + 2 x 57.456 + 11.02 = 204.7 um
+#   height = 2 (1.08 + 7.56) + 4 x 90.72 + 3 x 10.8              = 412.6 um
 #
-# The centre channel grows from 10.8 to 11.02 um to put both tile columns on
-# track (below). A sector's two banks (84 um and a gap of 2.16 um) stack
-# beside its 101.52 um tile row. Each logic band holds the link stages,
-# receivers, bank maps, readers and feeder multiplexers of four sectors, about
-# 5,600 um2 of cells, which at 60% density over the die height needs 20 um.
-# The east band also takes the port registers. The south band carries the
-# clock trunk, the reset register and the wires to the clock, reset and scan
-# pins on the tiles' south edges.
+# which is 2.02:1. The centre channel grows from 10.8 to 11.02 um to put both
+# tile columns on track (below). A sector's two banks (84 um and a gap of
+# 2.16 um) stack beside its 90.72 um tile row. Each logic band holds the link
+# stages, receivers, bank maps, readers and feeder multiplexers of four
+# sectors. The east band also takes the port registers. The south band
+# carries the clock trunk, the reset register and the wires to the clock,
+# reset and scan pins on the tiles' south edges.
 set site_width  0.054
 set row_height  0.270
 

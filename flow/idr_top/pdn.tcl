@@ -33,8 +33,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Vias above M5 need wider cut pitches than the generator's default arrays, or
-# the V6 and V8 spacing rules fail.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# the V6 and V8 spacing rules fail. A stack from M5 to M8 leaves an M6 piece
+# as tall as its cut array, and M6 allows at most 0.64 um across its
+# direction (M6.W.2): five rows of cuts keep the piece to 0.51 um.
+set stack_rows 5
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
@@ -43,7 +46,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The tile's own grid ends in M5 straps, which the M8 straps reach by stacks.
 define_pdn_grid -name tiles -macro -cells idr_tile -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 
 # ============================================================================
 # SRAMs
@@ -54,7 +57,7 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.114
 define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 
 pdngen
 

@@ -201,7 +201,11 @@ proc clone_register {inst max_sinks} {
       continue
     }
     incr copies
-    set name "[$inst getName]_clone$copies"
+    set suffix $copies
+    while {[$block findInst "[$inst getName]_clone$suffix"] ne "NULL"} {
+      incr suffix
+    }
+    set name "[$inst getName]_clone$suffix"
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -235,12 +239,38 @@ proc clone_registers {patterns max_sinks} {
     error "clone: no register matches $patterns"
   }
 
+  # A copy takes its original's SI net, so cloning one register can add a
+  # sink to the register ahead of it in the chain. Passes repeat until no
+  # register is over the limit.
   set copies 0
-  foreach inst $registers {
-    incr copies [clone_register $inst $max_sinks]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set made 0
+    foreach inst [matching_registers $patterns] {
+      incr made [clone_register $inst $max_sinks]
+    }
+    incr copies $made
+    if {$made == 0} {
+      break
+    }
   }
   global_connect
   list [llength $registers] $copies
+}
+
+proc matching_registers {patterns} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_flip_flop $inst]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  return $registers
 }
 
 # ============================================================================
