@@ -187,6 +187,7 @@ include flow/tile.mk
 include flow/top.mk
 include scripts/checks.mk
 include tools/reset.mk
+include tb/scan/scan.mk
 
 # ============================================================================
 # Integration
@@ -212,11 +213,12 @@ ci:
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
 
 .PHONY: signoff-tile signoff-top signoff
+# Each whole run records its figures in runs/signoff.csv.
 signoff-tile: tile-eco tile-views
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_tile.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/idr_tile
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_tile.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_tile
 
 signoff-top: signoff-tile top-eco top-views top-gds
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/idr_top
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_top
 
 signoff: signoff-top
 	$(MAKE) checks check-route reset-check
