@@ -54,6 +54,8 @@ step clone_fanout   make check-clone-fanout
 step flat_timing    make check-flat-timing
 step clock_flat     make check-clock-flat
 step scan_shift     make check-scan-shift
+step untimed_arcs   make check-untimed-arcs
+step bumps          make check-bumps
 step checks_self    make checks-selftest
 
 echo
