@@ -61,7 +61,6 @@
       "+test=repeat +seed=1",
       "+test=config +seed=1",
       "+test=restart +seed=1",
-      "+test=reset_traffic +seed=1",
       "+test=random +seed=1"
     ]
   },

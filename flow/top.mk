@@ -19,13 +19,13 @@ TOP_TILE_LIB_SS ?= $(TILE_PD)/views/idr_tile_ss.lib
 TOP_TILE_LIB_FF ?= $(TILE_PD)/views/idr_tile_ff.lib
 TOP_TILE_LIB_TT ?= $(TILE_PD)/views/idr_tile_tt.lib
 TOP_TILE_GDS    ?= $(TILE_PD)/views/idr_tile.gds
-TOP_TILE_VIEWS  := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+TOP_TILE_VIEWS  := $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_LIB_TT)
 
 TOP_SETTINGS  := threads=$(TOP_THREADS) sdc=$(TOP_FLOW_SDC) shift=$(TOP_SHIFT_SDC)
 # The stamps take the settings as text, so that other edits of this file
 # rerun nothing.
 TOP_COMMON    := flow/idr_top/setup.tcl $(TOP_FLOW_LIB) \
-  $(TOP_SDC_FILES) $(TOP_TILE_VIEWS) $(TOP_TILE_LIB_TT) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
+  $(TOP_SDC_FILES) $(TOP_TILE_VIEWS) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
 
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_PD) TOP_NETLIST=$(TOP_NETLIST) TOP_FINAL_STAGE=$(TOP_FINAL_STAGE) \
   TOP_SDC=$(TOP_FLOW_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_THREADS=$(TOP_THREADS) TOP_TILE_LEF=$(TOP_TILE_LEF) \

@@ -430,7 +430,6 @@ package idr_scenario_pkg;
         "mix":      build_mix();
         "empty":    build_empty();
         "reset":    build_reset();
-        "reset_traffic": build_reset_traffic();
         "spacing":  build_spacing();
         "overflow": build_overflow();
         "stall":    build_stall();
@@ -636,56 +635,11 @@ package idr_scenario_pkg;
       end
     endfunction
 
-    // Reset alone at its minimum length in mid-traffic, then restart
-    function void build_reset();
-      int counts [SECTORS];
-      int bands [SECTORS];
-      int skews [SECTORS];
-      int t;
-      int cut;
-      int edge_zero;
-      description = "minimum reset in mid-traffic, restart at edge 1";
-      minimum_resets = 1'b1;
-      t = start_epoch(1, RESET_MINIMUM);
-      t = configure(t, 4500);
-      for (int round = 0; round < 2; round++) begin
-        cut = t + random.range(160, 420);
-        for (int n = (round == 0) ? 0 : 4; t < cut + 60; n++) begin
-          t = event_time(t, n);
-          fill(counts, 4, 40);
-          fill(bands, 0, 10);
-          fill(skews, 0, 16);
-          t = send_all(t, counts, bands, skews, 25, 2, 10);
-          t += random.range(20, 60);
-        end
-
-        // Words that the reset and the wait for the marker discard
-        edge_zero = reset(cut, RESET_MINIMUM);
-        for (int k = 0; k < SECTORS; k++) begin
-          for (int u = cut; u <= edge_zero; u++)
-            if (!busy(k, u)) put(k, u, noise_word(1'b1, 1'(u % 2)));
-        end
-        for (int k = 0; k < SECTORS; k++) begin
-          for (int u = edge_zero + 1; u < t + 2; u++) words.delete(u * SECTORS + k);
-          marker(k, edge_zero + 1);
-        end
-        t = edge_zero + 2;
-        if (round == 0) t = configure(t, 13000);
-        for (int n = 0; n < 4; n++) begin
-          t = event_time(t, n);
-          fill(counts, 4, 40);
-          fill(bands, 0, 10);
-          fill(skews, 0, 16);
-          t = send_all(t, counts, bands, skews, 25, 2) + 60;
-        end
-      end
-    endfunction
-
     // Minimum resets while every input link is inside an event and every
     // output link is sending an own part. Each reset is followed by a marker
     // at edge 0, which must be discarded, the marker at edge 1 and an event
     // from edge 2 under the reset configuration.
-    function void build_reset_traffic();
+    function void build_reset();
       int counts [SECTORS];
       int bands [SECTORS];
       int skews [SECTORS];

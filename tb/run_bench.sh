@@ -28,7 +28,7 @@ shift $((OPTIND - 1))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload partial mix empty reset reset_traffic spacing overflow stall repeat config restart random)
+  tests=(workload partial mix empty reset spacing overflow stall repeat config restart random)
 fi
 
 root=$(pwd)
