@@ -186,6 +186,7 @@ early:
 include flow/tile.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/views.mk
 include tools/reset.mk
 include tb/scan/scan.mk
 

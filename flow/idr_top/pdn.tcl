@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 and a light M5 mesh serve the top's own cells in the bands
 # and channels. M8 and M9 carry the supply across the die and are its pins.
 # M6 and M7 stay free for the top's signals, the via stacks aside.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 # M8 and M9 straps are 2 um wide at most, so the straps of each rail stand
 # every 5.4 um. At a pitch of 10.8 um the drop at the tiles' supply pins

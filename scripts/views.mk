@@ -1,0 +1,247 @@
+# ----------------------------------------------------------------------------
+# views.mk : hand-off view checks and block power
+# ----------------------------------------------------------------------------
+
+BUILD              ?= build
+FLOW_HOME          ?= /opt/orfs/flow
+KIT_DIR            ?= $(FLOW_HOME)/platforms/asap7
+PYTHON             ?= python3
+TCLSH              ?= tclsh
+STA                ?= sta
+OPENROAD           ?= openroad
+VIEWS_THREADS      ?= 4
+
+# $(call views_kit_libs,CORNER) with CORNER one of SS, TT, FF
+views_kit_libs     = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+VIEWS_SRAM_LIB     := $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib
+VIEWS_LEFS         := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x64.lef
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# The hand-off views and the routed DEF of each level. In the SPEF, SDC and
+# Liberty names % stands for the corner.
+VIEWS_TILE_DIR       ?= $(BUILD)/idr_tile/views
+VIEWS_TOP_DIR        ?= $(BUILD)/idr_top/views
+VIEWS_TILE_DEF       ?= $(BUILD)/idr_tile/eco/idr_tile.def
+VIEWS_TOP_DEF        ?= $(BUILD)/idr_top/eco/idr_top.def
+VIEWS_TILE_FLOORPLAN ?= $(BUILD)/idr_tile/floorplan/idr_tile.def
+VIEWS_TOP_FLOORPLAN  ?= $(BUILD)/idr_top/floorplan/idr_top.def
+VIEWS_TILE_LEF       ?= $(VIEWS_TILE_DIR)/idr_tile.lef
+VIEWS_TOP_LEF        ?= $(VIEWS_TOP_DIR)/idr_top.lef
+VIEWS_TILE_NETLIST   ?= $(VIEWS_TILE_DIR)/idr_tile.v
+VIEWS_TOP_NETLIST    ?= $(VIEWS_TOP_DIR)/idr_top.v
+VIEWS_TILE_SPEF      ?= $(VIEWS_TILE_DIR)/idr_tile_%.spef
+VIEWS_TOP_SPEF       ?= $(VIEWS_TOP_DIR)/idr_top_%.spef
+VIEWS_TILE_MODEL     ?= $(VIEWS_TILE_DIR)/idr_tile_%.lib
+VIEWS_TOP_MODEL      ?= $(VIEWS_TOP_DIR)/idr_top_%.lib
+VIEWS_TILE_INSTANCES ?= $(foreach index,0 1 2 3 4 5 6 7,u_tile$(index))
+
+# The models are written from copies of the constraints without driving
+# cells and derates, and both sides of the comparison read those copies.
+VIEWS_TILE_SDC       ?= $(VIEWS_TILE_DIR)/sdc_%/idr_tile.sdc
+VIEWS_TOP_SDC        ?= $(VIEWS_TOP_DIR)/sdc_%/idr_top_func.sdc
+
+VIEWS_OUT            ?= $(BUILD)/views_checks
+
+# ============================================================================
+# Abstracts
+# ============================================================================
+
+# The tile routes on M1 to M5 and leaves M6 and M7 to the top, whose feeder
+# crossing runs over the tiles. The top routes up to M7 and must offer its
+# supply on both of its grid layers.
+VIEWS_TILE_OBS_LAYERS    ?= M1 M2 M3 M4 M5
+VIEWS_TILE_OPEN_LAYERS   ?= M6 M7
+VIEWS_TOP_OBS_LAYERS     ?= M1 M2 M3 M4 M5 M6 M7
+VIEWS_TOP_OPEN_LAYERS    ?=
+VIEWS_TILE_SUPPLY_LAYERS ?=
+VIEWS_TOP_SUPPLY_LAYERS  ?= M8 M9
+
+# $(call views_run,NAME,COMMAND): the tool log goes to $(VIEWS_OUT)/NAME.log,
+# the check's own lines to the terminal. No result line is a failure.
+define views_run
+@mkdir -p $(VIEWS_OUT)
+@$(2) > $(VIEWS_OUT)/$(1).log 2>&1 && status=0 || status=$$?; \
+grep -E '^(  |CHECK )' $(VIEWS_OUT)/$(1).log || true; \
+if ! grep -q '^CHECK ' $(VIEWS_OUT)/$(1).log; then \
+  tail -5 $(VIEWS_OUT)/$(1).log; echo "CHECK $(1) FAIL none -"; status=2; \
+fi; \
+exit $$status
+endef
+
+# $(call lef_command,NAME,LEF,DEF,FLOORPLAN,OBS_LAYERS,SUPPLY_LAYERS,OPEN_LAYERS)
+lef_command = $(PYTHON) scripts/check_lef.py --name $(1) --lef $(2) --def $(3) \
+  $(if $(4),--floorplan $(4)) --obs-layers "$(5)" --supply-layers "$(6)" --open-layers "$(7)"
+
+.PHONY: views-lef views-lef-tile views-lef-top
+views-lef-tile:
+	$(call views_run,lef_tile,$(call lef_command,lef_tile,$(VIEWS_TILE_LEF),$(VIEWS_TILE_DEF),$(VIEWS_TILE_FLOORPLAN),$(VIEWS_TILE_OBS_LAYERS),$(VIEWS_TILE_SUPPLY_LAYERS),$(VIEWS_TILE_OPEN_LAYERS)))
+
+views-lef-top:
+	$(call views_run,lef_top,$(call lef_command,lef_top,$(VIEWS_TOP_LEF),$(VIEWS_TOP_DEF),$(VIEWS_TOP_FLOORPLAN),$(VIEWS_TOP_OBS_LAYERS),$(VIEWS_TOP_SUPPLY_LAYERS),$(VIEWS_TOP_OPEN_LAYERS)))
+
+views-lef:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lef-tile || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lef-top || status=1; \
+	exit $$status
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# OpenSTA takes about eight minutes for both corners of the flat top and
+# under one for the tile.
+VIEWS_TIMER          ?= $(STA)
+VIEWS_CORNERS        ?= ss ff
+VIEWS_TILE_TOLERANCE ?= 1.5
+VIEWS_TOP_TOLERANCE  ?= 3.0
+
+views_libs = CHECK_LIBS_SS="$(call views_kit_libs,SS) $(VIEWS_SRAM_LIB)" \
+  CHECK_LIBS_FF="$(call views_kit_libs,FF) $(VIEWS_SRAM_LIB)" \
+  CHECK_LIBS_TT="$(call views_kit_libs,TT) $(VIEWS_SRAM_LIB)"
+
+# $(call liberty_command,LEVEL,TOP,NETLIST,SPEF,SDC,MODEL,BLOCK_NETLISTS,BLOCK_SPEFS,WORK,TOLERANCE)
+liberty_command = CHECK_LEVEL=$(1) CHECK_TOP=$(2) CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_SDC=$(5) \
+  CHECK_MODEL_SS=$(subst %,ss,$(6)) CHECK_MODEL_FF=$(subst %,ff,$(6)) CHECK_MODEL_TT=$(subst %,tt,$(6)) \
+  CHECK_BLOCK_NETLISTS="$(7)" CHECK_BLOCK_SPEFS="$(8)" CHECK_WORK=$(9) \
+  CHECK_CORNERS="$(VIEWS_CORNERS)" CHECK_TOLERANCE=$(10) $(views_libs) CHECK_LEFS="$(VIEWS_LEFS)" \
+  CHECK_TIMER="$(VIEWS_TIMER) -threads $(VIEWS_THREADS) -no_init -no_splash -exit" \
+  $(TCLSH) scripts/check_liberty.tcl
+
+# The tile against its own routed timing at its pins, the top against the
+# flat block with every tile as its routed netlist and parasitics
+views_tile_spefs = $(foreach instance,$(VIEWS_TILE_INSTANCES),$(instance) $(VIEWS_TILE_SPEF))
+
+# The tile's model was written by the router's timer, whose AO32x1 delay is
+# 3.6 ps above OpenSTA's on the fd_end and fd_header paths. The tile is
+# therefore judged with the same timer, so that the check measures the
+# model and not the difference between two timers.
+views-liberty-tile: VIEWS_TIMER = $(or $(PNR),$(STA))
+
+.PHONY: views-liberty views-liberty-tile views-liberty-top
+views-liberty-tile:
+	$(call views_run,liberty_tile,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SDC),$(VIEWS_TILE_MODEL),,,$(VIEWS_OUT)/liberty_tile,$(VIEWS_TILE_TOLERANCE)))
+
+views-liberty-top:
+	$(call views_run,liberty_top,$(call liberty_command,top,idr_top,$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),$(VIEWS_TOP_SDC),$(VIEWS_TOP_MODEL),$(VIEWS_TILE_NETLIST),$(views_tile_spefs),$(VIEWS_OUT)/liberty_top,$(VIEWS_TOP_TOLERANCE)))
+
+views-liberty:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-liberty-tile || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-liberty-top || status=1; \
+	exit $$status
+
+.PHONY: views-checks
+views-checks:
+	@status=0; \
+	for target in views-lef-tile views-lef-top views-liberty-tile views-liberty-top; do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Block power
+# ============================================================================
+
+# Activity of the workload comes from the gate-level runs of the sign-off
+# command's power check in the whole runs of each level, one of the top
+# (tiles left out) and one of the tile, which is given to every tile.
+POWER_TOP_ACTIVITY  ?= $(BUILD)/signoff/idr_top/activity/activity.tcl
+POWER_TILE_ACTIVITY ?= $(BUILD)/signoff/idr_tile/activity/activity.tcl
+POWER_CORNERS       ?= tt ss ff
+POWER_SDC           ?= constraints/idr_top_func.sdc
+# OpenROAD, because the router cannot set activity pin by pin. A corner takes
+# about 18 minutes and 8 GB.
+POWER_TIMER         ?= $(OPENROAD)
+
+power_command = CHECK_CORNERS="$(POWER_CORNERS)" CHECK_WORK=$(VIEWS_OUT)/power \
+  CHECK_REPORT=$(VIEWS_OUT)/power.rpt CHECK_DIE_DEF=$(VIEWS_TOP_DEF) CHECK_SDC=$(POWER_SDC) \
+  CHECK_TIMER="$(POWER_TIMER) -threads $(VIEWS_THREADS) -no_init -no_splash -exit" \
+  CHECK_LEFS="$(VIEWS_LEFS)" $(views_libs) \
+  CHECK_TOP_NETLIST=$(VIEWS_TOP_NETLIST) CHECK_TILE_NETLIST=$(VIEWS_TILE_NETLIST) \
+  CHECK_TOP_SPEF=$(VIEWS_TOP_SPEF) CHECK_TILE_SPEF=$(VIEWS_TILE_SPEF) \
+  CHECK_TILE_INSTANCES="$(VIEWS_TILE_INSTANCES)" \
+  CHECK_TOP_ACTIVITY=$(POWER_TOP_ACTIVITY) CHECK_TILE_ACTIVITY=$(POWER_TILE_ACTIVITY) \
+  $(TCLSH) scripts/power.tcl
+
+.PHONY: views-power
+views-power:
+	$(call views_run,power,$(power_command))
+
+# ============================================================================
+# Self-test on planted views
+# ============================================================================
+
+VIEWS_SELFTEST     := $(VIEWS_OUT)/selftest
+
+# $(call views_case,NAME,PATTERN,COMMAND): the check must end in FAIL with a
+# figure, or with none where PATTERN names the cause, and must print PATTERN.
+define views_case
+@mkdir -p $(VIEWS_SELFTEST)
+@$(3) > $(VIEWS_SELFTEST)/$(1).log 2>&1 && status=0 || status=$$?; \
+result=$$(grep '^CHECK ' $(VIEWS_SELFTEST)/$(1).log | tail -1 || true); \
+case "$$status:$$result" in 0:*) verdict=wrong ;; *" FAIL "*) verdict=right ;; *) verdict=wrong ;; esac; \
+grep -q -e "$(2)" $(VIEWS_SELFTEST)/$(1).log || verdict=wrong; \
+printf '%-28s expect FAIL got %-36s %s\n' $(1) "$${result:-no result line}" $$verdict; \
+echo $$verdict > $(VIEWS_SELFTEST)/$(1).verdict
+endef
+
+# The first signal pin of the tile's abstract moved 0.216 um along its edge
+$(VIEWS_SELFTEST)/moved_pin.lef: $(VIEWS_TILE_LEF)
+	@mkdir -p $(@D)
+	@awk '/^  PIN / { pin = $$2 } \
+	  pin != "" && /USE (POWER|GROUND)/ { pin = "" } \
+	  pin != "" && !done && $$1 == "RECT" { $$2 += 0.216; $$4 += 0.216; done = 1; print pin > "$@.pin" } \
+	  { print }' $< > $@
+	@test -s $@.pin
+
+# Every constraint table of the first setup arc in the tile's slow model
+# raised by 20 ps
+$(VIEWS_SELFTEST)/edited_arc_ss.lib: $(subst %,ss,$(VIEWS_TILE_MODEL))
+	@mkdir -p $(@D)
+	@awk '/^ *pin\("/ { if (state == 1) state = 2; if (state == 0) { pin = $$0; sub(/^ *pin\("/, "", pin); sub(/"\).*/, "", pin) } } \
+	  /timing\(\)/ && state == 1 { state = 2 } \
+	  /timing_type : setup_rising/ && state == 0 { state = 1; print pin > "$@.pin" } \
+	  state == 1 && /^ *(values\(|")/ { line = $$0; text = ""; \
+	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { text = text substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) + 20); line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = text line } \
+	  { print }' $< > $@
+	@test -s $@.pin
+
+.PHONY: views-selftest views-selftest-lef-moved views-selftest-lef-missing \
+  views-selftest-liberty-edited views-selftest-liberty-missing
+
+views-selftest-lef-moved: $(VIEWS_SELFTEST)/moved_pin.lef
+	$(call views_case,$@,FAIL pin $$(cat $<.pin | sed 's/[][]/./g'): DEF,$(call lef_command,lef_tile,$<,$(VIEWS_TILE_DEF),,$(VIEWS_TILE_OBS_LAYERS),,$(VIEWS_TILE_OPEN_LAYERS)))
+
+views-selftest-lef-missing:
+	$(call views_case,$@,cannot run: .*absent.def,$(call lef_command,lef_tile,$(VIEWS_TILE_LEF),$(VIEWS_SELFTEST)/absent.def,,$(VIEWS_TILE_OBS_LAYERS),,$(VIEWS_TILE_OPEN_LAYERS)))
+
+views-selftest-liberty-edited: VIEWS_CORNERS = ss
+views-selftest-liberty-edited: $(VIEWS_SELFTEST)/edited_arc_ss.lib
+	$(call views_case,$@,^  $$(cat $<.pin | sed 's/[][]/./g') *ss *setup .* FAIL,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SDC),$(VIEWS_SELFTEST)/edited_arc_%.lib,,,$(VIEWS_SELFTEST)/liberty_edited,$(VIEWS_TILE_TOLERANCE)))
+
+views-selftest-liberty-missing: VIEWS_CORNERS = ss
+views-selftest-liberty-missing:
+	$(call views_case,$@,cannot run: .*missing input .*absent_ss.lib,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SDC),$(VIEWS_SELFTEST)/absent_%.lib,,,$(VIEWS_SELFTEST)/liberty_missing,$(VIEWS_TILE_TOLERANCE)))
+
+VIEWS_SELFTEST_CASES := lef-moved lef-missing liberty-edited liberty-missing
+
+views-selftest:
+	@mkdir -p $(VIEWS_SELFTEST)
+	@rm -f $(VIEWS_SELFTEST)/*.verdict
+	@for case in $(VIEWS_SELFTEST_CASES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-selftest-$$case \
+	    || echo wrong > $(VIEWS_SELFTEST)/views-selftest-$$case.verdict; \
+	done
+	@right=$$(cat $(VIEWS_SELFTEST)/*.verdict | grep -c '^right' || true); \
+	wrong=$$(cat $(VIEWS_SELFTEST)/*.verdict | grep -c -v '^right' || true); \
+	echo "views-selftest: $$right passed, $$wrong failed"; \
+	test $$wrong -eq 0
