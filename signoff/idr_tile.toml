@@ -31,10 +31,11 @@ sdc  = ["constraints/idr_tile_shift.sdc"]
 name   = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# SRAM clock to output with its derate, then the top's feeder multiplexer
+# SRAM clock to output with its derate, then the top's feeder multiplexer;
+# at least a reader's header register and its inverter at FF
 [[timing.port]]
 name     = "fd_*"
-input_ns = [0.0, 0.28]
+input_ns = [0.02, 0.28]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
