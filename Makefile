@@ -189,6 +189,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include tools/reset.mk
 include tb/scan/scan.mk
+include model/protocol/model.mk
 
 # ============================================================================
 # Integration
