@@ -74,9 +74,9 @@ that covers each finding, and results are recorded in runs/.
      - A restart marker is added at a reserved configuration address. After
        reset each receiver discards words until its marker, and the fitters
        send it on all links ahead of the same event.
-     - Bench run test=reset, at the minimum reset length in mid-traffic, with
-       the marker at edge 1. Resets from a random start are covered by the
-       gate-level runs.
+     - Bench run test=reset, with minimum resets while every link is inside
+       an event, markers at edges 0 and 1, and the design started from a
+       random state. The sign-off gate-level runs repeat every bench run.
    * - DR-06
      - Links that send 256-candidate events back to back deliver one event
        every 256 cycles, while each event costs its reader the own and band
@@ -106,7 +106,7 @@ that covers each finding, and results are recorded in runs/.
      - Every clock gate is forced open while its local reset is active. The
        minimum reset length is three cycles.
      - Sign-off gate-level runs of every bench run from random and all-ones
-       starts. The four-state reset simulation is open.
+       starts, and the four-state reset check (make reset-check).
    * - DR-09
      - ID 9 arrives in the band, then ID 4, then ID 9 outside the band. The
        bank holds two words for three inputs, and the neighbour tile still
@@ -287,3 +287,32 @@ that judges them.
      - note
      - Section 9 gives the top's cell area from the placement run.
      - Top placement record.
+
+4. Bank protocol models
+=======================
+
+The bank protocol was model-checked in a message model and a cycle model of
+the RTL's receiver, bank and reader pipeline (*Indigobird-DR bank protocol
+models*, ``make model``). No counterexample was a fault of the RTL. The
+points that the models had to decide are now rules of the specification,
+and the one that changed its wording is listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - PM-1
+     - A band reader whose band part is empty or dropped sends its end
+       header without waiting for reader k+1's own part, while section 3.2,
+       step 4, said that it always waits.
+     - low
+     - The specification now limits the wait to a non-empty band part. The
+       end header uses no SRAM read, so no port collision can follow.
+     - Cycle model ``pipeline`` (one request per SRAM port a cycle). A bench
+       run for it is open, because the bench already holds the twelve runs
+       that the sign-off command accepts.

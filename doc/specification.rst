@@ -18,7 +18,7 @@ The block is built on ASAP7 at 1.35 GHz (period 740.7 ps). It contains eight
 identical hardened tiles (``idr_tile``, instances ``u_tile0`` to ``u_tile7``)
 under the top level ``idr_top``. The top holds sixteen 256x64 SRAMs, the link
 receivers, the bank writers, the readers, the feeder multiplexers and the output
-registers. The whole block is about 270,000 placed cells at a window depth of
+registers. The whole block is about 290,000 placed cells at a window depth of
 18, the top of its range (section 8).
 
 Tile k merges sector k. Its stream is sector k's event (the own part) followed
@@ -140,8 +140,10 @@ Reader k streams event n to tile k on the feeder bus in the following order.
    and sends each candidate with ``fd_band`` low. The last own candidate
    carries ``fd_end``. A dropped event has no own part and sends no header.
 4. It waits until sector k+1 has counted event n as ended and, if that bank
-   holds event n, until reader k+1 has finished its own part of event n,
-   because both readers share the single SRAM port. This wait is contention.
+   holds event n with a non-empty band map, until reader k+1 has finished
+   its own part of event n, because both readers share the single SRAM
+   port. This wait is contention. An end header uses no SRAM read, so it
+   does not wait for reader k+1.
 5. If sector k+1's bank holds event n with a non-empty band map, it sends a
    band offset header when that snapshot's ``phi_offset`` differs from the
    band offset that tile k last received, then reads the band map in ascending
@@ -218,6 +220,42 @@ is reset and restart.
 
 Each error flag rises within four cycles of the edge that samples the word
 that causes it, and stays high until reset.
+
+3.6 Bank rules
+--------------
+
+The sharing of a sector's banks between its writer, its own reader and the
+neighbour's band reader follows the rules below, which the protocol models
+of the bank (*Indigobird-DR bank protocol models*) check for ownership,
+data, order and deadlock.
+
+1. An event's fate is decided by the pending flags of its bank in the cycle
+   of its first word at the receiver. A bank whose last read is sampled in
+   that cycle is still busy, so the event is dropped.
+2. The own reader's release reaches the band reader one cycle ahead of the
+   bank's pending flag, so the first band read reaches the SRAM in the cycle
+   after the last own read, with no idle cycle and no overlap.
+3. The band permission is held per bank, not per event. A bank cannot start
+   a new event while its band pending flag is set.
+4. A stored event whose own part is empty still sends its windows and own
+   offset headers when the snapshot differs, and releases the bank one cycle
+   after the part is found empty.
+5. The band decision uses registered copies of the neighbour's count, tags
+   and band map, all loaded at the same edge, one cycle after the
+   neighbour's bank was active.
+6. Reset clears the tags (to 0) and the pending flags only. Maps, groups and
+   SRAM words keep stale contents. Events 0 and 1 after reset always find
+   their banks free and are stored, so a tag of 0 left by reset never
+   stands for event 1, and each event start clears its map before any read.
+7. A restart marker restarts its own receiver only. A link that has not
+   restarted holds no other link, and the readers that need its sector
+   wait.
+8. A repeated ID rewrites the band bit, so an event whose only band
+   candidate is repeated outside the band has an empty band part and is
+   closed by an end header.
+9. A reset returns every control register to its reset value at once, so a
+   reset in mid-traffic leaves the same state as a reset between runs,
+   apart from SRAM words and maps.
 
 4. Reset and restart
 ====================
@@ -388,9 +426,13 @@ Block, 8 tiles and top       193,987      213,163      209,987
 The W = 8 and W = 16 tile counts come from trial runs of the same RTL, and the
 W = 18 count from the flow's synthesis, which keeps every register. The
 requirements estimate 310,000 placed cells, which assumed about 1,600 cells a
-window entry. Since an entry costs about 300, the block stays near 270,000
-placed cells even at the top of the range, so W is set to 18 and the planned
-size is stated as measured. No logic is added and none is cut to reach a size.
+window entry. Since an entry costs about 300, the block stays below that even
+at the top of the range, so W is set to 18 and the planned size is stated as
+measured. Synthesis now gives 226,701 cells (8 x 19,302 and 72,285), and scan,
+cloning, the clock trees and timing repair bring the routed block to about
+290,000 (8 x 22,519 in the tiles and 108,308 at the top in the routed layout
+of the 2:1 outline).
+No logic is added and none is cut to reach a size.
 
 9. Floorplan
 ============
@@ -416,9 +458,11 @@ the M4 pitch (0.048 um), and the width follows from the area in steps of
 0.432 um: the tile is 57.456 um wide (5,212 um2).
 
 Each logic band holds the link stages, receivers, bank maps, readers and
-feeder multiplexers of four sectors. The bands keep their width of 20.5 um,
-because the top's placement density is judged at placement (runs record of
-the top placement) and does not call for more. A sector's two banks (2 x 42 um
+feeder multiplexers of four sectors. The bands keep their width of 20.5 um.
+At placement the top's own cells take about 15,000 um2, half of the
+31,500 um2 that the tiles, SRAMs and their halos leave free, and global
+routing finds no overflow that lacks free tracks (record of the 2:1 outline
+in the runs). A sector's two banks (2 x 42 um
 and a gap of 2.16 um) stack beside its 90.72 um tile row.
 
 The placement of the tiles and banks is given in the next table (lower-left

@@ -28,4 +28,14 @@ route-1 top             route     +34.7     0          +5.7      0          0   
 signoff-1 top           sign-off  +39.4     0          +5.0      0          597   16,717       top_route.rst
 route-2 top (5.4 grid)  route     +34.8     0          +1.1      0          n/a   n/a          top_route.rst
 signoff-2 top (checks)  sign-off  +27.6     0          +0.2      0          n/a   n/a          top_route.rst
+place-3 tile (2:1)      placement +31.9     0          +1.4      0          n/a   3,488        outline_2to1.rst
+route-2 tile (2:1)      route     +23.4     0          +10.2     0          0     3,649        outline_2to1.rst
+place-3 top (2:1)       placement +2.9      0          -3.8      33 edges   n/a   n/a          outline_2to1.rst
+route-3 top (2:1)       route     -22.4     -22.4      +10.6     0          0     n/a          outline_2to1.rst
+route-4 top (skew)      route     +21.9     0          +10.4     0          0     n/a          outline_2to1.rst
+flat-1 (2:1)            flat      +2.9      0          +10.2     n/a        n/a   n/a          outline_2to1.rst
+route-3 tile (fd min)   route     +16.9     0          +8.5      0          0     3,644        outline_2to1.rst
+place-4 top (fd min)    placement -3.4      -3.4       -2.1      48 edges   n/a   n/a          outline_2to1.rst
+route-5 top (fd min)    route     +23.6     0          +10.7     0          0     n/a          outline_2to1.rst
+flat-2 (fd min)         flat      +15.7     0          +8.5      n/a        n/a   n/a          outline_2to1.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================
