@@ -35,8 +35,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Vias above M5 need wider cut pitches than the generator's default arrays, or
 # the V6 and V8 spacing rules fail. A stack from M5 to M8 leaves an M6 piece
 # as tall as its cut array, and M6 allows at most 0.64 um across its
-# direction (M6.W.2): five rows of cuts keep the piece to 0.51 um.
-set stack_rows 5
+# direction (M6.W.2): six rows of cuts keep the piece to 0.624 um. Five rows
+# (0.51 um) left 2.04% of drop at the node where a tile's current enters.
+set stack_rows 6
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
