@@ -5,61 +5,258 @@ Indigobird-DR integration notes
 1. Block
 ========
 
-Indigobird-DR is delivered as one hardened block, ``idr_top``, of 190.836 by
-455.760 um. It contains eight hardened tiles and sixteen SRAM macros, and it
-is timed and signed off with the tiles' own views. The ports are listed in the
-interface document, and their edges and rows in the specification, section 9.
+Indigobird-DR is delivered as one hardened block, ``idr_top``, with eight
+hardened tiles and sixteen SRAM macros inside. It runs on one clock at
+1.35 GHz (740.7 ps) and is timed and signed off with the tiles' own views.
+The ports and their behaviour are given in *Indigobird-DR interface*, and
+the floorplan in *Indigobird-DR track-duplicate merger*, section 9.
 
-2. Clock and reset
-==================
+Figures in these notes name the run that made them, as a make target and
+the report it writes under ``build/``. All of them were measured on the
+release layout (*Indigobird-DR release 1.0*), whose sign-off runs are the
+whole runs ``build/signoff/idr_tile`` and ``build/signoff/idr_top`` of
+``make signoff``.
 
-``clk`` enters beside the southwest corner, where the chip's clock spine ends.
-The block's insertion delay and skew are measured flat through the hierarchy,
-from ``clk`` to every register and SRAM clock pin, and are at most 650 ps and
-120 ps. The chip balances the block with its neighbours by that insertion
-delay. ``rst_n`` is synchronous and active low, enters beside ``clk``, and must
-be held low for at least three edges.
+2. Outline and pins
+===================
 
-3. Port timing
+The die is 204.660 um wide and 412.560 um tall (2.02:1), and the abstract
+has the same size (``make views-lef-top``, ``build/views_checks/lef_top.log``).
+The abstract obstructs M1 to M9 over the whole die, so the chip routes
+nothing across the block.
+
+The signal pins stand on the edges in the next table. Every signal pin of
+the abstract was found with the same layer and rectangle as in the routed
+DEF, and at its floorplan position (same run).
+
+=========================================== ======= ======= =======
+Pins                                        Count   Edge    Layer
+=========================================== ======= ======= =======
+``fit<k>_*`` link inputs                    600     west    M6
+``scan_in[39:0]``, ``scan_en``              41      west    M6
+``vtx<k>_*`` link outputs                   608     east    M6
+``err_*`` error flags                       24      east    M6
+``scan_out[39:0]``                          40      east    M6
+``clk``, ``rst_n``                          2       south   M5
+=========================================== ======= ======= =======
+
+Links k and 7-k share the pin row of tile k, and ``clk`` and ``rst_n`` enter
+beside the southwest corner, at x = 20.892 and 22.908 um on M5.
+
+3. Clock
+========
+
+``clk`` is driven by the chip's clock spine, which ends in a clock buffer at
+the pin (BUFx4_ASAP7_75t_R in the constraints). Insertion delay and skew
+were measured flat through the hierarchy, from ``clk`` to every register and
+SRAM clock pin, and are given in the next table. The chip balances the block
+with its neighbours by this insertion delay. The limits are 650 ps of
+insertion and 120 ps of skew.
+
+======= ============ ============ ============
+Corner  Least (ps)   Most (ps)    Skew (ps)
+======= ============ ============ ============
+SS      350.7        418.9        68.2
+TT      268.0        321.7        53.7
+FF      221.6        269.8        48.2
+======= ============ ============ ============
+
+``make check-clock-flat``, ``build/checks/clock_flat.log``. The shift mode
+gives the same figures. The latest sinks are in tiles 3 and 7, whose clock
+pins carry two more buffers for the band reads that cross the die.
+
+4. Port timing
 ==============
 
-Port budgets count from the mean clock arrival at the block's port registers.
-The chip is expected to meet the budgets in the next table.
+Port budgets count from the mean clock arrival at the block's registers. The
+chip must meet the budgets in the next table, with the driver and load that
+the block was timed with.
 
 ================== ============== ========== =============================
 Ports              Max            Min        Driver and load
 ================== ============== ========== =============================
 ``fit*`` in        330 ps         0 ps       BUFx2_ASAP7_75t_R
+``rst_n`` in       330 ps         0 ps       BUFx2_ASAP7_75t_R
 ``vtx*`` out       300 ps         0 ps       5 fF
 ``err_*`` out      300 ps         0 ps       5 fF
-``rst_n`` in       330 ps         0 ps       BUFx2_ASAP7_75t_R
 ``scan_in`` in     30% of period  0 ps       BUFx2_ASAP7_75t_R
 ``scan_out`` out   30% of period  0 ps       5 fF
 ``scan_en`` in     20% of period  0 ps       BUFx2_ASAP7_75t_R
 ================== ============== ========== =============================
 
-4. Power
+The margin left inside the block against these budgets is given in the next
+table, as the worst slack of each port group, setup at SS and hold at FF in
+the functional mode. It comes from the flat block with every tile as its
+routed netlist, timed with the constraints of the timing models, that is
+without the driving cells and the 5% derates.
+
+================== =============== ===============
+Ports              Setup at SS     Hold at FF
+================== =============== ===============
+``fit*`` in        +146.0 ps       +30.2 ps
+``rst_n`` in       +160.7 ps       +59.2 ps
+``vtx*`` out       +107.5 ps       +53.9 ps
+``err_*`` out      +184.5 ps       +68.3 ps
+``scan_in`` in     +137.4 ps       +45.7 ps
+``scan_out`` out   +134.5 ps       +57.7 ps
+================== =============== ===============
+
+``make views-liberty-top``, ``build/views_checks/liberty_top.log`` (column
+flat slack).
+
+The Liberty models of the block at SS and FF agree with the flat timing of
+the same paths within 1.9 ps on all 5,256 arcs, against a tolerance of
+3 ps (same run). ``scan_en`` is held low in the functional mode and is left
+out of the table. Its budget is met in the shift mode, which the sign-off
+timing judges.
+
+5. Reset
 ========
 
-The block carries power on M8 and M9 straps of 1.6 um at a 10.8 um pitch, and
-these straps are its supply pins. For static IR analysis each SRAM is taken at
-4 mW, which is its power when read every cycle. The chip is assumed to feed
-each rail from bumps on a 50 um pitch, each bump reaching the M9 straps under
-its 16 um pad at several points. The block's 3% static drop limit is shared
-as 1% inside a tile and 2% at the top.
+``rst_n`` is synchronous and active low. It is registered once in the top
+beside the southwest corner and once more at each tile's input, and must be
+held low for at least three consecutive rising edges of ``clk``. From the
+second rising edge that samples it low, every ``vtx<k>_slot``,
+``vtx<k>_valid`` and ``vtx<k>_last`` and every error flag is low. SRAM
+contents are not reset. After reset each link is ignored until the fitter
+sends its restart marker, and the event after the marker is event 0
+(*Indigobird-DR interface*, section 8).
 
-5. Test
+6. Error flags and recovery
+===========================
+
+The error flags are listed in the next table. Each flag bit belongs to one
+sector, rises within four cycles of the word that causes it, and stays high
+until reset.
+
+=================== ====================================== =================
+Flag                Cause                                  Recovery
+=================== ====================================== =================
+``err_overflow[k]`` An event finds its bank busy and is    None needed, the
+                    dropped whole                          sectors stay
+                                                           aligned
+``err_repeat[k]``   A track ID repeats within one event    None needed
+``err_stall[k]``    A reader waits 4,096 cycles on sector  Reset and restart
+                    k, a second restart marker, or sector
+                    k runs 2,048 events ahead
+=================== ====================================== =================
+
+A stall spreads round the ring of sectors, so several ``err_stall`` bits
+can follow the first one (*Indigobird-DR interface*, sections 6 and 10).
+
+7. Supply and power
+===================
+
+7.1 Supply pins
+---------------
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide, with the
+straps of each rail every 5.4 um: 76 M8 shapes and 37 M9 shapes of ``VDD``,
+and 76 M8 shapes and 38 M9 shapes of ``VSS`` (``make views-lef-top``,
+``build/views_checks/lef_top.log``). M9 runs the full height and M8 the full
+width. The tile's own supply pins are ten M5 straps a rail, which the top
+reaches by via stacks of six rows of cuts.
+
+7.2 Bumps and IR drop
+---------------------
+
+The static IR figures assume bumps on a 50 um square grid for each rail,
+``VDD`` at (12.5 + 50 i, 12.5 + 50 j) um and ``VSS`` offset by 25 um in x and
+y. Every bump has a 16 um pad that feeds each M9 strap of its rail under it
+at five points 4 um apart. These feed points are the power sources of the
+top's sign-off configuration. For the IR analysis each SRAM is taken at
+4 mW, its power when read every cycle.
+
+The block's 3% static drop limit is shared as 1% inside a tile and 2% at the
+top. The measured drops are given in the next table.
+
+======= =========== =========== ===========
+Rail    Tile        Top         Sum
+======= =========== =========== ===========
+VDD     0.411%      1.796%      2.207%
+VSS     0.476%      1.995%      2.471%
+======= =========== =========== ===========
+
+The figures come from the whole sign-off runs ``build/signoff/idr_tile`` and
+``build/signoff/idr_top`` of ``make signoff`` (``report.json``). Both rails
+are within the block's 3% and each level within its share, the top's
+``VSS`` with little margin. The worst point of each rail is the node where
+the check draws a tile's whole current, while the top's own cells beside the
+tiles see at most 0.9%.
+
+7.3 Power
+---------
+
+The block's power on the workload test at TT, with the activity of its
+gate-level runs, is given in the next table. SRAM figures rest on the
+macro's typical-only view and are estimates.
+
+================================== ===============
+Figure                             Value at TT
+================================== ===============
+Dynamic (internal and switching)   184.9 mW
+Leakage                            2.56 mW
+Total                              187.5 mW
+SRAMs within the total (est.)      60.2 mW
+Density over the die               2,221 mW/mm2
+================================== ===============
+
+``make views-power``, ``build/views_checks/power.rpt``. The same run gave
+166.2 mW at SS and 224.9 mW at FF. The levels, flavours and corners are
+given in the runs record *Block power*.
+
+7.4 Threshold flavours
+----------------------
+
+SLVT cells make up 8.7% of the block's standard cells (24,976 of 288,436)
+and 0.41 mW of their 0.51 mW leakage at TT, against a limit of 28% (same
+run).
+
+8. Test
 =======
 
-Every flip-flop is a scan flip-flop. The block has 40 chains, four in each
-tile and eight of the top's own flip-flops, from ``scan_in[i]`` to
-``scan_out[i]``. Shift runs at 5 ns with ``scan_en`` high. The chains may
-invert, because the kit's scan flip-flop has only an inverted output.
+Every flip-flop is a scan flip-flop. The block has 40 chains from
+``scan_in[i]`` to ``scan_out[i]``, and shift runs at 5 ns (200 MHz) with
+``scan_en`` high. The port order and lengths are given in the next table.
 
-6. Views
+=============== ==================== ============ ====================
+Chains          Flip-flops a chain   Inverting    Location
+=============== ==================== ============ ====================
+0 to 31         1,216                none         tile k, bits 4k to
+                                                  4k+3
+32 to 38        2,743                yes          top
+39              2,744                none         top
+=============== ==================== ============ ====================
+
+``make check-scan-shift`` and ``make scan-sim-top`` (``build/checks/scan_shift.log``,
+``build/scan_sim/top/scan.log``), which shifts every chain of the routed
+netlists in simulation.
+An inverting chain delivers the complement of the bit shifted in, because
+the kit's scan flip-flop has only an inverted output.
+
+9. Views
 ========
 
-``make`` builds the hand-off views of the block into ``build/idr_top/views/``:
-GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist,
-SPEF per corner and SDC per mode. Figures that rest on the SRAM's
-typical-only Liberty view are estimates.
+``make handoff`` builds the hand-off views into ``build/idr_top/views/``:
+GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC
+per mode. The next table gives the checks of the views and their results on
+the release layout.
+
+========================== ============================================ ========
+Target                     Judges                                       Result
+========================== ============================================ ========
+``views-lef-tile``         Tile abstract against its routed and         PASS
+                           floorplan DEF
+``views-lef-top``          Top abstract against its routed and          PASS
+                           floorplan DEF, with supply pins on M8 and M9
+``views-liberty-tile``     Tile models against the tile's own routed    PASS
+                           timing, within 1.5 ps (worst 0.51 ps)
+``views-liberty-top``      Top models against the flat block, within    PASS
+                           3 ps (worst 1.89 ps)
+``views-selftest``         Each check on planted bad views              PASS
+========================== ============================================ ========
+
+The tile's models are judged with the timer that wrote them. OpenSTA times
+one AO32x1_ASAP7_75t_R cell on the ``fd_end`` and ``fd_header`` paths 3.6 ps
+faster, so with OpenSTA the tile's models read up to 3.7 ps pessimistic on
+those two ports.

@@ -518,9 +518,9 @@ centred on the edge, so that ``fd_data[i]`` and ``res_data[i]`` stand at the
 same height. Clock, reset and scan pins are at the middle of the south edge.
 Tiles route on M1 to M5 with their supply grid on M1 to M5 and supply pins on
 M5. The top routes signals on M1 to M7 and carries power on M8 and M9, which
-reach the tiles' M5 pins and the SRAM supply pins through via stacks of five
-rows of cuts, so that their M6 pieces stay within the 0.64 um maximum width
-of M6.
+reach the tiles' M5 pins and the SRAM supply pins through via stacks of six
+rows of cuts, so that their M6 pieces (0.624 um) stay within the 0.64 um
+maximum width of M6.
 
 10. Tile port budgets
 =====================

@@ -38,4 +38,8 @@ route-3 tile (fd min)   route     +16.9     0          +8.5      0          0   
 place-4 top (fd min)    placement -3.4      -3.4       -2.1      48 edges   n/a   n/a          outline_2to1.rst
 route-5 top (fd min)    route     +23.6     0          +10.7     0          0     n/a          outline_2to1.rst
 flat-2 (fd min)         flat      +15.7     0          +8.5      n/a        n/a   n/a          outline_2to1.rst
+signoff-3 top (r4)      sign-off  +28.8     0          +10.4     0          0     17,095       outline_2to1.rst
+signoff-4 tile (PASS)   sign-off  +25.8     0          +8.3      0          0     3,644        outline_2to1.rst
+signoff-4 top (ir)      sign-off  +28.8     0          +10.4     0          0     17,095       outline_2to1.rst
+ir-1 top (six rows)     sign-off  n/a       n/a        n/a       n/a        0     n/a          outline_2to1.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

@@ -95,7 +95,7 @@ libraries drop and counts its instances in the final netlists.
 
 The M5 to M8 stacks of the supply grid left M6 pieces 1.5 um across, against
 the 0.64 um maximum of rule M6.W.2 (597 markers in the last whole run of the
-2.37:1 layout). The stacks now keep five rows of cuts, and the floorplan of
+2.37:1 layout). The stacks then kept five rows of cuts, and the floorplan of
 the new top has no M6 supply piece wider than 0.51 um. The next table gives
 the whole sign-off run of the top on this layout (``idr_top_r4``, before the
 M8 supply pins were added, which left the cells and wires unchanged).
@@ -122,7 +122,38 @@ rule M6.W.2 had nothing left to cover, and the tile had no whole run of its
 own on that GDS. The record check was open because the top had no row in
 ``runs/signoff.csv`` yet. The deck ran on 177 of the die's 882 windows.
 
-5. Not checked
+5. Static drop with the tiles' power
+====================================
+
+The first ``make signoff`` on a clean checkout (commit ``5b411c5``) gave
+SIGNOFF PASS for the tile and SIGNOFF FAIL for the top, on static drop
+alone. Once the tile's own whole run stood beside it, the top's check drew
+each tile's whole current (15.6 mA) at one node of its supply net, which the
+run ``idr_top_r4`` without a tile run had not done. The worst node was that
+of tile 3, behind the five-row stacks. The top's own cells beside tile 3 saw
+at most 0.9% there.
+
+::
+
+  ir  drop/VDD: 1.85 % (at most 2), 12.9 mV at u_tile6 (136.968, 257.04)
+  ir  drop/VSS: 2.0389 % (at most 2), 14.3 mV at u_tile3 (67.392, 54)
+
+Six rows of cuts keep the M6 pieces of the stacks to 0.624 um, still within
+the 0.64 um of rule M6.W.2. A run of the ir and drc checks alone on that
+layout gave the figures in the next table. The margin on ``VSS`` is small.
+The flow then took six rows, and the next ``make signoff`` on a clean
+checkout (commit ``fdfd82d``) is the release run (runs record *Release
+sign-off*).
+
+=============================== ============= =============
+Figure                          Five rows     Six rows
+=============================== ============= =============
+Static drop, VDD                1.85%         1.80%
+Static drop, VSS                2.04%         1.995%
+M6 piece across its direction   0.51 um       0.624 um
+=============================== ============= =============
+
+6. Not checked
 ==============
 
 The DRC deck samples windows, so the 2:1 layout was judged on 177 windows of
