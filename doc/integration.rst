@@ -12,16 +12,20 @@ The ports and their behaviour are given in *Indigobird-DR interface*, and
 the floorplan in *Indigobird-DR track-duplicate merger*, section 9.
 
 Figures in these notes name the run that made them, as a make target and
-the report it writes under ``build/``. All of them were measured on the
-release layout (*Indigobird-DR release 1.0*), whose sign-off runs are the
-whole runs ``build/signoff/idr_tile`` and ``build/signoff/idr_top`` of
-``make signoff``.
+the report it writes under ``build/``. The clock, drop and scan figures were
+measured on the release layout (*Indigobird-DR release 1.0*), whose sign-off
+runs are the whole runs ``build/signoff/idr_tile`` and
+``build/signoff/idr_top`` of ``make signoff``. Figures marked *(layout of
+5b411c5)* come from the layout of the previous clean run, which differs from
+the release layout only in the rows of cuts of the top's supply stacks and
+in the routing that followed. They were not measured again.
 
 2. Outline and pins
 ===================
 
 The die is 204.660 um wide and 412.560 um tall (2.02:1), and the abstract
-has the same size (``make views-lef-top``, ``build/views_checks/lef_top.log``).
+has the same size (``make views-lef-top``, ``build/views_checks/lef_top.log``,
+*layout of 5b411c5*).
 The abstract obstructs M1 to M9 over the whole die, so the chip routes
 nothing across the block.
 
@@ -56,9 +60,9 @@ insertion and 120 ps of skew.
 ======= ============ ============ ============
 Corner  Least (ps)   Most (ps)    Skew (ps)
 ======= ============ ============ ============
-SS      350.7        418.9        68.2
-TT      268.0        321.7        53.7
-FF      221.6        269.8        48.2
+SS      349.3        417.9        68.6
+TT      266.6        320.1        53.5
+FF      220.1        268.4        48.3
 ======= ============ ============ ============
 
 ``make check-clock-flat``, ``build/checks/clock_flat.log``. The shift mode
@@ -102,11 +106,11 @@ Ports              Setup at SS     Hold at FF
 ================== =============== ===============
 
 ``make views-liberty-top``, ``build/views_checks/liberty_top.log`` (column
-flat slack).
+flat slack), *(layout of 5b411c5)*.
 
 The Liberty models of the block at SS and FF agree with the flat timing of
 the same paths within 1.9 ps on all 5,256 arcs, against a tolerance of
-3 ps (same run). ``scan_en`` is held low in the functional mode and is left
+3 ps (same run, *layout of 5b411c5*). ``scan_en`` is held low in the functional mode and is left
 out of the table. Its budget is met in the shift mode, which the sign-off
 timing judges.
 
@@ -153,7 +157,7 @@ can follow the first one (*Indigobird-DR interface*, sections 6 and 10).
 The block's supply pins are its M8 and M9 straps, 1.6 um wide, with the
 straps of each rail every 5.4 um: 76 M8 shapes and 37 M9 shapes of ``VDD``,
 and 76 M8 shapes and 38 M9 shapes of ``VSS`` (``make views-lef-top``,
-``build/views_checks/lef_top.log``). M9 runs the full height and M8 the full
+``build/views_checks/lef_top.log``, *layout of 5b411c5*). M9 runs the full height and M8 the full
 width. The tile's own supply pins are ten M5 straps a rail, which the top
 reaches by via stacks of six rows of cuts.
 
@@ -201,7 +205,8 @@ SRAMs within the total (est.)      60.2 mW
 Density over the die               2,221 mW/mm2
 ================================== ===============
 
-``make views-power``, ``build/views_checks/power.rpt``. The same run gave
+``make views-power``, ``build/views_checks/power.rpt``, *(layout of
+5b411c5)*. The same run gave
 166.2 mW at SS and 224.9 mW at FF. The levels, flavours and corners are
 given in the runs record *Block power*.
 
@@ -210,7 +215,7 @@ given in the runs record *Block power*.
 
 SLVT cells make up 8.7% of the block's standard cells (24,976 of 288,436)
 and 0.41 mW of their 0.51 mW leakage at TT, against a limit of 28% (same
-run).
+run, *layout of 5b411c5*).
 
 8. Test
 =======
@@ -240,7 +245,7 @@ the kit's scan flip-flop has only an inverted output.
 ``make handoff`` builds the hand-off views into ``build/idr_top/views/``:
 GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC
 per mode. The next table gives the checks of the views and their results on
-the release layout.
+the layout of 5b411c5. They were not run again on the release layout.
 
 ========================== ============================================ ========
 Target                     Judges                                       Result

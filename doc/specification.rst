@@ -18,7 +18,7 @@ The block is built on ASAP7 at 1.35 GHz (period 740.7 ps). It contains eight
 identical hardened tiles (``idr_tile``, instances ``u_tile0`` to ``u_tile7``)
 under the top level ``idr_top``. The top holds sixteen 256x64 SRAMs, the link
 receivers, the bank writers, the readers, the feeder multiplexers and the output
-registers. The whole block is about 290,000 placed cells at a window depth of
+registers. The whole block is about 284,000 placed cells at a window depth of
 18, the top of its range (section 8).
 
 Tile k merges sector k. Its stream is sector k's event (the own part) followed
@@ -430,8 +430,8 @@ window entry. Since an entry costs about 300, the block stays below that even
 at the top of the range, so W is set to 18 and the planned size is stated as
 measured. Synthesis now gives 226,701 cells (8 x 19,302 and 72,285), and scan,
 cloning, the clock trees and timing repair bring the routed block to about
-290,000 (8 x 22,519 in the tiles and 108,308 at the top in the routed layout
-of the 2:1 outline).
+284,000 (8 x 22,519 in the tiles and 103,622 at the top in the release
+layout).
 No logic is added and none is cut to reach a size.
 
 9. Floorplan

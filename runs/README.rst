@@ -42,4 +42,7 @@ signoff-3 top (r4)      sign-off  +28.8     0          +10.4     0          0   
 signoff-4 tile (PASS)   sign-off  +25.8     0          +8.3      0          0     3,644        outline_2to1.rst
 signoff-4 top (ir)      sign-off  +28.8     0          +10.4     0          0     17,095       outline_2to1.rst
 ir-1 top (six rows)     sign-off  n/a       n/a        n/a       n/a        0     n/a          outline_2to1.rst
+signoff-5 tile (PASS)   sign-off  +25.8     0          +8.3      0          0     3,644        release.rst
+signoff-5 top (PASS)    sign-off  +30.4     0          +2.9      0          0     16,696       release.rst
+flat-3 (release)        flat      +16.9     0          +2.9      n/a        n/a   n/a          release.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

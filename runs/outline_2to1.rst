@@ -143,7 +143,21 @@ the 0.64 um of rule M6.W.2. A run of the ir and drc checks alone on that
 layout gave the figures in the next table. The margin on ``VSS`` is small.
 The flow then took six rows, and the next ``make signoff`` on a clean
 checkout (commit ``fdfd82d``) is the release run (runs record *Release
-sign-off*).
+sign-off*). The new grid moved the routing, and the release layout holds
+less hold margin at FF than the five-row one, as the next table shows.
+
+=============================== ============= =============
+Figure                          Five rows     Six rows
+=============================== ============= =============
+Top setup at SS, sign-off       +28.8 ps      +30.4 ps
+Top hold at FF, sign-off        +10.4 ps      +2.9 ps
+Flat setup at SS                +15.7 ps      +16.9 ps
+Flat hold at FF                 +8.5 ps       +2.9 ps
+=============================== ============= =============
+
+The worst hold path of the release layout ends at a link input register of
+the top (``g_sector[0].u_stage1.out_data[40]``). The flow's ECO read +9.1 ps
+there with its own extraction, so the ECO's 6 ps target did not act on it.
 
 =============================== ============= =============
 Figure                          Five rows     Six rows

@@ -5,9 +5,10 @@ Block power
 1. Run
 ======
 
-The power of the whole block was computed on the release layout, the 2:1
-outline built by ``make signoff`` on a clean checkout of commit
-``5b411c5``. The top's routed netlist and each of the eight tiles as its own
+The power of the whole block was computed on the 2:1 layout built by
+``make signoff`` on a clean checkout of commit ``5b411c5``, which has five
+rows of cuts in the top's supply stacks. The release layout (six rows) was
+not run again. The top's routed netlist and each of the eight tiles as its own
 routed netlist were read flat with their extracted parasitics, the
 functional constraints and the libraries of the corner. The figures come
 from ``scripts/power.tcl`` with the settings of ``make views-power``, at TT,
