@@ -77,12 +77,16 @@ $(TOP_PD)/route/idr_top.odb: $(TOP_PD)/route/inputs.sha1
 	@grep -h 'GRT-9010\|GRT-9011\|overflow' $(@D)/route.log | tail -3
 
 # The ECO stage takes the last repairs on the routed top, and may change
-# nothing. Its database is the final one.
+# nothing. Its database is the final one. Hold is repaired at FF and setup
+# at SS, each corner in a session of its own, and FF is timed again last.
 $(TOP_PD)/eco/inputs.sha1: $(TOP_PD)/route/idr_top.odb FORCE
 	$(call stamp,$< flow/idr_top/eco.tcl $(TOP_COMMON),$(TOP_SETTINGS))
 
 $(TOP_PD)/eco/idr_top.odb: $(TOP_PD)/eco/inputs.sha1
-	$(call top_run,eco,$(@D)/eco.log)
+	@rm -f $(@D)/idr_top.summary
+	$(call top_run,eco,$(@D)/eco_hold.log,TOP_ECO_STEP=hold)
+	$(call top_run,eco,$(@D)/eco_setup.log,TOP_ECO_STEP=setup)
+	$(call top_run,eco,$(@D)/eco_check.log,TOP_ECO_STEP=check)
 	@cat $(@D)/idr_top.summary
 
 TOP_FINAL_STAGE := eco

@@ -2,22 +2,45 @@
 # eco.tcl : last timing repairs on the routed top
 # ----------------------------------------------------------------------------
 
-set previous_stage route
+# Three sessions, one corner each, as the sign-off timing runs: hold repair
+# at FF, setup repair at SS, and a last look at FF. With both corners in one
+# session the port budgets take one reference pin for both, which sat 5 ps
+# late at FF and hid that much of the hold miss on the input ports.
+set eco_step $::env(TOP_ECO_STEP)
+set eco_steps {
+  hold  {previous route     corner ff output eco/hold}
+  setup {previous eco/hold  corner ss output eco}
+  check {previous eco       corner ff output ""}
+}
+if {![dict exists $eco_steps $eco_step]} {
+  error "eco: unknown step $eco_step"
+}
+set previous_stage [dict get $eco_steps $eco_step previous]
+set corners [list [dict get $eco_steps $eco_step corner]]
+set output_stage [dict get $eco_steps $eco_step output]
 set clock_tree_built 1
 set shift_mode 1
+set defer_constraints 1
 source [file join [file dirname [info script]] setup.tcl]
 
 # ============================================================================
 # Timing on extracted wires
 # ============================================================================
 
-# The kit has one set of extraction rules, which serves every corner.
-define_process_corner -ext_model_index 0 X
-file mkdir $build_dir/eco
+# The router's own extraction read 4 ps more hold at FF than the sign-off
+# parasitics on the same layout, so OpenRCX extracts the wires here with the
+# sign-off rules and cut resistances.
+set eco_dir $build_dir/eco/work_$eco_step
+file mkdir $eco_dir
 
-proc extract_for_timing {spef} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
+proc extract_for_timing {} {
+  set def  $::eco_dir/$::design.def
+  set spef $::eco_dir/$::design.spef
+  write_def $def
+  exec env FLOW_HOME=$::env(FLOW_HOME) EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    EXTRACT_LEFS=[list $::sram_lef $::env(TOP_TILE_LEF)] \
+    openroad -no_init -no_splash -threads $::env(TOP_THREADS) -exit \
+    [file join $::flow_lib extract.tcl] > $::eco_dir/extract.log 2>@1
   read_spef $spef
 }
 
@@ -31,13 +54,19 @@ proc worst_slacks {} {
   list $setup $hold
 }
 
+# The constraints go in after the parasitics, so that the port budgets count
+# from the extracted tree, and the parasitics again after them, because the
+# output loads that they set are timed wrongly until the wires are read anew.
+extract_for_timing
+read_constraints $shift_mode
+read_spef $eco_dir/$design.spef
+
 # Hold must meet 6 ps on the routed top, as in the tile, so that flat timing
 # with the tiles' own wires keeps a few ps of margin.
 set hold_target 6.0
 
-extract_for_timing $build_dir/eco/$design.spef
 lassign [worst_slacks] setup_before hold_before
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts [format "eco: %s at %s, before, setup %.1f ps, hold %.1f ps" $eco_step $corners $setup_before $hold_before]
 
 # ============================================================================
 # Repair
@@ -45,7 +74,7 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 
 # Only cells that the repair adds or resizes may move: every other cell is
 # locked around legalization, so that its wires stay valid.
-proc repair_round {setup} {
+proc repair_round {step} {
   remove_fillers
   set placed {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -55,10 +84,11 @@ proc repair_round {setup} {
   }
 
   global_route -start_incremental
-  if {$setup < 0} {
+  if {$step eq "setup"} {
     repair_timing -setup -skip_pin_swap
+  } else {
+    repair_timing -hold -hold_margin [expr {$::hold_target + 2}]
   }
-  repair_timing -hold -hold_margin [expr {$::hold_target + 2}]
 
   foreach inst $placed {
     $inst setPlacementStatus LOCKED
@@ -72,7 +102,7 @@ proc repair_round {setup} {
   detailed_route \
     -bottom_routing_layer M2 \
     -top_routing_layer    M7 \
-    -output_drc           $::build_dir/eco/$::design.drc.rpt \
+    -output_drc           $::eco_dir/$::design.drc.rpt \
     -droute_end_iter      64 \
     -verbose              1
 
@@ -85,33 +115,56 @@ proc repair_round {setup} {
   check_placement
 }
 
-# Each round reroutes what it changed, and the new wires can leave a few
-# ends short again, so up to three rounds are run.
+# Hold is repaired at FF only and setup at SS only. Each round reroutes what
+# it changed, and the new wires can leave a few ends short again, so up to
+# three rounds are run.
+proc needs_repair {step setup hold} {
+  expr {$step eq "hold" ? $hold < $::hold_target : $setup < 0}
+}
+
 set rounds 0
 set violations 0
 lassign [list $setup_before $hold_before] setup hold
-while {($setup < 0 || $hold < $hold_target) && $rounds < 3} {
-  repair_round $setup
+while {$eco_step ne "check" && [needs_repair $eco_step $setup $hold] && $rounds < 3} {
+  repair_round $eco_step
   incr rounds
   set violations [detailed_route_num_drvs]
-  extract_for_timing $build_dir/eco/$design.spef
+  extract_for_timing
   lassign [worst_slacks] setup hold
-  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, router violations %d" $rounds $setup $hold $violations]
+  puts [format "eco: %s round %d, setup %.1f ps, hold %.1f ps, router violations %d" \
+    $eco_step $rounds $setup $hold $violations]
 }
 
 # ============================================================================
 # Outputs
 # ============================================================================
 
-save_stage $build_dir/eco $design
-report_stage $build_dir/eco $design eco
-
-set channel [open $build_dir/eco/$design.summary a]
-puts $channel [format "eco        before setup %.1f ps  hold %.1f ps, %d rounds" $setup_before $hold_before $rounds]
-puts $channel "router violations $violations"
-close $channel
-report_stage_timing $build_dir/eco $design
+# The setup step writes the final database and starts the summary, and the
+# last look at FF adds its corner to it.
+if {$output_stage ne ""} {
+  save_stage $build_dir/$output_stage $design
+}
+if {$eco_step eq "setup"} {
+  report_stage $build_dir/eco $design eco
+}
+if {$eco_step ne "hold"} {
+  set channel [open $build_dir/eco/$design.summary a]
+  if {$eco_step eq "setup"} {
+    puts $channel [format "eco        hold at ff  before %s" [string trim [exec cat $build_dir/eco/hold/eco.line]]]
+  }
+  puts $channel [format "eco        %-5s at %s before setup %.1f ps  hold %.1f ps, %d rounds" \
+    $eco_step $corners $setup_before $hold_before $rounds]
+  puts $channel "router violations $violations"
+  close $channel
+  report_stage_timing $build_dir/eco $design
+  file copy -force $build_dir/eco/$design.timing.rpt $build_dir/eco/$design.timing_$corners.rpt
+} else {
+  set channel [open $build_dir/eco/hold/eco.line w]
+  puts $channel [format "setup %.1f ps  hold %.1f ps, after setup %.1f ps  hold %.1f ps, %d rounds, router violations %d" \
+    $setup_before $hold_before $setup $hold $rounds $violations]
+  close $channel
+}
 
 if {$violations > 0} {
-  error "eco: $violations router violations, see $build_dir/eco/$design.drc.rpt"
+  error "eco: $violations router violations, see $eco_dir/$design.drc.rpt"
 }

@@ -82,7 +82,12 @@ proc read_constraints {with_shift} {
   set_mode func
 }
 
-read_constraints $shift_mode
+# A stage that extracts its own wires reads the constraints only once the
+# parasitics are in, because the port budgets take their reference pin from
+# the clock arrivals that the constraints see when they are read.
+if {![info exists defer_constraints] || !$defer_constraints} {
+  read_constraints $shift_mode
+}
 
 source $kit_dir/setRC.tcl
 
