@@ -9,7 +9,6 @@ OPENROAD           ?= openroad
 VERILATOR          ?= verilator
 TCLSH              ?= tclsh
 STA                ?= sta
-YOSYS              ?= yosys
 CHECK_THREADS      ?= 4
 
 CHECK_DIR          := $(BUILD)/checks
@@ -184,60 +183,6 @@ check-clock-flat:
 	$(call check_run,clock_flat,$(call flat_command,scripts/clock_flat.tcl,$(CHECK_DIR)/clock_flat))
 
 # ============================================================================
-# Scan shift
-# ============================================================================
-
-CHECK_SCAN_TOP_NETLIST  ?= $(CHECK_FLAT_TOP_NETLIST)
-CHECK_SCAN_TILE_NETLIST ?= $(CHECK_FLAT_TILE_NETLIST)
-
-SCAN_DIR           := $(CHECK_DIR)/scan
-SCAN_CELLS         := $(SCAN_DIR)/cells.v
-SCAN_CELL_LIBS     := $(call check_kit_libs,TT)
-SCAN_SOURCES       := tests/scan/scan.vlt model/ICGx1_ASAP7_75t_R.sv model/fakeram_256x64.sv
-SCAN_BINARY        := $(SCAN_DIR)/design/Vscan_harness
-
-# The kit's Verilog flip-flops are UDP tables, which Verilator cannot read, so
-# every cell is modelled from its Liberty function instead. Clock gates have
-# no function there and come from model/.
-$(SCAN_CELLS): $(SCAN_CELL_LIBS) scripts/checks.mk
-	@mkdir -p $(@D)
-	@$(YOSYS) -q -l $(SCAN_DIR)/cells.log -p "read_liberty -ignore_miss_func $(SCAN_CELL_LIBS); write_verilog -noattr $@" \
-	  > /dev/null 2>&1 || { tail -20 $(SCAN_DIR)/cells.log; exit 1; }
-
-# $(call scan_build,DIR,NETLISTS)
-define scan_build
-@mkdir -p $(1)
-@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique --top-module scan_harness -O3 -CFLAGS -O1 \
-  --build-jobs $(CHECK_THREADS) -Mdir $(1)/build -o ../Vscan_harness \
-  $(SCAN_SOURCES) $(SCAN_CELLS) $(2) tests/scan/scan_harness.sv > $(1)/verilate.log 2>&1 \
-  || { grep -m 10 '%Error' $(1)/verilate.log || tail -10 $(1)/verilate.log; exit 1; }
-endef
-
-# The harness is rebuilt when the content of the netlists changes, also when
-# the variables point at other files.
-$(SCAN_DIR)/design/netlists.sha1: check-always
-	@mkdir -p $(@D)
-	@sha1sum $(CHECK_SCAN_TILE_NETLIST) $(CHECK_SCAN_TOP_NETLIST) > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(SCAN_BINARY): $(SCAN_DIR)/design/netlists.sha1 $(SCAN_SOURCES) $(SCAN_CELLS) tests/scan/scan_harness.sv
-	$(call scan_build,$(@D),$(CHECK_SCAN_TILE_NETLIST) $(CHECK_SCAN_TOP_NETLIST))
-
-# Shift cycles of the flush, at least the longest chain
-CHECK_SCAN_DEPTH   ?= 4096
-
-# $(call scan_command,BINARY,NETLISTS)
-scan_command = CHECK_BINARY=$(1) CHECK_NETLISTS="$(2)" CHECK_DEPTH=$(CHECK_SCAN_DEPTH) $(TCLSH) scripts/scan_shift.tcl
-
-.PHONY: check-scan-shift check-always
-check-always:
-
-check-scan-shift:
-	@$(CHECK_MAKE) $(SCAN_BINARY) || { echo "  cannot run: the harness was not built"; echo "CHECK scan_shift FAIL none 40"; exit 2; }
-	$(call check_run,scan_shift,$(call scan_command,$(SCAN_BINARY),$(CHECK_SCAN_TILE_NETLIST) $(CHECK_SCAN_TOP_NETLIST)))
-
-# ============================================================================
 # IR drop of both levels
 # ============================================================================
 
@@ -311,7 +256,7 @@ check-route:
 	exit $$status
 
 CHECK_TARGETS      := check-floorplan-tile check-floorplan-top check-stage-fill check-latency \
-  check-slvt-share check-clone-fanout check-flat-timing check-clock-flat check-scan-shift check-ir-sum \
+  check-slvt-share check-clone-fanout check-flat-timing check-clock-flat check-ir-sum \
   check-bumps check-untimed-arcs
 
 # Every check runs even after a failure, and the summary names the failures.
@@ -355,7 +300,7 @@ SELFTEST_CASES     := floorplan-tile-good floorplan-tile-pin-east floorplan-tile
   stage-fill-good stage-fill-short clone-fanout-good clone-fanout-wide clone-fanout-none \
   slvt-share-good slvt-share-40 slvt-share-unparsed latency-limit \
   flat-timing-good flat-timing-slow flat-timing-missing clock-flat-good clock-flat-late \
-  clock-flat-slew scan-shift-good scan-shift-enable-low ir-sum-good ir-sum-over ir-sum-missing \
+  clock-flat-slew ir-sum-good ir-sum-over ir-sum-missing \
   route-unrouted bumps-good bumps-narrow untimed-arcs-good untimed-arcs-xor
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTEST_CASES))
@@ -474,24 +419,6 @@ selftest-clock-flat-late:
 	$(call selftest_case,$@,FAIL,^  func   ss .* FAIL u_tile,$(call flat_command,scripts/clock_flat.tcl,$(CHECK_SELFTEST)/$@))
 selftest-clock-flat-slew:
 	$(call selftest_case,$@,FAIL,over 5 ps  FAIL,$(call flat_command,scripts/clock_flat.tcl,$(CHECK_SELFTEST)/$@))
-
-# Scan shift on the small design, and with one scan enable of the tile tied
-# low, which leaves the trace intact and breaks the shift
-SCAN_CASE_GOOD     := $(CHECK_CASES)/flat_tile.v $(CHECK_CASES)/flat_top.v
-SCAN_CASE_LOW      := $(CHECK_CASES)/scan_tile_se_low.v $(CHECK_CASES)/flat_top.v
-
-$(CHECK_SELFTEST)/scan_good/Vscan_harness: $(SCAN_CASE_GOOD) $(SCAN_SOURCES) $(SCAN_CELLS) tests/scan/scan_harness.sv
-	$(call scan_build,$(@D),$(SCAN_CASE_GOOD))
-
-$(CHECK_SELFTEST)/scan_enable_low/Vscan_harness: $(SCAN_CASE_LOW) $(SCAN_SOURCES) $(SCAN_CELLS) tests/scan/scan_harness.sv
-	$(call scan_build,$(@D),$(SCAN_CASE_LOW))
-
-selftest-scan-shift-good:
-	@$(CHECK_MAKE) $(CHECK_SELFTEST)/scan_good/Vscan_harness || true
-	$(call selftest_case,$@,PASS,,$(call scan_command,$(CHECK_SELFTEST)/scan_good/Vscan_harness,$(SCAN_CASE_GOOD)))
-selftest-scan-shift-enable-low:
-	@$(CHECK_MAKE) $(CHECK_SELFTEST)/scan_enable_low/Vscan_harness || true
-	$(call selftest_case,$@,FAIL,^ *10 .* FAIL,$(call scan_command,$(CHECK_SELFTEST)/scan_enable_low/Vscan_harness,$(SCAN_CASE_LOW)))
 
 # Drops of a tile and a top run per rail, beside a partial run to be skipped
 selftest-ir-sum-good:

@@ -53,10 +53,14 @@ step slvt_share     make check-slvt-share
 step clone_fanout   make check-clone-fanout
 step flat_timing    make check-flat-timing
 step clock_flat     make check-clock-flat
-step scan_shift     make check-scan-shift
 step untimed_arcs   make check-untimed-arcs
 step bumps          make check-bumps
 step checks_self    make checks-selftest
+
+# Scan shift of the final netlists with the kit's cell models, about 15 s for
+# both levels, and its bad inputs in about 5 s
+step scan_sim       make scan-sim
+step scan_sim_self  make scan-sim-selftest
 
 echo
 echo "failed steps: ${failed_steps[*]:-none}"

@@ -16,14 +16,16 @@ puts "scan: $swapped flip-flops swapped"
 # First placement
 # ============================================================================
 
-# Only the chain order is taken from this placement, so it is wire-driven.
+# Only the first chain order is taken from this placement, so it is
+# wire-driven.
 global_placement -density 0.74
 
 # ============================================================================
 # Chains
 # ============================================================================
 
-# Four chains, each in a column of its own, in strips of eight rows.
+# Four chains, each in a column of its own, in strips of eight rows. They
+# guide the timing-driven placement and are ordered again after cloning.
 set chains [order_scan_chains 4 2.16]
 stitch_scan_chains $chains BUFx2_ASAP7_75t_R
 puts "scan: chain lengths [check_scan_chains 4 $build_dir/scan/$design.chains.rpt]"

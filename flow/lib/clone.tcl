@@ -102,10 +102,11 @@ proc centroid {sinks} {
 
 # The register's tree of buffers and inverters is taken apart, its leaf pins
 # are grouped by position, and every group but the one nearest the register
-# gets a copy of the register at its centroid. A copy takes every input from the register's own nets, SI
-# included, so that it holds the same value in shift as in capture. Leaves
-# that sat behind an odd number of inverters get one new inverter in their
-# group.
+# gets a copy of the register at its centroid. A copy takes every input net
+# of the register but SI, because the chains are stitched again after
+# cloning with each copy as a flip-flop of its own. Each group holds one pin
+# fewer than max_sinks, which leaves room for the scan successor. Leaves that
+# sat behind an odd number of inverters get one new inverter in their group.
 proc drive_group {driver group name} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -143,7 +144,13 @@ proc clone_register {inst max_sinks} {
 
   set repeaters {}
   set sinks [leaf_sinks $net repeaters]
-  if {[llength $sinks] <= $max_sinks} {
+  foreach sink $sinks {
+    if {[[[lindex $sink 0] getMTerm] getName] eq "SI"} {
+      error "clone: [$inst getName] drives a scan input, unstitch the chains first"
+    }
+  }
+  set group_size [expr {$max_sinks - 1}]
+  if {[llength $sinks] <= $group_size} {
     return 0
   }
   foreach sink $sinks {
@@ -155,19 +162,7 @@ proc clone_register {inst max_sinks} {
     odb::dbNet_destroy $repeater_net
   }
 
-  # Scan inputs (the chain's next flip-flop and its copies) stay on the
-  # register, so that the chain runs through the original.
-  set chain_leaves {}
-  set leaves {}
-  foreach sink $sinks {
-    if {[[[lindex $sink 0] getMTerm] getName] eq "SI"} {
-      lappend chain_leaves $sink
-    } else {
-      lappend leaves $sink
-    }
-  }
-
-  set groups [split_sinks $leaves $max_sinks]
+  set groups [split_sinks $sinks $group_size]
   set kept 0
   set best ""
   lassign [$inst getLocation] inst_x inst_y
@@ -179,20 +174,6 @@ proc clone_register {inst max_sinks} {
       set kept $index
     }
   }
-
-  # Leaves beyond the room left by the scan inputs move, farthest first, to
-  # a group of their own.
-  set room [expr {$max_sinks - [llength $chain_leaves]}]
-  set own [lindex $groups $kept]
-  if {[llength $own] > $room} {
-    set ranked [lsort -real -index 1 [lmap leaf $own {
-      lassign [iterm_point $leaf] x y
-      list $leaf [expr {abs($x * $dbu - $inst_x) + abs($y * $dbu - $inst_y)}]
-    }]]
-    set own [lmap item [lrange $ranked 0 [expr {$room - 1}]] { lindex $item 0 }]
-    lappend groups [lmap item [lrange $ranked $room end] { lindex $item 0 }]
-  }
-  lset groups $kept [concat $own $chain_leaves]
 
   drive_group $inst [lindex $groups $kept] [$inst getName]
   set copies 0
@@ -222,36 +203,13 @@ proc clone_register {inst max_sinks} {
 }
 
 proc clone_registers {patterns max_sinks} {
-  set block [ord::get_db_block]
-  set registers {}
-  foreach inst [$block getInsts] {
-    if {![is_flip_flop $inst]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend registers $inst
-        break
-      }
-    }
-  }
+  set registers [matching_registers $patterns]
   if {[llength $registers] == 0} {
     error "clone: no register matches $patterns"
   }
-
-  # A copy takes its original's SI net, so cloning one register can add a
-  # sink to the register ahead of it in the chain. Passes repeat until no
-  # register is over the limit.
   set copies 0
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    set made 0
-    foreach inst [matching_registers $patterns] {
-      incr made [clone_register $inst $max_sinks]
-    }
-    incr copies $made
-    if {$made == 0} {
-      break
-    }
+  foreach inst $registers {
+    incr copies [clone_register $inst $max_sinks]
   }
   global_connect
   list [llength $registers] $copies

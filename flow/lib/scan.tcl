@@ -179,6 +179,16 @@ proc drive_scan_output {port_name chain_net buffer_master} {
   set out_net [[$block findBTerm $port_name] getNet]
   set driver [driver_iterm $out_net]
 
+  # A chain that was taken apart keeps the buffers ahead of its port, with
+  # the first one's input open.
+  if {$driver ne "" && [is_repeater [$driver getInst]]} {
+    set head [scan_output_head $port_name]
+    if {[$head getNet] eq "NULL"} {
+      $head connect $chain_net
+      return
+    }
+  }
+
   set ties {}
   if {$driver ne "" && [is_tie_cell [$driver getInst]]} {
     lappend ties [$driver getInst]
@@ -260,13 +270,79 @@ proc stitch_scan_chains {chains buffer_master {first_port 0}} {
 }
 
 # ============================================================================
+# Unstitching
+# ============================================================================
+
+# Input pin of the first buffer or inverter ahead of a scan output
+proc scan_output_head {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set head ""
+  set driver [driver_iterm $net]
+  while {$driver ne "" && [is_repeater [$driver getInst]]} {
+    set head [[$driver getInst] findITerm A]
+    set net [$head getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [driver_iterm $net]
+  }
+  return $head
+}
+
+# Buffers and inverters left without a load, from net back to its driver
+proc remove_unloaded_repeaters {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]] || [llength [$net getITerms]] > 1} {
+      return
+    }
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# Every SI and the first buffer ahead of each scan output are disconnected,
+# so that the chains can be ordered again after flip-flops have moved or
+# been copied. Repeaters that fed only a scan input are removed.
+proc unstitch_scan_chains {chain_count {first_port 0}} {
+  set block [ord::get_db_block]
+  for {set index $first_port} {$index < $first_port + $chain_count} {incr index} {
+    set head [scan_output_head "scan_out\[$index\]"]
+    if {$head eq ""} {
+      error "scan: scan_out\[$index\] has no buffer ahead of it"
+    }
+    set net [$head getNet]
+    $head disconnect
+    remove_unloaded_repeaters $net
+  }
+
+  set flops [lmap inst [$block getInsts] {
+    expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  set count 0
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    set net [$scan_input getNet]
+    if {$net ne "NULL"} {
+      $scan_input disconnect
+      remove_unloaded_repeaters $net
+      incr count
+    }
+  }
+  return $count
+}
+
+# ============================================================================
 # Check
 # ============================================================================
 
 # Each of chain_count chains from scan_in[first_port] on is traced from its
 # scan input through SI pins, across buffers and inverters that repair may
-# add, to its own scan output. Copies of a register (name ending in
-# _clone<n>) share the SI net of the original and are not part of a chain.
+# add, to its own scan output. Every flip-flop, copies of a register
+# included, must lie on exactly one chain.
 proc scan_outputs {net} {
   lmap bterm [$net getBTerms] {
     expr {[string match scan_out* [$bterm getName]] ? [$bterm getName] : [continue]}
@@ -281,7 +357,7 @@ proc chain_successors {net} {
     set inst [$iterm getInst]
     if {[is_repeater $inst]} {
       lappend ports {*}[scan_outputs [[output_iterm $inst] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "SI" && ![regexp {_clone\d+$} [$inst getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend flops $inst
     }
   }
@@ -324,7 +400,7 @@ proc check_scan_chains {chain_count report {first_port 0}} {
 
   set loose {}
   foreach inst [$block getInsts] {
-    if {[is_flip_flop $inst] && ![regexp {_clone\d+$} [$inst getName]] && ![dict exists $chained [$inst getName]]} {
+    if {[is_flip_flop $inst] && ![dict exists $chained [$inst getName]]} {
       lappend loose [$inst getName]
     }
   }

@@ -2,7 +2,7 @@
 # scan_chains.tcl : scan chain lengths and polarities from netlists
 # ----------------------------------------------------------------------------
 #
-# tclsh tb/scan/scan_chains.tcl -top NAME -chains N -out FILE
+# tclsh tb/scan/scan_chains.tcl -top NAME -chains N -out FILE -flops FILE
 #   [-report MODULE[:FIRST]=FILE ...] NETLIST ...
 
 # Cells by their role on a chain: pattern, data in, data out, stages, inversion.
@@ -19,10 +19,11 @@ set output_pins {Y QN Q GCLK CON SN H L}
 # Arguments
 # ============================================================================
 
-set top      ""
-set chains   0
-set out_file ""
-set reports  {}
+set top        ""
+set chains     0
+set out_file   ""
+set flops_file ""
+set reports    {}
 set netlists {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -30,6 +31,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -top     { set top [lindex $argv [incr i]] }
     -chains  { set chains [lindex $argv [incr i]] }
     -out     { set out_file [lindex $argv [incr i]] }
+    -flops   { set flops_file [lindex $argv [incr i]] }
     -report  {
       if {![regexp {^([^:=]+)(?::(\d+))?=(.+)$} [lindex $argv [incr i]] -> module first path]} {
         puts stderr "scan_chains: -report takes MODULE\[:FIRST\]=FILE"
@@ -40,8 +42,8 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     default  { lappend netlists $word }
   }
 }
-if {$top eq "" || $chains <= 0 || $out_file eq "" || [llength $netlists] == 0} {
-  puts stderr "usage: scan_chains.tcl -top NAME -chains N -out FILE \[-report MODULE=FILE\] NETLIST ..."
+if {$top eq "" || $chains <= 0 || $out_file eq "" || $flops_file eq "" || [llength $netlists] == 0} {
+  puts stderr "usage: scan_chains.tcl -top NAME -chains N -out FILE -flops FILE \[-report MODULE=FILE\] NETLIST ..."
   exit 2
 }
 
@@ -316,19 +318,46 @@ for {set index 0} {$index < $chains} {incr index} {
   lappend rows [list $index $length [expr {$inversions % 2}]]
 }
 
-# Flip-flops that shift into no scan output. A register cloned after
-# stitching shares the SI of its original and ends such a branch, so these
-# are listed, not failed.
-foreach module $netlist(modules) {
-  set off {}
+# ============================================================================
+# Flip-flops
+# ============================================================================
+
+# Every flip-flop of every module must shift into a scan output. The count
+# of the top takes each hardened block once per instance, and is what the
+# simulation must shift through.
+proc flop_count {module} {
+  global netlist
+  set count 0
   foreach instance $netlist($module,instances) {
-    if {[regexp {^SDF[HL]x} $netlist($module,master,$instance)] && \
-        ![info exists netlist($module,on_chain,$instance)]} {
-      lappend off $instance
+    set master $netlist($module,master,$instance)
+    if {[regexp {^(DFF|SDF)} $master]} {
+      incr count
+    } elseif {[info exists netlist($master,instances)]} {
+      incr count [flop_count $master]
     }
   }
-  puts "$module: [llength $off] flip-flops shift into no scan output[expr {[llength $off] ? ", such as [lrange $off 0 2]" : ""}]"
+  return $count
 }
+
+foreach module $netlist(modules) {
+  set own 0
+  set off {}
+  foreach instance $netlist($module,instances) {
+    if {[regexp {^(DFF|SDF)} $netlist($module,master,$instance)]} {
+      incr own
+      if {![info exists netlist($module,on_chain,$instance)]} {
+        lappend off $instance
+      }
+    }
+  }
+  puts "$module: $own flip-flops, [expr {$own - [llength $off]}] on a chain"
+  if {[llength $off] > 0} {
+    puts "$module: [llength $off] flip-flops shift into no scan output, such as [lrange $off 0 2]"
+    incr problems
+  }
+}
+set total [flop_count $top]
+puts "$top: $total flip-flops with its blocks"
 
 # ============================================================================
 # Chain reports
@@ -365,6 +394,10 @@ foreach row $rows {
   puts $channel "$index $length $polarity"
   puts [format "%-6d %-8d %d" $index $length $polarity]
 }
+close $channel
+
+set channel [open $flops_file w]
+puts $channel $total
 close $channel
 
 if {$problems > 0} {

@@ -46,6 +46,10 @@ module scan_shift_tb;
   bit inverted [CHAINS];
   int longest = 0;
 
+  // Flip-flops of the netlist, blocks included, which the passing chains
+  // must add up to
+  int flops = 0;
+
   task automatic read_chains(string path);
     int file;
     int index;
@@ -96,10 +100,12 @@ module scan_shift_tb;
     string path;
     int    cycles;
     int    failed;
+    int    shifted;
     logic  expected;
 
     if (!$value$plusargs("chains=%s", path)) path = "chains.txt";
     read_chains(path);
+    void'($value$plusargs("flops=%d", flops));
     cycles = longest + PATTERN;
     for (int chain = 0; chain < CHAINS; chain++) begin
       checked[chain]     = 0;
@@ -132,7 +138,8 @@ module scan_shift_tb;
     // Results
     // ========================================================================
 
-    failed = 0;
+    failed  = 0;
+    shifted = 0;
     // In a four-state run every flip-flop starts unknown, so an output turns
     // known after exactly its chain's length. A two-state run shows zero.
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -142,12 +149,19 @@ module scan_shift_tb;
       else if (checked[chain] < PATTERN) verdict = "FAIL too few bits";
       else if (first_known[chain] > 0 && first_known[chain] != length[chain]) verdict = "FAIL known too early";
       if (verdict != "ok") failed++;
+      else shifted += length[chain];
       $display("SCAN chain %0d length %0d inverted %0d checked %0d wrong %0d first_known %0d %s", chain,
                length[chain], inverted[chain], checked[chain], wrong[chain], first_known[chain], verdict);
     end
-    if (failed == 0) $display("SCAN PASS %0d chains, %0d shift cycles", CHAINS, cycles);
+
+    // A flip-flop that loads from a chain but drives none passes every
+    // chain, so only the count finds it.
+    $display("SCAN flip-flops shifted %0d of %0d %s", shifted, flops,
+             (flops > 0 && shifted == flops) ? "ok" : "FAIL");
+    if (failed == 0 && flops > 0 && shifted == flops)
+      $display("SCAN PASS %0d chains, %0d flip-flops, %0d shift cycles", CHAINS, flops, cycles);
     else begin
-      $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
+      $display("SCAN FAIL %0d of %0d chains, %0d of %0d flip-flops shifted", failed, CHAINS, shifted, flops);
       $error("scan shift failed");
     end
     $finish;
