@@ -33,7 +33,10 @@ step() {
 
 # Function: lock, design, bench, mutants and coverage
 step function_top   signoff run signoff/idr_top.toml  -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
-step function_tile  signoff run signoff/idr_tile.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci_function_tile
+step function_tile  signoff run signoff/idr_tile.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_tile
+
+# Planted RTL faults, each of which one bench run must fail, about three minutes
+step bench_faults   make -f tests/faults/faults.mk -j "$jobs" faults
 step reset_check    make reset-check
 step reset_self     make reset-check-selftest
 

@@ -20,6 +20,10 @@ package idr_model_pkg;
   // the event's last link word: six to the first read, seventeen to the port.
   localparam int OWN_LATENCY  = 6 + 17;
 
+  // The design issues that first read after five edges, not six, so a slot
+  // behind an idle reader leaves exactly one edge before its limit.
+  localparam int OWN_ISSUE    = 5;
+
   // The latency rule holds only behind an idle reader: the previous event's
   // last result must have reached the port by this many edges after the
   // event's last link word, so that its last read was three edges before it.
@@ -76,6 +80,7 @@ package idr_model_pkg;
     bit          last;
     int          part_index;
     int          latency_limit;
+    int          latency_exact;
     int          idle_limit;
     int          due;
     bit          end_of_event;
@@ -337,6 +342,11 @@ package idr_model_pkg;
     return low;
   endfunction
 
+  // Key of event n of sector k in epoch e
+  function automatic int event_key(int e, int k, int n);
+    return (e * 4096 + n) * SECTORS + k;
+  endfunction
+
   function automatic void raise(ref flag_window_t flag, input int set_after, input int set_by);
     flag.set_after = min_int(flag.set_after, set_after);
     flag.set_by    = min_int(flag.set_by, set_by);
@@ -351,6 +361,9 @@ package idr_model_pkg;
     epoch_record  epochs [$];
     expect_t      expected [SECTORS][$];
     string        problems [$];
+    // Fates that a scenario sets, by event key, for first words that meet
+    // their bank in the cycle of its last read, where the bounds cannot decide
+    bit           pinned [int];
 
     int           dropped_count;
     int           killed_count;
@@ -483,6 +496,10 @@ package idr_model_pkg;
           for (int s = 0; s < 2; s++) begin
             if (bank_event[k][n % 2] < 0) stored[s] = 1'b1;
             else stored[s] = bank_free[s][k][bank_event[k][n % 2]] <= current.first_edge + timing[s].check_delay;
+          end
+          if (pinned.exists(event_key(epoch.index, k, n))) begin
+            stored[0] = pinned[event_key(epoch.index, k, n)];
+            stored[1] = stored[0];
           end
           if (stored[0] != stored[1]) begin
             current.ambiguous = 1'b1;
@@ -675,10 +692,11 @@ package idr_model_pkg;
                      id: stream[i].id, data: stream[i].data, band: from_band[i],
                      last: from_band[i] && (i == stream.size() - 1),
                      part_index: from_band[i] ? i - own.size() : i,
-                     latency_limit: -1, idle_limit: -1, due: 0, end_of_event: 1'b0};
+                     latency_limit: -1, latency_exact: -1, idle_limit: -1, due: 0, end_of_event: 1'b0};
             item.due = from_band[i] ? after(epoch.band_done[k][n], DUE_SLACK) : after(epoch.own_done[k][n], DUE_SLACK);
             if (!from_band[i] && !own_headers) begin
               item.latency_limit = current.last_edge + OWN_LATENCY + i;
+              item.latency_exact = current.last_edge + OWN_ISSUE + 17 + i;
               item.idle_limit    = current.last_edge + IDLE_LIMIT;
             end
             item.end_of_event = item.last;
@@ -687,7 +705,7 @@ package idr_model_pkg;
           if (epoch.band_done[k][n] >= NEVER) break;
           if (band.size() == 0) begin
             item = '{epoch: epoch.index, event_number: n, marker: 1'b1, valid: 1'b0, id: 8'h00, data: 64'h0,
-                     band: 1'b0, last: 1'b1, part_index: 0, latency_limit: -1, idle_limit: -1,
+                     band: 1'b0, last: 1'b1, part_index: 0, latency_limit: -1, latency_exact: -1, idle_limit: -1,
                      due: after(epoch.band_done[k][n], DUE_SLACK), end_of_event: 1'b1};
             expected[k].push_back(item);
           end

@@ -43,6 +43,14 @@ package idr_scenario_pkg;
   // Scenario
   // ==========================================================================
 
+  // End marker of an event on one link that must leave ahead of the last own
+  // slot of the same event on the next link
+  typedef struct {
+    int epoch;
+    int link;
+    int event_number;
+  } early_marker_t;
+
   class idr_scenario;
     string        test;
     int           seed;
@@ -64,6 +72,8 @@ package idr_scenario_pkg;
     bit           minimum_resets;
     bit           busy_resets;
     int           spacing;
+    early_marker_t early_markers [$];
+    bit           pinned [int];
 
     function new(string test, int seed);
       this.test = test;
@@ -315,6 +325,39 @@ package idr_scenario_pkg;
       end
     endfunction
 
+    // Own and band pairs at the two edges of the azimuth window. The band
+    // twins take the lowest band IDs and chi2 0, the own twins the highest
+    // own IDs and chi2 511, so each pair sits side by side in the stream and
+    // a global azimuth that is off by any amount flips one of the two kills.
+    function void edge_twins(int k, ref candidate_t own[$], ref candidate_t next[$]);
+      config_t here;
+      config_t there;
+      int sources [$];
+      int target;
+      int reach;
+      int local_phi;
+      logic [63:0] data;
+      here  = registers[k];
+      there = registers[(k + 1) % SECTORS];
+      sources = {};
+      foreach (next[i]) if (i < next.size() - 2 && in_band(next[i].data, there)) sources.push_back(i);
+      for (int side = 0; side < 2 && side < sources.size() && own.size() >= 4; side++) begin
+        data        = next[sources[side]].data;
+        data[63:49] = 15'(random.range(-200, 200));
+        data[8:0]   = '0;
+        reach       = phi_window(data, here);
+        local_phi   = int'(there.phi_offset) + phi(data) - int'(here.phi_offset) + (side == 0 ? -reach : reach);
+        local_phi   = local_phi & 16'h3fff;
+        if (local_phi >= 8192) local_phi -= 16384;
+        if (local_phi < -2048 || local_phi > 2047) continue;
+        next[sources[side]].data = data;
+        target           = own.size() - 1 - side;
+        data[48:37]      = local_phi[11:0];
+        data[8:0]        = 9'd511;
+        own[target].data = data;
+      end
+    endfunction
+
     // Distinct IDs of one group of 16, in the list's ascending order
     function void confine(ref candidate_t list[$], input int group);
       int pool [16];
@@ -351,7 +394,8 @@ package idr_scenario_pkg;
     // counts[k] own candidates of sector k, bands[k] of them in its band; a
     // group from 0 to 15 keeps every ID in that group
     function int send_all(int t, int counts[SECTORS], int bands[SECTORS], int skews[SECTORS],
-                          int duplicate_percent = 20, int copies = 2, int gap_percent = 0, int group = -1);
+                          int duplicate_percent = 20, int copies = 2, int gap_percent = 0, int group = -1,
+                          bit twins = 1'b0);
       candidate_t lists [SECTORS][$];
       int finish;
       finish = t;
@@ -361,6 +405,7 @@ package idr_scenario_pkg;
         if (group >= 0) confine(lists[k], group);
       end
       for (int k = 0; k < SECTORS; k++) cross_copy(k, lists[k], lists[(k + 1) % SECTORS], copies);
+      if (twins) for (int k = 0; k < SECTORS; k++) edge_twins(k, lists[k], lists[(k + 1) % SECTORS]);
       for (int k = 0; k < SECTORS; k++) begin
         if (silent[k]) continue;
         shuffle(lists[k]);
@@ -418,6 +463,8 @@ package idr_scenario_pkg;
       minimum_resets = 1'b0;
       busy_resets    = 1'b0;
       spacing        = 0;
+      early_markers  = {};
+      pinned.delete();
       length         = 0;
       epoch_count    = 0;
       collisions     = 0;
@@ -633,6 +680,21 @@ package idr_scenario_pkg;
         fill(skews, 0, 8);
         t = send_all(t, counts, bands, skews) + 70;
       end
+
+      // Long own parts with no band candidate on the odd sectors. Each even
+      // reader sends its end header without waiting for the odd reader's own
+      // part, so its marker leaves while that part is still streaming.
+      for (int n = TRAIN_EVENTS + 8; n < TRAIN_EVENTS + 10; n++) begin
+        t = event_time(t, n);
+        for (int k = 0; k < SECTORS; k++) begin
+          counts[k] = (k % 2 == 1) ? 120 : random.range(2, 6);
+          bands[k]  = (k % 2 == 1) ? 0 : random.range(0, 2);
+        end
+        constant(skews, 0);
+        t = send_all(t, counts, bands, skews) + 200;
+        for (int k = 0; k < SECTORS; k += 2)
+          early_markers.push_back('{epoch: epoch_count - 1, link: k, event_number: n});
+      end
     endfunction
 
     // Minimum resets while every input link is inside an event and every
@@ -665,7 +727,7 @@ package idr_scenario_pkg;
         fill(counts, 8, 24);
         fill(bands, 0, 8);
         constant(skews, 0);
-        t = send_all(t, counts, bands, skews, 25, 2) + 50;
+        t = send_all(t, counts, bands, skews, 25, 2, 0, -1, 1'b1) + 50;
         n++;
         t = configure(t, 3000 + 2500 * round);
         if (round == 3) break;
@@ -778,6 +840,56 @@ package idr_scenario_pkg;
         t = send_all(t, counts, bands, skews) + 80;
         n++;
       end
+      t = last_read_starts(t + 100, n);
+      n += 3;
+      for (int i = 0; i < 2; i++) begin
+        t = event_time(t, n);
+        fill(counts, 5, 30);
+        fill(bands, 1, 5);
+        fill(skews, 0, 16);
+        t = send_all(t, counts, bands, skews) + 80;
+        n++;
+      end
+    endfunction
+
+    // Event n+2 starts on links 2 and 6 against the last band read of event
+    // n of their sector, which sectors 1 and 5 read after an own part of 20.
+    // A bank whose last read is sampled in the cycle of the first word is
+    // still busy, so link 2, whose first word meets that read at the
+    // receiver, drops its event, and link 6, one edge later, stores it.
+    function int last_read_starts(int t, int n);
+      // Last word of sector 1 at t + 19, its first own read five edges
+      // later, then 20 own reads and the two band reads of sector 2
+      localparam int LAST_BAND_READ = 19 + OWN_ISSUE + 20 + 2 - 1;
+      localparam int INPUT_STAGES   = 2;
+      int counts [SECTORS];
+      int bands [SECTORS];
+      int skews [SECTORS];
+      int start;
+      candidate_t list [$];
+      t = event_time(t, n);
+      for (int k = 0; k < SECTORS; k++) begin
+        counts[k] = (k == 1 || k == 5) ? 20 : 4;
+        bands[k]  = 2;
+      end
+      constant(skews, 0);
+      void'(send_all(t, counts, bands, skews));
+
+      // Empty event n+1, then three candidates in n+2
+      for (int k = 0; k < SECTORS; k++) begin
+        list = {};
+        if (k == 2 || k == 6) begin
+          void'(send(k, t + 10, list));
+          start = t + LAST_BAND_READ - INPUT_STAGES + (k == 6);
+          pinned[event_key(epoch_count - 1, k, n + 2)] = (k == 6);
+        end else begin
+          void'(send(k, t + 150, list));
+          start = t + 300;
+        end
+        make_sector(k, 3, 1, 0, list);
+        void'(send(k, start, list));
+      end
+      return t + 420;
     endfunction
 
     // Links stop alone and in pairs; stall flags, then reset and restart
@@ -894,6 +1006,10 @@ package idr_scenario_pkg;
       description = "configuration mid-event, wraparound, saturation, 256 candidates";
       t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 16384 - 7 * 2048 - 300);
+
+      // Offsets of neighbours that also differ in bit 4, for the edge twins
+      for (int k = 1; k < SECTORS; k += 2) write(k, t, 0, 64'(int'(registers[k].phi_offset) + 16));
+      t++;
       for (int n = 0; n < 6; n++) begin
         t = event_time(t, n);
         fill(counts, 8, 40);
@@ -911,7 +1027,7 @@ package idr_scenario_pkg;
           counts[7] = 256;
           bands[7]  = 12;
         end
-        finish = send_all(t, counts, bands, skews, 35, 4, 20);
+        finish = send_all(t, counts, bands, skews, 35, 4, 20, -1, 1'b1);
 
         // Writes on several links in the same gap cycle of their events
         for (int u = t + 2; u < finish; u++) begin

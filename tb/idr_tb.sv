@@ -227,6 +227,7 @@ module idr_tb;
     model    = new(window);
     for (attempts = 1; attempts <= 200; attempts++) begin
       scenario.build();
+      model.pinned = scenario.pinned;
       model.run(scenario.words, scenario.reset_low, scenario.length);
       if (!settle()) break;
     end
@@ -332,6 +333,8 @@ module idr_tb;
   int  observed_markers              = 0;
   int  latency_checks                = 0;
   int  latency_margin                = 1000;
+  int  marker_edge [int];
+  int  own_end_edge [int];
 
   function automatic flag_window_t flag_window(int e, int f, int k);
     case (f)
@@ -423,6 +426,10 @@ module idr_tb;
       if (capture > expected.latency_limit)
         fail($sformatf("edge %0d link %0d event %0d own slot %0d: later than edge %0d", capture, k,
                        expected.event_number, expected.part_index, expected.latency_limit));
+      else if (capture != expected.latency_exact)
+        fail($sformatf("edge %0d link %0d event %0d own slot %0d: expected at edge %0d, %0d after the last link word",
+                       capture, k, expected.event_number, expected.part_index, expected.latency_exact,
+                       OWN_ISSUE + 17 + expected.part_index));
     end
 
     // No idle cycle inside a part
@@ -436,8 +443,30 @@ module idr_tb;
       train_last_capture[k] = capture;
       train_slots[k]++;
     end
+    if (expected.marker) marker_edge[event_key(epoch, k, expected.event_number)] = capture;
+    else if (!expected.band) own_end_edge[event_key(epoch, k, expected.event_number)] = capture;
     last_capture[k] = capture;
     if (expected.end_of_event) event_end[k] = capture;
+  endtask
+
+  // An end header needs no SRAM read, so it does not wait for the next
+  // reader's own part
+  task automatic check_early_markers();
+    int marker_key;
+    int own_key;
+    foreach (scenario.early_markers[i]) begin
+      marker_key = event_key(scenario.early_markers[i].epoch, scenario.early_markers[i].link,
+                             scenario.early_markers[i].event_number);
+      own_key    = event_key(scenario.early_markers[i].epoch, (scenario.early_markers[i].link + 1) % SECTORS,
+                             scenario.early_markers[i].event_number);
+      if (!marker_edge.exists(marker_key) || !own_end_edge.exists(own_key))
+        fail($sformatf("link %0d event %0d: no end marker, or no own slot on the next link",
+                       scenario.early_markers[i].link, scenario.early_markers[i].event_number));
+      else if (marker_edge[marker_key] >= own_end_edge[own_key])
+        fail($sformatf("link %0d event %0d: end marker at edge %0d, after the last own slot of link %0d at edge %0d",
+                       scenario.early_markers[i].link, scenario.early_markers[i].event_number, marker_edge[marker_key],
+                       (scenario.early_markers[i].link + 1) % SECTORS, own_end_edge[own_key]));
+    end
   endtask
 
   task automatic check_flags(int capture);
@@ -498,6 +527,7 @@ module idr_tb;
     string lengths;
     if (reset_lengths.size() != model.epochs.size())
       fail($sformatf("%0d resets seen at the port, %0d in the scenario", reset_lengths.size(), model.epochs.size()));
+    check_early_markers();
     if (scenario.busy_resets && traffic_links != SECTORS * (model.epochs.size() - 1))
       fail($sformatf("%0d of %0d links busy at a reset", traffic_links, SECTORS * (model.epochs.size() - 1)));
     for (int k = 0; k < SECTORS; k++) begin
@@ -523,9 +553,10 @@ module idr_tb;
     $display("FIGURE cycles %0d", edge_number);
     lengths = "";
     foreach (reset_lengths[e]) lengths = {lengths, (e > 0) ? "," : "", $sformatf("%0d", reset_lengths[e])};
-    $display("SUMMARY test=%s seed=%0d window=%0d cycles=%0d epochs=%0d resets=%s busy_links=%0d slots=%0d markers=%0d killed=%0d headers=%0d dropped=%0d latency_checks=%0d latency_margin=%0d errors=%0d",
+    $display("SUMMARY test=%s seed=%0d window=%0d cycles=%0d epochs=%0d resets=%s busy_links=%0d slots=%0d markers=%0d killed=%0d headers=%0d dropped=%0d latency_checks=%0d latency_margin=%0d early_markers=%0d errors=%0d",
              test, seed, window, edge_number, model.epochs.size(), lengths, traffic_links, observed_slots, observed_markers,
-             model.killed_count, model.header_count, model.dropped_count, latency_checks, latency_margin, errors);
+             model.killed_count, model.header_count, model.dropped_count, latency_checks, latency_margin,
+             scenario.early_markers.size(), errors);
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("BENCH FAIL %0d errors", errors);

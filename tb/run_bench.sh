@@ -3,28 +3,37 @@
 # run_bench.sh : builds and runs the testbench at one window depth
 # ============================================================================
 #
-# Usage: tb/run_bench.sh [-w WINDOW] [-s SEED] [TEST ...]
+# Usage: tb/run_bench.sh [-w WINDOW] [-s SEED] [-r RTL_DIR] [TEST ...]
 # Run from the project root. Without -w the tile's own default is used. A
 # different window compiles a copy of the RTL whose tile default is changed,
-# because the testbench never overrides parameters.
+# because the testbench never overrides parameters. -r takes the RTL from
+# another folder, such as a copy with a planted fault.
 
 set -euo pipefail
 
-default=$(grep -oE "WINDOW[[:space:]]*=[[:space:]]*[0-9]+" rtl/idr_tile.sv | head -1 | grep -oE "[0-9]+$" || true)
-if [ -z "$default" ]; then
-  echo "run_bench: no WINDOW default found in rtl/idr_tile.sv" >&2
-  exit 1
-fi
-window=$default
+window=
 seed=1
-while getopts "w:s:" option; do
+rtl=rtl
+while getopts "w:s:r:" option; do
   case "$option" in
     w) window=$OPTARG ;;
     s) seed=$OPTARG ;;
+    r) rtl=${OPTARG%/} ;;
     *) exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
+
+if ! ls "$rtl"/idr_*.sv > /dev/null 2>&1; then
+  echo "run_bench: no RTL in $rtl" >&2
+  exit 1
+fi
+default=$(grep -oE "WINDOW[[:space:]]*=[[:space:]]*[0-9]+" "$rtl/idr_tile.sv" | head -1 | grep -oE "[0-9]+$" || true)
+if [ -z "$default" ]; then
+  echo "run_bench: no WINDOW default found in $rtl/idr_tile.sv" >&2
+  exit 1
+fi
+window=${window:-$default}
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
@@ -43,10 +52,10 @@ threads=${BENCH_THREADS:-4}
 
 rm -rf "$build"
 mkdir -p "$build/rtl"
-cp rtl/*.sv "$build/rtl/"
+cp "$rtl"/*.sv "$build/rtl/"
 if [ "$window" != "$default" ]; then
   sed -i -E "s/(WINDOW[[:space:]]*=[[:space:]]*)$default\b/\1$window/" "$build/rtl/idr_tile.sv"
-  if cmp -s "$build/rtl/idr_tile.sv" rtl/idr_tile.sv; then
+  if cmp -s "$build/rtl/idr_tile.sv" "$rtl/idr_tile.sv"; then
     echo "run_bench: could not change the WINDOW default in idr_tile.sv" >&2
     exit 1
   fi
