@@ -313,6 +313,52 @@ and the one that changed its wording is listed in the next table.
      - low
      - The specification now limits the wait to a non-empty band part. The
        end header uses no SRAM read, so no port collision can follow.
-     - Cycle model ``pipeline`` (one request per SRAM port a cycle). A bench
-       run for it is open, because the bench already holds the twelve runs
-       that the sign-off command accepts.
+     - Cycle model ``pipeline`` (one request per SRAM port a cycle), and the
+       bench run ``test=empty``, which fails on the earlier wording planted
+       in the RTL (``tests/faults/end_header_waits.patch``).
+
+5. Mutant survivors
+===================
+
+The sign-off mutant run of the tile draws its mutants from the tile's RTL
+and runs the block's testbench on them. Three survived the release 1.0
+bench. The bench was given a test for each, and the one that no allowed
+input can show is listed in the next table (*Bench scenarios and
+survivors*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MU-1
+     - Bit 4 of the tile's azimuth offset inverted (``idr_tile_azimuth.sv``,
+       line 60) survived, because neighbouring sectors' offsets in the bench
+       agreed in that bit.
+     - low
+     - The run ``test=config`` gives odd sectors offsets 16 higher and places
+       candidate pairs at both window edges, also across the wrap.
+     - Tile mutant run, ``tests/faults/tile_offset_bit4.patch``.
+   * - MU-2
+     - The reorder read pointer starting at 4 instead of 5
+       (``idr_tile_reorder.sv``, line 82) survived, because it adds one cycle
+       of latency that the six-edge limit allows.
+     - low
+     - Every run now checks the design's own latency of five edges to the
+       first read as well as the limit.
+     - Tile mutant run, ``tests/faults/tile_pointer_start.patch``.
+   * - MU-3
+     - ``u_azimuth.local_reset`` stuck at 0 (``idr_tile.sv``, line 115)
+       survives. The mutant leaves the azimuth stage's four control flags
+       without reset.
+     - none
+     - No allowed input shows it. The product stage takes the same reset and
+       drops the stale flags at the second edge, and the shortest allowed
+       reset holds for three cycles. Only a one-cycle reset would pass them.
+       Kept listed as a survivor.
+     - The RTL change with the offsets left unreset fails ``test=reset``
+       (``tests/faults/tile_azimuth_reset.patch``).

@@ -320,9 +320,11 @@ reader k+1 is still streaming its own part of event n, and no port
 collision or data error may follow. A second scenario pins decision 1: link
 k starts event n+2 in the cycle in which the last band read of event n of
 sector k is sampled, and the bench must see the drop flagged and the event
-streamed as dropped on tiles k and k-1. Neither scenario is a bench run
-yet, because the bench holds twelve runs, the most that the sign-off command
-accepts.
+streamed as dropped on tiles k and k-1. Both scenarios stand inside the
+bench's twelve runs, the first in the run ``test=empty`` and the second in
+``test=overflow``. Each of them, and each of the nine planted faults, fails
+its run when planted in a copy of the RTL (``tests/faults/``, described in
+the runs record *Bench scenarios and survivors*).
 
 6. Running the models
 =====================
