@@ -8,8 +8,9 @@ TILE_THREADS   := 4
 
 # Placement is timed in functional mode. Hold on the shift paths is still
 # checked there, at the SI pins. From the clock tree on, the shift mode joins
-# for hold repair. The views are written without a mode, so that the models
-# keep the scan arcs for the top's shift mode.
+# for hold repair. The views for the top are written without a mode, so that
+# the models keep the scan arcs for the top's shift mode. The hand-off also
+# gets models of the shift mode alone.
 TILE_FLOW_SDC  := constraints/idr_tile_func.sdc
 TILE_SHIFT_SDC := constraints/idr_tile_shift.sdc
 TILE_VIEW_SDC  := constraints/idr_tile.sdc
@@ -137,19 +138,26 @@ $(TILE_PD)/place/idr_tile.png: $(TILE_PD)/place/idr_tile.odb flow/lib/picture.tc
 # ============================================================================
 
 # The abstract with the final netlist, and for each corner a timing model
-# with its parasitics, each corner in a session of its own.
-TILE_VIEW_CORNERS := ss ff tt
+# with its parasitics, each corner in a session of its own. The shift models
+# at SS and FF read the parasitics of their corner.
+TILE_VIEW_CORNERS  := ss ff tt
+TILE_SHIFT_CORNERS := ss ff
+TILE_SHIFT_LIBS    := $(foreach corner,$(TILE_SHIFT_CORNERS),$(TILE_PD)/views/idr_tile_shift_$(corner).lib)
 TILE_VIEWS := $(TILE_PD)/views/idr_tile.lef $(TILE_PD)/views/idr_tile.v \
-  $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_PD)/views/idr_tile_$(corner).lib $(TILE_PD)/views/idr_tile_$(corner).spef)
+  $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_PD)/views/idr_tile_$(corner).lib $(TILE_PD)/views/idr_tile_$(corner).spef) \
+  $(TILE_SHIFT_LIBS)
 
 $(TILE_PD)/views/inputs.sha1: $(TILE_FINAL)/idr_tile.odb FORCE
-	$(call stamp,$< flow/idr_tile/views.tcl $(TILE_COMMON) $(KIT_LIBS_TT),$(TILE_SETTINGS))
+	$(call stamp,$< flow/idr_tile/views.tcl $(TILE_COMMON) $(TILE_SHIFT_SDC) $(KIT_LIBS_TT),$(TILE_SETTINGS))
 
 $(TILE_PD)/views/idr_tile.lef $(TILE_PD)/views/idr_tile.v &: $(TILE_PD)/views/inputs.sha1
 	$(call tile_run,views,$(@D)/lef.log,TILE_VIEW=lef TILE_SDC=$(TILE_VIEW_SDC))
 
 $(TILE_PD)/views/idr_tile_%.lib $(TILE_PD)/views/idr_tile_%.spef: $(TILE_PD)/views/inputs.sha1
 	$(call tile_run,views,$(@D)/$*.log,TILE_VIEW=$* TILE_SDC=$(TILE_VIEW_SDC))
+
+$(TILE_SHIFT_LIBS): $(TILE_PD)/views/idr_tile_shift_%.lib: $(TILE_PD)/views/idr_tile_%.spef
+	$(call tile_run,views,$(@D)/shift_$*.log,TILE_VIEW=shift_$* TILE_SDC=$(TILE_SHIFT_SDC))
 
 # The routed tile, drawn from the final DEF, about 600 pixels tall
 $(TILE_PD)/views/idr_tile.png: $(TILE_FINAL)/idr_tile.odb flow/lib/picture.tcl

@@ -122,11 +122,17 @@ $(TOP_GDS): $(TOP_PD)/final/inputs.sha1
 
 # The abstract, netlist and functional SDC in one session, the shift SDC in
 # another, and for each corner a timing model with its parasitics, each
-# corner in a session of its own.
-TOP_VIEW_CORNERS := ss ff tt
+# corner in a session of its own. The shift models at SS and FF read the
+# parasitics of their corner and the tile's shift models.
+TOP_VIEW_CORNERS     := ss ff tt
+TOP_SHIFT_CORNERS    := ss ff
+TOP_SHIFT_LIBS       := $(foreach corner,$(TOP_SHIFT_CORNERS),$(TOP_PD)/views/idr_top_shift_$(corner).lib)
+TOP_TILE_SHIFT_LIB_SS ?= $(TILE_PD)/views/idr_tile_shift_ss.lib
+TOP_TILE_SHIFT_LIB_FF ?= $(TILE_PD)/views/idr_tile_shift_ff.lib
 TOP_VIEWS := $(TOP_PD)/views/idr_top.lef $(TOP_PD)/views/idr_top.v \
   $(TOP_PD)/views/idr_top_func.sdc $(TOP_PD)/views/idr_top_shift.sdc \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PD)/views/idr_top_$(corner).lib $(TOP_PD)/views/idr_top_$(corner).spef)
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PD)/views/idr_top_$(corner).lib $(TOP_PD)/views/idr_top_$(corner).spef) \
+  $(TOP_SHIFT_LIBS)
 
 $(TOP_PD)/views/inputs.sha1: $(TOP_FINAL)/idr_top.odb FORCE
 	$(call stamp,$< flow/idr_top/views.tcl $(TOP_COMMON),$(TOP_SETTINGS) final=$(TOP_FINAL_STAGE))
@@ -139,6 +145,11 @@ $(TOP_PD)/views/idr_top_shift.sdc: $(TOP_PD)/views/inputs.sha1
 
 $(TOP_PD)/views/idr_top_%.lib $(TOP_PD)/views/idr_top_%.spef &: $(TOP_PD)/views/inputs.sha1
 	$(call top_run,views,$(@D)/$*.log,TOP_VIEW=$*)
+
+$(TOP_SHIFT_LIBS): $(TOP_PD)/views/idr_top_shift_%.lib: $(TOP_PD)/views/idr_top_%.spef $(TOP_SHIFT_SDC) \
+  $(TOP_TILE_SHIFT_LIB_SS) $(TOP_TILE_SHIFT_LIB_FF)
+	$(call top_run,views,$(@D)/shift_$*.log,TOP_VIEW=shift_$* \
+	  TOP_TILE_LIB_SS=$(TOP_TILE_SHIFT_LIB_SS) TOP_TILE_LIB_FF=$(TOP_TILE_SHIFT_LIB_FF))
 
 # ============================================================================
 # Picture

@@ -30,8 +30,15 @@ namespace eval views {}
 #   clock slew interpolation, slope 0.22 to 0.14 ps/ps            0.5 ps
 #
 # which gives 2.9 ps for the top, taken as 3 ps.
+#
+# The shift models are compared the same way. The shift mode changes the
+# period and holds scan_en high, but not the loads, the input slews or the
+# clock tree, so the same error terms and tolerances apply to the scan ports
+# and to the result ports that still launch in it.
 set level [check::setting level]
+set mode [check::setting mode func]
 set tolerance [check::setting tolerance [dict get {tile 1.5 top 3.0} $level]]
+set check_name [expr {$mode eq "func" ? "liberty_$level" : "liberty_${level}_$mode"}]
 
 # ============================================================================
 # Session
@@ -278,10 +285,10 @@ proc views::session {view corner} {
   return $arcs
 }
 
-check::run liberty_$level $tolerance {
+check::run $check_name $tolerance {
   file mkdir [check::setting work]
   set corners [check::setting corners {ss ff}]
-  check::note "tolerance $tolerance ps, derived from [dict get {
+  check::note "$mode mode, tolerance $tolerance ps, derived from [dict get {
     tile {load interpolation 0.7 and boundary nets 0.5 ps}
     top  {load interpolation 0.7, boundary nets 0.5, the tile model 1.2 and its clock slew 0.5 ps}
   } $level]"

@@ -39,12 +39,16 @@ VIEWS_TILE_SPEF      ?= $(VIEWS_TILE_DIR)/idr_tile_%.spef
 VIEWS_TOP_SPEF       ?= $(VIEWS_TOP_DIR)/idr_top_%.spef
 VIEWS_TILE_MODEL     ?= $(VIEWS_TILE_DIR)/idr_tile_%.lib
 VIEWS_TOP_MODEL      ?= $(VIEWS_TOP_DIR)/idr_top_%.lib
+VIEWS_TILE_SHIFT_MODEL ?= $(VIEWS_TILE_DIR)/idr_tile_shift_%.lib
+VIEWS_TOP_SHIFT_MODEL  ?= $(VIEWS_TOP_DIR)/idr_top_shift_%.lib
 VIEWS_TILE_INSTANCES ?= $(foreach index,0 1 2 3 4 5 6 7,u_tile$(index))
 
 # The models are written from copies of the constraints without driving
 # cells and derates, and both sides of the comparison read those copies.
 VIEWS_TILE_SDC       ?= $(VIEWS_TILE_DIR)/sdc_%/idr_tile.sdc
 VIEWS_TOP_SDC        ?= $(VIEWS_TOP_DIR)/sdc_%/idr_top_func.sdc
+VIEWS_TILE_SHIFT_SDC ?= $(VIEWS_TILE_DIR)/sdc_shift_%/idr_tile_shift.sdc
+VIEWS_TOP_SHIFT_SDC  ?= $(VIEWS_TOP_DIR)/sdc_shift_%/idr_top_shift.sdc
 
 VIEWS_OUT            ?= $(BUILD)/views_checks
 
@@ -95,8 +99,9 @@ views-lef:
 # Timing models
 # ============================================================================
 
-# OpenSTA takes about eight minutes for both corners of the flat top and
-# under one for the tile.
+# OpenSTA takes about seven minutes for both corners of the flat top. The
+# router's timer, which judges the tile and the shift mode, takes under a
+# minute for either level.
 VIEWS_TIMER          ?= $(STA)
 VIEWS_CORNERS        ?= ss ff
 VIEWS_TILE_TOLERANCE ?= 1.5
@@ -106,8 +111,8 @@ views_libs = CHECK_LIBS_SS="$(call views_kit_libs,SS) $(VIEWS_SRAM_LIB)" \
   CHECK_LIBS_FF="$(call views_kit_libs,FF) $(VIEWS_SRAM_LIB)" \
   CHECK_LIBS_TT="$(call views_kit_libs,TT) $(VIEWS_SRAM_LIB)"
 
-# $(call liberty_command,LEVEL,TOP,NETLIST,SPEF,SDC,MODEL,BLOCK_NETLISTS,BLOCK_SPEFS,WORK,TOLERANCE)
-liberty_command = CHECK_LEVEL=$(1) CHECK_TOP=$(2) CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_SDC=$(5) \
+# $(call liberty_command,LEVEL,TOP,NETLIST,SPEF,SDC,MODEL,BLOCK_NETLISTS,BLOCK_SPEFS,WORK,TOLERANCE,MODE)
+liberty_command = CHECK_LEVEL=$(1) CHECK_MODE=$(or $(11),func) CHECK_TOP=$(2) CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_SDC=$(5) \
   CHECK_MODEL_SS=$(subst %,ss,$(6)) CHECK_MODEL_FF=$(subst %,ff,$(6)) CHECK_MODEL_TT=$(subst %,tt,$(6)) \
   CHECK_BLOCK_NETLISTS="$(7)" CHECK_BLOCK_SPEFS="$(8)" CHECK_WORK=$(9) \
   CHECK_CORNERS="$(VIEWS_CORNERS)" CHECK_TOLERANCE=$(10) $(views_libs) CHECK_LEFS="$(VIEWS_LEFS)" \
@@ -122,25 +127,41 @@ views_tile_spefs = $(foreach instance,$(VIEWS_TILE_INSTANCES),$(instance) $(VIEW
 # 3.6 ps above OpenSTA's on the fd_end and fd_header paths. The tile is
 # therefore judged with the same timer, so that the check measures the
 # model and not the difference between two timers.
-views-liberty-tile: VIEWS_TIMER = $(or $(PNR),$(STA))
+views-liberty-tile views-liberty-tile-shift: VIEWS_TIMER = $(or $(PNR),$(STA))
 
-.PHONY: views-liberty views-liberty-tile views-liberty-top
+.PHONY: views-liberty views-liberty-tile views-liberty-top views-liberty-tile-shift views-liberty-top-shift
 views-liberty-tile:
 	$(call views_run,liberty_tile,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SDC),$(VIEWS_TILE_MODEL),,,$(VIEWS_OUT)/liberty_tile,$(VIEWS_TILE_TOLERANCE)))
 
 views-liberty-top:
 	$(call views_run,liberty_top,$(call liberty_command,top,idr_top,$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),$(VIEWS_TOP_SDC),$(VIEWS_TOP_MODEL),$(VIEWS_TILE_NETLIST),$(views_tile_spefs),$(VIEWS_OUT)/liberty_top,$(VIEWS_TOP_TOLERANCE)))
 
+# Shift mode: the same comparison on the shift models and constraints, with
+# the same parasitics. Both levels are judged with the router's timer. With
+# scan_en held high, OpenSTA left the SI checks of the kit's scan flip-flops
+# unconstrained on the flat netlists and found no path to scan_out, so it
+# cannot judge the scan arcs that the shift models are for.
+views-liberty-top-shift: VIEWS_TIMER = $(or $(PNR),$(STA))
+
+views-liberty-tile-shift:
+	$(call views_run,liberty_tile_shift,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SHIFT_SDC),$(VIEWS_TILE_SHIFT_MODEL),,,$(VIEWS_OUT)/liberty_tile_shift,$(VIEWS_TILE_TOLERANCE),shift))
+
+views-liberty-top-shift:
+	$(call views_run,liberty_top_shift,$(call liberty_command,top,idr_top,$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),$(VIEWS_TOP_SHIFT_SDC),$(VIEWS_TOP_SHIFT_MODEL),$(VIEWS_TILE_NETLIST),$(views_tile_spefs),$(VIEWS_OUT)/liberty_top_shift,$(VIEWS_TOP_TOLERANCE),shift))
+
+VIEWS_LIBERTY_TARGETS := views-liberty-tile views-liberty-tile-shift views-liberty-top views-liberty-top-shift
+
 views-liberty:
 	@status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-liberty-tile || status=1; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-liberty-top || status=1; \
+	for target in $(VIEWS_LIBERTY_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: views-checks
 views-checks:
 	@status=0; \
-	for target in views-lef-tile views-lef-top views-liberty-tile views-liberty-top; do \
+	for target in views-lef-tile views-lef-top $(VIEWS_LIBERTY_TARGETS); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
@@ -202,21 +223,30 @@ $(VIEWS_SELFTEST)/moved_pin.lef: $(VIEWS_TILE_LEF)
 	  { print }' $< > $@
 	@test -s $@.pin
 
-# Every constraint table of the first setup arc in the tile's slow model
-# raised by 20 ps
+# $(call raise_setup_arc,PIN_PATTERN): every constraint table of the first
+# setup arc of a pin whose name matches PIN_PATTERN raised by 20 ps
+define raise_setup_arc
+@mkdir -p $(@D)
+@awk -v pattern='$(1)' '/^ *pin\("/ { if (state == 1) state = 2; if (state == 0) { pin = $$0; sub(/^ *pin\("/, "", pin); sub(/"\).*/, "", pin) } } \
+  /timing\(\)/ && state == 1 { state = 2 } \
+  /timing_type : setup_rising/ && state == 0 && pin ~ pattern { state = 1; print pin > "$@.pin" } \
+  state == 1 && /^ *(values\(|")/ { line = $$0; text = ""; \
+    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { text = text substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) + 20); line = substr(line, RSTART + RLENGTH) } \
+    $$0 = text line } \
+  { print }' $< > $@
+@test -s $@.pin
+endef
+
+# The first setup arc in the tile's slow model
 $(VIEWS_SELFTEST)/edited_arc_ss.lib: $(subst %,ss,$(VIEWS_TILE_MODEL))
-	@mkdir -p $(@D)
-	@awk '/^ *pin\("/ { if (state == 1) state = 2; if (state == 0) { pin = $$0; sub(/^ *pin\("/, "", pin); sub(/"\).*/, "", pin) } } \
-	  /timing\(\)/ && state == 1 { state = 2 } \
-	  /timing_type : setup_rising/ && state == 0 { state = 1; print pin > "$@.pin" } \
-	  state == 1 && /^ *(values\(|")/ { line = $$0; text = ""; \
-	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { text = text substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) + 20); line = substr(line, RSTART + RLENGTH) } \
-	    $$0 = text line } \
-	  { print }' $< > $@
-	@test -s $@.pin
+	$(call raise_setup_arc,.)
+
+# The first scan input's setup arc in the tile's slow shift model
+$(VIEWS_SELFTEST)/edited_shift_ss.lib: $(subst %,ss,$(VIEWS_TILE_SHIFT_MODEL))
+	$(call raise_setup_arc,^scan_in)
 
 .PHONY: views-selftest views-selftest-lef-moved views-selftest-lef-missing \
-  views-selftest-liberty-edited views-selftest-liberty-missing
+  views-selftest-liberty-edited views-selftest-liberty-shift-edited views-selftest-liberty-missing
 
 views-selftest-lef-moved: $(VIEWS_SELFTEST)/moved_pin.lef
 	$(call views_case,$@,FAIL pin $$(cat $<.pin | sed 's/[][]/./g'): DEF,$(call lef_command,lef_tile,$<,$(VIEWS_TILE_DEF),,$(VIEWS_TILE_OBS_LAYERS),,$(VIEWS_TILE_OPEN_LAYERS)))
@@ -228,11 +258,16 @@ views-selftest-liberty-edited: VIEWS_CORNERS = ss
 views-selftest-liberty-edited: $(VIEWS_SELFTEST)/edited_arc_ss.lib
 	$(call views_case,$@,^  $$(cat $<.pin | sed 's/[][]/./g') *ss *setup .* FAIL,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SDC),$(VIEWS_SELFTEST)/edited_arc_%.lib,,,$(VIEWS_SELFTEST)/liberty_edited,$(VIEWS_TILE_TOLERANCE)))
 
+views-selftest-liberty-shift-edited: VIEWS_CORNERS = ss
+views-selftest-liberty-shift-edited: VIEWS_TIMER = $(or $(PNR),$(STA))
+views-selftest-liberty-shift-edited: $(VIEWS_SELFTEST)/edited_shift_ss.lib
+	$(call views_case,$@,^  $$(cat $<.pin | sed 's/[][]/./g') *ss *setup .* FAIL,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SHIFT_SDC),$(VIEWS_SELFTEST)/edited_shift_%.lib,,,$(VIEWS_SELFTEST)/liberty_shift_edited,$(VIEWS_TILE_TOLERANCE),shift))
+
 views-selftest-liberty-missing: VIEWS_CORNERS = ss
 views-selftest-liberty-missing:
 	$(call views_case,$@,cannot run: .*missing input .*absent_ss.lib,$(call liberty_command,tile,idr_tile,$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),$(VIEWS_TILE_SDC),$(VIEWS_SELFTEST)/absent_%.lib,,,$(VIEWS_SELFTEST)/liberty_missing,$(VIEWS_TILE_TOLERANCE)))
 
-VIEWS_SELFTEST_CASES := lef-moved lef-missing liberty-edited liberty-missing
+VIEWS_SELFTEST_CASES := lef-moved lef-missing liberty-edited liberty-shift-edited liberty-missing
 
 views-selftest:
 	@mkdir -p $(VIEWS_SELFTEST)

@@ -5,6 +5,7 @@
 set previous_stage eco
 set view $::env(TILE_VIEW)
 set build_dir $::env(TILE_BUILD)
+set corner [string map {shift_ ""} $view]
 
 # ============================================================================
 # Constraints without drivers and derates
@@ -30,7 +31,7 @@ set sdc_file $sdc_copy/[file tail $::env(TILE_SDC)]
 # One corner a session, because with several loaded every model gets the
 # slow corner's clock-to-output. The port delays count from the mean arrival
 # of the routed tree.
-set corners [expr {$view eq "lef" ? "ss" : $view}]
+set corners [expr {$view eq "lef" ? "ss" : $corner}]
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -77,11 +78,15 @@ proc check_edge_pins {lef} {
 }
 
 # The abstract goes with the final netlist. Each corner's model is timed on
-# the routed wires, whose parasitics are kept beside it.
+# the routed wires, whose parasitics are kept beside it. A shift model reads
+# the parasitics of its corner's session.
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
   check_edge_pins $build_dir/views/$design.lef
   write_verilog -remove_cells [physical_only_masters] $build_dir/views/$design.v
+} elseif {$view ne $corner} {
+  read_spef $build_dir/views/${design}_$corner.spef
+  write_timing_model -library_name ${design}_$view $build_dir/views/${design}_$view.lib
 } else {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $build_dir/views/${design}_$view.spef

@@ -14,7 +14,8 @@ set clock_tree_built 1
 # above derates the arcs itself, so the models are written from copies of the
 # constraints without set_driving_cell and set_timing_derate.
 set views_dir $::env(TOP_BUILD)/views
-if {$view in {ss ff tt}} {
+set model_view [regexp {^(shift_)?(ss|ff|tt)$} $view -> shift corner]
+if {$model_view} {
   set sdc_copy $views_dir/sdc_$view
   file mkdir $sdc_copy
   foreach source_file [glob [file dirname [file normalize $::env(TOP_SDC)]]/*.sdc] {
@@ -25,8 +26,9 @@ if {$view in {ss ff tt}} {
     puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)\s}] \n]
     close $channel
   }
-  set ::env(TOP_SDC) $sdc_copy/[file tail $::env(TOP_SDC)]
-  set corners [list $view]
+  set mode_sdc [expr {$shift eq "" ? $::env(TOP_SDC) : $::env(TOP_SHIFT_SDC)}]
+  set ::env(TOP_SDC) $sdc_copy/[file tail $mode_sdc]
+  set corners [list $corner]
 } else {
   set corners ss
 }
@@ -37,12 +39,15 @@ if {$view eq "shift"} {
 source [file join [file dirname [info script]] setup.tcl]
 
 # The kit has one set of extraction rules, so every corner's SPEF is the
-# same. The timing models are written on the extracted wires.
+# same. The timing models are written on the extracted wires, and a shift
+# model reads those of its corner's session.
 if {$view in {ss ff tt}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $views_dir/${design}_$view.spef
-  read_spef $views_dir/${design}_$view.spef
+}
+if {$model_view} {
+  read_spef $views_dir/${design}_$corner.spef
 }
 
 # ============================================================================
