@@ -190,6 +190,7 @@ include scripts/views.mk
 include tools/reset.mk
 include tb/scan/scan.mk
 include model/protocol/model.mk
+include tests/faults/faults.mk
 
 # ============================================================================
 # Integration
@@ -214,7 +215,7 @@ ci:
 # because two at once do not fit this machine's memory.
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
 
-.PHONY: signoff-tile signoff-top signoff
+.PHONY: signoff-tile signoff-top signoff-views signoff-power signoff-checks signoff
 # Each whole run records its figures in runs/signoff.csv.
 signoff-tile: tile-eco tile-views
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_tile.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_tile
@@ -222,8 +223,32 @@ signoff-tile: tile-eco tile-views
 signoff-top: signoff-tile top-eco top-views top-gds
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_top
 
-signoff: signoff-top
-	$(MAKE) checks check-route reset-check
+# The hand-off views are checked against the same final layout as the whole
+# runs, and beside them under make -j2, which fits the memory: a flat corner
+# of the top takes about 8 GB next to the top's whole run at 30 GB. The power
+# at TT then runs beside the project's checks, so make -j2 signoff grows only
+# by the part of its 15 minutes that outlasts them.
+signoff-views: tile-eco tile-views top-eco top-views
+	$(MAKE) views-checks
+
+# Block power needs the activity of both whole runs. TT gives the block
+# figure, and make views-power adds SS and FF at about 15 minutes a corner.
+SIGNOFF_POWER_CORNERS := tt
+
+signoff-power: signoff-top
+	$(MAKE) views-power POWER_CORNERS="$(SIGNOFF_POWER_CORNERS)"
+
+signoff-checks: signoff-top
+	$(MAKE) checks check-route reset-check scan-sim
+
+# Result lines of the view checks and the power totals by level, in
+# $(BUILD)/views_checks/summary.txt
+SIGNOFF_VIEW_LOGS := $(foreach name,lef_tile lef_top liberty_tile liberty_tile_shift liberty_top liberty_top_shift power, \
+  $(BUILD)/views_checks/$(name).log)
+
+signoff: signoff-views signoff-power signoff-checks
+	@{ grep -H '^CHECK ' $(SIGNOFF_VIEW_LOGS) | sed 's|^.*/||'; \
+	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks/power.rpt; } | tee $(BUILD)/views_checks/summary.txt
 
 .PHONY: place route handoff
 place: tile-place top-place
