@@ -12,20 +12,17 @@ The ports and their behaviour are given in *Indigobird-DR interface*, and
 the floorplan in *Indigobird-DR track-duplicate merger*, section 9.
 
 Figures in these notes name the run that made them, as a make target and
-the report it writes under ``build/``. The clock, drop and scan figures were
-measured on the release layout (*Indigobird-DR release 1.0*), whose sign-off
-runs are the whole runs ``build/signoff/idr_tile`` and
-``build/signoff/idr_top`` of ``make signoff``. Figures marked *(layout of
-5b411c5)* come from the layout of the previous clean run, which differs from
-the release layout only in the rows of cuts of the top's supply stacks and
-in the routing that followed. They were not measured again.
+the report it writes under ``build/``. Every figure was measured in the one
+``make signoff`` of release 1.0.1 (*Indigobird-DR release 1.0.1*), on the
+layout that its whole sign-off runs ``build/signoff/idr_tile`` and
+``build/signoff/idr_top`` judged. The power at SS and FF was computed
+afterwards from the same build, as section 7.3 states.
 
 2. Outline and pins
 ===================
 
 The die is 204.660 um wide and 412.560 um tall (2.02:1), and the abstract
-has the same size (``make views-lef-top``, ``build/views_checks/lef_top.log``,
-*layout of 5b411c5*).
+has the same size (``make views-lef-top``, ``build/views_checks/lef_top.log``).
 The abstract obstructs M1 to M9 over the whole die, so the chip routes
 nothing across the block.
 
@@ -60,9 +57,9 @@ insertion and 120 ps of skew.
 ======= ============ ============ ============
 Corner  Least (ps)   Most (ps)    Skew (ps)
 ======= ============ ============ ============
-SS      349.3        417.9        68.6
-TT      266.6        320.1        53.5
-FF      220.1        268.4        48.3
+SS      349.4        421.1        71.7
+TT      266.4        324.2        57.8
+FF      220.8        272.0        51.2
 ======= ============ ============ ============
 
 ``make check-clock-flat``, ``build/checks/clock_flat.log``. The shift mode
@@ -97,22 +94,28 @@ without the driving cells and the 5% derates.
 ================== =============== ===============
 Ports              Setup at SS     Hold at FF
 ================== =============== ===============
-``fit*`` in        +146.0 ps       +30.2 ps
-``rst_n`` in       +160.7 ps       +59.2 ps
-``vtx*`` out       +107.5 ps       +53.9 ps
-``err_*`` out      +184.5 ps       +68.3 ps
-``scan_in`` in     +137.4 ps       +45.7 ps
-``scan_out`` out   +134.5 ps       +57.7 ps
+``fit*`` in        +110.1 ps       +31.7 ps
+``rst_n`` in       +137.6 ps       +64.9 ps
+``vtx*`` out       +137.2 ps       +51.5 ps
+``err_*`` out      +205.0 ps       +52.1 ps
+``scan_in`` in     +144.7 ps       +42.5 ps
+``scan_out`` out   +127.1 ps       +64.7 ps
 ================== =============== ===============
 
 ``make views-liberty-top``, ``build/views_checks/liberty_top.log`` (column
-flat slack), *(layout of 5b411c5)*.
+flat slack). ``scan_en`` is held low in the functional mode and is left out
+of the table. Its budget is met in the shift mode, which the sign-off timing
+judges. In the shift mode the least hold margin of each group is 0.5 to 7.5 ps
+below the table's, the least being +31.1 ps on ``fit*``
+(``build/views_checks/liberty_top_shift.log``), and setup has over 3 ns.
 
-The Liberty models of the block at SS and FF agree with the flat timing of
-the same paths within 1.9 ps on all 5,256 arcs, against a tolerance of
-3 ps (same run, *layout of 5b411c5*). ``scan_en`` is held low in the functional mode and is left
-out of the table. Its budget is met in the shift mode, which the sign-off
-timing judges.
+The block has Liberty models of both modes, the functional one at SS, TT and
+FF and the shift one at SS and FF. At SS and FF each agrees with flat timing
+of the same paths in its mode within 3 ps, the tolerance derived in the
+check: the functional models within 1.71 ps on 5,256 arcs and the shift
+models within 1.84 ps on 5,252 arcs (``make views-liberty-top`` and
+``views-liberty-top-shift``). The shift models contain the tiles' shift
+models and hold ``scan_en`` high, so they carry no ``scan_en`` arc.
 
 5. Reset
 ========
@@ -157,7 +160,7 @@ can follow the first one (*Indigobird-DR interface*, sections 6 and 10).
 The block's supply pins are its M8 and M9 straps, 1.6 um wide, with the
 straps of each rail every 5.4 um: 76 M8 shapes and 37 M9 shapes of ``VDD``,
 and 76 M8 shapes and 38 M9 shapes of ``VSS`` (``make views-lef-top``,
-``build/views_checks/lef_top.log``, *layout of 5b411c5*). M9 runs the full height and M8 the full
+``build/views_checks/lef_top.log``). M9 runs the full height and M8 the full
 width. The tile's own supply pins are ten M5 straps a rail, which the top
 reaches by via stacks of six rows of cuts.
 
@@ -168,8 +171,14 @@ The static IR figures assume bumps on a 50 um square grid for each rail,
 ``VDD`` at (12.5 + 50 i, 12.5 + 50 j) um and ``VSS`` offset by 25 um in x and
 y. Every bump has a 16 um pad that feeds each M9 strap of its rail under it
 at five points 4 um apart. These feed points are the power sources of the
-top's sign-off configuration. For the IR analysis each SRAM is taken at
-4 mW, its power when read every cycle.
+top's sign-off configuration.
+
+The specification takes each SRAM at 4 mW, its power when read every cycle.
+The sign-off's IR analysis draws each SRAM at the power of its own Liberty
+view on the workload (3.8 to 3.9 mW) plus the limits' 4 mW, so at about
+7.9 mW, and each tile at the power of the tile's own sign-off run. The top's
+drop figures are therefore conservative by roughly the SRAMs' own view
+power, 61 mW of the 252 mW that the analysis draws.
 
 The block's 3% static drop limit is shared as 1% inside a tile and 2% at the
 top. The measured drops are given in the next table.
@@ -177,14 +186,14 @@ top. The measured drops are given in the next table.
 ======= =========== =========== ===========
 Rail    Tile        Top         Sum
 ======= =========== =========== ===========
-VDD     0.411%      1.796%      2.207%
-VSS     0.476%      1.995%      2.471%
+VDD     0.329%      1.775%      2.104%
+VSS     0.345%      1.973%      2.318%
 ======= =========== =========== ===========
 
 The figures come from the whole sign-off runs ``build/signoff/idr_tile`` and
-``build/signoff/idr_top`` of ``make signoff`` (``report.json``). Both rails
-are within the block's 3% and each level within its share, the top's
-``VSS`` with little margin. The worst point of each rail is the node where
+``build/signoff/idr_top`` of ``make signoff`` (``make check-ir-sum``,
+``build/checks/ir_sum.log``). Both rails are within the block's 3% and each
+level within its share, the top's ``VSS`` with 0.027% of margin. The worst point of each rail is the node where
 the check draws a tile's whole current, while the top's own cells beside the
 tiles see at most 0.9%.
 
@@ -198,24 +207,25 @@ macro's typical-only view and are estimates.
 ================================== ===============
 Figure                             Value at TT
 ================================== ===============
-Dynamic (internal and switching)   184.9 mW
+Dynamic (internal and switching)   182.8 mW
 Leakage                            2.56 mW
-Total                              187.5 mW
+Total                              185.4 mW
 SRAMs within the total (est.)      60.2 mW
-Density over the die               2,221 mW/mm2
+Density over the die               2,195 mW/mm2
 ================================== ===============
 
-``make views-power``, ``build/views_checks/power.rpt``, *(layout of
-5b411c5)*. The same run gave
-166.2 mW at SS and 224.9 mW at FF. The levels, flavours and corners are
-given in the runs record *Block power*.
+``make views-power``, ``build/views_checks/power.rpt``. The same build gave
+164.4 mW at SS and 222.2 mW at FF, computed after the run by ``make
+views-power`` at each of those corners. The levels, flavours and corners,
+and why the sign-off's own total of 252.2 mW is higher, are given in the
+runs record *Block power*.
 
 7.4 Threshold flavours
 ----------------------
 
-SLVT cells make up 8.7% of the block's standard cells (24,976 of 288,436)
-and 0.41 mW of their 0.51 mW leakage at TT, against a limit of 28% (same
-run, *layout of 5b411c5*).
+SLVT cells make up 9.2% of the block's standard cells (25,893 of 280,602)
+and 0.41 mW of their 0.50 mW leakage at TT, against a limit of 28% (same
+run).
 
 8. Test
 =======
@@ -227,15 +237,18 @@ Every flip-flop is a scan flip-flop. The block has 40 chains from
 =============== ==================== ============ ====================
 Chains          Flip-flops a chain   Inverting    Location
 =============== ==================== ============ ====================
-0 to 31         1,216                none         tile k, bits 4k to
+0 to 31, even   1,243                yes          tile k, bits 4k to
                                                   4k+3
+0 to 31, odd    1,244                none         tile k
 32 to 38        2,743                yes          top
 39              2,744                none         top
 =============== ==================== ============ ====================
 
-``make check-scan-shift`` and ``make scan-sim-top`` (``build/checks/scan_shift.log``,
-``build/scan_sim/top/scan.log``), which shifts every chain of the routed
-netlists in simulation.
+Every flip-flop of the block is on exactly one chain, the 110 copies of the
+tile's broadcast register included: 61,737 flip-flops, 4,974 in each tile
+and 21,945 in the top. ``make scan-sim`` shifts every chain of the routed
+netlists in simulation with the kit's cell models, 2,872 shift cycles, and
+counts every flip-flop (``build/scan_sim/top/scan.log``).
 An inverting chain delivers the complement of the bit shifted in, because
 the kit's scan flip-flop has only an inverted output.
 
@@ -243,25 +256,35 @@ the kit's scan flip-flop has only an inverted output.
 ========
 
 ``make handoff`` builds the hand-off views into ``build/idr_top/views/``:
-GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC
-per mode. The next table gives the checks of the views and their results on
-the layout of 5b411c5. They were not run again on the release layout.
+GDS, LEF abstract, Liberty of the functional mode at SS, TT and FF and of the
+shift mode at SS and FF, netlist, SPEF per corner and SDC per mode. ``make
+signoff`` checks them against the layout that it signs off and fails when a
+check fails. The next table gives the checks and their results in the
+release 1.0.1 run (``build/views_checks/``).
 
-========================== ============================================ ========
-Target                     Judges                                       Result
-========================== ============================================ ========
-``views-lef-tile``         Tile abstract against its routed and         PASS
-                           floorplan DEF
-``views-lef-top``          Top abstract against its routed and          PASS
-                           floorplan DEF, with supply pins on M8 and M9
-``views-liberty-tile``     Tile models against the tile's own routed    PASS
-                           timing, within 1.5 ps (worst 0.51 ps)
-``views-liberty-top``      Top models against the flat block, within    PASS
-                           3 ps (worst 1.89 ps)
-``views-selftest``         Each check on planted bad views              PASS
-========================== ============================================ ========
+============================== ============================================ ========
+Target                         Judges                                       Result
+============================== ============================================ ========
+``views-lef-tile``             Tile abstract against its routed and         PASS
+                               floorplan DEF
+``views-lef-top``              Top abstract against its routed and          PASS
+                               floorplan DEF, with supply pins on M8 and M9
+``views-liberty-tile``         Tile models against the tile's own routed    PASS
+                               timing, within 1.5 ps (worst 0.45 ps)
+``views-liberty-tile-shift``   Tile shift models, the same way (worst       PASS
+                               0.45 ps)
+``views-liberty-top``          Top models against the flat block, within    PASS
+                               3 ps (worst 1.71 ps, 5,256 arcs)
+``views-liberty-top-shift``    Top shift models against the flat block in   PASS
+                               the shift mode (worst 1.84 ps, 5,252 arcs)
+``views-selftest``             Each check on planted bad views, run after   PASS
+                               the release run on its build (5 of 5)
+============================== ============================================ ========
 
-The tile's models are judged with the timer that wrote them. OpenSTA times
-one AO32x1_ASAP7_75t_R cell on the ``fd_end`` and ``fd_header`` paths 3.6 ps
-faster, so with OpenSTA the tile's models read up to 3.7 ps pessimistic on
-those two ports.
+The tile's models, and the top's shift models, are judged with the timer
+that wrote them. OpenSTA times one AO32x1_ASAP7_75t_R cell on the
+``fd_end`` and ``fd_header`` paths 3.6 ps faster, so with OpenSTA the tile's
+models read up to 3.7 ps pessimistic on those two ports. With ``scan_en``
+held high, OpenSTA leaves the scan inputs of the kit's scan flip-flops
+unconstrained and finds no path to ``scan_out``, so it cannot judge the
+shift models.

@@ -1,9 +1,124 @@
-==============================
-Indigobird-DR release 1.0
-==============================
+====================================
+Indigobird-DR releases 1.0.1 and 1.0
+====================================
 
-1. Release
-==========
+1. Release 1.0.1
+================
+
+Release 1.0.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
+``ec6ea07``, with its eight ``idr_tile`` blocks and sixteen SRAMs. The RTL
+is that of commit ``9c38022`` (frozen), and the outline is that of release
+1.0: a tile of 57.456 x 90.72 um and a top of 204.66 x 412.56 um. It
+differs from release 1.0 in four ways.
+
+- The broadcast register's 110 copies are flip-flops of their own on the
+  scan chains (runs record *Broadcast clones on the scan chains*).
+- The top's ECO repairs hold at FF and setup at SS, one corner a session, on
+  OpenRCX parasitics, as the sign-off timing does (runs record *ECO hold at
+  FF against the sign-off*).
+- Both levels hand off Liberty models of the shift mode at SS and FF.
+- ``make signoff`` also checks the hand-off views, reports the block's power
+  at TT and runs the scan shift simulation, all on the layout that it signs
+  off, and fails when one of them fails.
+
+Every figure of this release comes from one ``make signoff`` on a clean
+checkout of commit ``ec6ea07``, with the sign-off command 1.6d, unless it
+says otherwise. The run built both levels from RTL to GDS, ran the sign-off
+command whole on each level with ``--record``, checked the views, computed
+the power and ran the project's checks. Its results per level are given in
+the next table.
+
+=========== ============================================================
+Level       Result of the sign-off command
+=========== ============================================================
+idr_tile    ``SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+idr_top     ``SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record``
+=========== ============================================================
+
+The same run gave the results in the next table for the project's own
+checks. Excerpts of both sign-off reports are in the runs record *Release
+sign-off*, and the figures in the README's target table and in
+``runs/signoff.csv``.
+
+================================= =============================================
+Check                             Result
+================================= =============================================
+Project checks (``make checks``)  11 passed, 0 failed
+Route check, both levels          PASS at both levels
+Reset check (four-state)          pass
+View checks (LEF, Liberty of      six of six PASS (Liberty worst 0.45 ps tile,
+both modes, both levels)          1.71 ps top, 1.84 ps top shift)
+Scan shift simulation             pass, 4,974 and 61,737 flip-flops shifted
+Block power at TT                 185.36 mW, all activity names found
+================================= =============================================
+
+Hold at FF meets the ECO's 6 ps target at every level, as the next table
+shows with setup at SS.
+
+=============== ============== ============== ==================
+Level           Setup at SS    Hold at FF     Source
+=============== ============== ============== ==================
+Tile            +27.7 ps       +7.5 ps        sign-off ``slack``
+Top             +18.8 ps       +8.9 ps        sign-off ``slack``
+Flat block      +12.1 ps       +8.3 ps        ``check-flat-timing``
+=============== ============== ============== ==================
+
+The sign-off mutant runs caught 29 of 30 mutants and 20 of 20 control
+mutants in the tile, and 30 of 30 and 20 of 20 in the top. The tile's one
+survivor changes no output under any input that the specification allows
+(*Indigobird-DR design review*, MU-3). Line and branch coverage are 100% at
+both levels, and the sign-off command planted the twelve RTL faults of
+``tests/faults/`` and saw each fail the bench.
+
+1.1 Hand-off views
+------------------
+
+``make`` builds the hand-off views from the routed databases. They are
+written to ``build/idr_top/views/`` and ``build/idr_top/final/`` and are
+listed in the next table.
+
+=========================== ================================================
+View                        File
+=========================== ================================================
+Merged GDS                  ``build/idr_top/final/idr_top.gds``
+LEF abstract                ``build/idr_top/views/idr_top.lef``
+Liberty, functional         ``build/idr_top/views/idr_top_{ss,tt,ff}.lib``
+Liberty, shift              ``build/idr_top/views/idr_top_shift_{ss,ff}.lib``
+Netlist with scan           ``build/idr_top/views/idr_top.v``
+SPEF per corner             ``build/idr_top/views/idr_top_{ss,tt,ff}.spef``
+SDC per mode                ``build/idr_top/views/idr_top_{func,shift}.sdc``
+Tile views                  ``build/idr_tile/views/``
+=========================== ================================================
+
+The integration notes (*Indigobird-DR integration*) give the figures that
+the chip needs, all from this run.
+
+1.2 Open items
+--------------
+
+The pending list of the sign-off configurations holds three rows, all of the
+flow's own slack gate, which judges every stage of the flow: the top misses
+by 21.3 ps of setup and 2.9 ps of hold after placement with ideal clocks,
+and by 60.4 ps of setup behind the clock tree on estimated wires, on the
+reset register's fanout to the bank clock gates. The routed top meets both.
+The items in the next list are open without a pending row.
+
+- The top's ``VSS`` drop is 1.973% against its 2% share. The analysis draws
+  each SRAM at its view's power plus 4 mW, so the figure is conservative.
+- The tile's mutant 5 (``u_azimuth.local_reset`` stuck at 0) survives,
+  because no allowed input shows it (design review MU-3).
+- The bank protocol models run on a ring of two sectors, because three did
+  not finish in five minutes.
+- The sign-off power of the top (252.20 mW) exceeds the block's power at
+  TT (185.36 mW), mostly by the 4 mW that the limits add to each SRAM on top
+  of its own view. The parts are in the runs record *Block power*, and 2.8 mW
+  of the difference were not traced.
+- The top's own eight chains are 2,743 and 2,744 flip-flops long against
+  1,244 in the tiles, so the shift length is set by the top.
+- The DRC deck samples windows of the die in each run.
+
+2. Release 1.0
+==============
 
 Release 1.0 of Indigobird-DR is the hardened block ``idr_top`` of commit
 ``fdfd82d``, with its eight ``idr_tile`` blocks and sixteen SRAMs. The
@@ -28,8 +143,8 @@ and ``make reset-check``) gave: 12 passed, 0 failed among the project checks, th
 the README's target table and in ``runs/signoff.csv``, and excerpts of both
 reports in the runs record *Release sign-off*.
 
-2. Hand-off views
-=================
+2.1 Hand-off views
+------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
 written to ``build/idr_top/views/`` and ``build/idr_top/final/`` and are
@@ -55,8 +170,8 @@ compares each abstract with its routed DEF and each model with flat timing of
 the same paths. The integration notes (*Indigobird-DR integration*) give the
 figures that the chip needs.
 
-3. Open items
-=============
+2.2 Open items
+--------------
 
 The pending list of the sign-off configurations holds three rows, all of the
 flow's own slack gate, which judges every stage of the flow: the top misses by

@@ -45,4 +45,10 @@ ir-1 top (six rows)     sign-off  n/a       n/a        n/a       n/a        0   
 signoff-5 tile (PASS)   sign-off  +25.8     0          +8.3      0          0     3,644        release.rst
 signoff-5 top (PASS)    sign-off  +30.4     0          +2.9      0          0     16,696       release.rst
 flat-3 (release)        flat      +16.9     0          +2.9      n/a        n/a   n/a          release.rst
+eco-1 top (1.0 route)   eco       +30.3     0          +7.9      n/a        n/a   n/a          eco_hold.rst
+route-4 tile (clones)   route     +13.1     0          +8.3      0          0     3,627        scan_clones.rst
+eco-2 top (clones)      eco       +19.1     0          +8.9      n/a        0     n/a          eco_hold.rst
+signoff-6 tile (PASS)   sign-off  +27.7     0          +7.5      0          0     3,627        release.rst
+signoff-6 top (PASS)    sign-off  +18.8     0          +8.9      0          0     16,484       release.rst
+flat-4 (release 1.0.1)  flat      +12.1     0          +8.3      n/a        n/a   n/a          release.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

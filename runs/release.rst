@@ -5,14 +5,104 @@ Release sign-off
 1. Run
 ======
 
+``make signoff`` was run once on a clean checkout of commit ``ec6ea07``
+(release 1.0.1), with an empty home folder and the installed tools, as
+``make -j2 signoff``. It built both levels from RTL to GDS, ran the sign-off
+command whole on each level with ``--record``, checked the hand-off views
+beside the top's run, and then computed the block's power at TT and ran the
+project's checks, the route check, the reset check and the scan shift
+simulation. The tile's run took 878 s and the top's about 3,700 s at four threads.
+The layout is identical to that of the run on commit ``709dc37`` before it
+(the same DEF and netlist of each level, by checksum), which differed only
+in the testbench and the make targets.
+
+2. Tile
+=======
+
+::
+
+  PASS  lvs          7 of 7 items passed, 65 s
+  PASS  slack        30 of 30 items passed, 301 s
+  PASS  equiv        5 of 5 items passed, 486 s
+  PASS  ir           2 of 2 items passed, 539 s
+  PASS  clocks       10 of 10 items passed, 551 s
+  PASS  drc          3 of 3 items passed, 848 s
+  PASS  mutants      2 of 2 items passed, 878 s
+  SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+3. Top
+======
+
+::
+
+  PASS  equiv        6 of 6 items passed, 116 s
+  PASS  lvs          7 of 7 items passed, 438 s
+  PASS  slack        36 of 36 items passed, 863 s
+  PASS  ir           2 of 2 items passed, 1262 s
+  PASS  clocks       10 of 10 items passed, 2457 s
+  PASS  mutants      2 of 2 items passed, 3311 s
+  PASS  drc          3 of 3 items passed, 3410 s
+  PASS  faults       12 of 12 items passed, 294 s
+  SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+4. Views, power and project checks
+==================================
+
+::
+
+  CHECK lef_tile PASS 0 0
+  CHECK lef_top PASS 0 0
+  CHECK liberty_tile PASS 0.45 1.5
+  CHECK liberty_tile_shift PASS 0.45 1.5
+  CHECK liberty_top PASS 1.71 3.0
+  CHECK liberty_top_shift PASS 1.84 3.0
+  CHECK floorplan_tile PASS 0 0
+  CHECK floorplan_top PASS 0 0
+  CHECK stage_fill PASS 627.2 518
+  CHECK latency PASS 17 21
+  CHECK slvt_share PASS 13.56 28
+  CHECK clone_fanout PASS 24 24
+  CHECK flat_timing PASS 8.3 0
+  CHECK clock_flat PASS 71.7/421.1 120/650
+  CHECK ir_sum PASS 2.318 3
+  CHECK bumps PASS 0 0
+  CHECK untimed_arcs PASS 0 0
+  checks: 11 passed, 0 failed
+  CHECK route_check PASS 0 0
+  CHECK route_check PASS 0 0
+  reset-check: pass
+  SCAN PASS 4 chains, 4974 flip-flops, 1372 shift cycles
+  SCAN PASS 40 chains, 61737 flip-flops, 2872 shift cycles
+  CHECK power PASS 0.084435 none
+    tt  total          internal   136.503  switching    46.298  leakage   2.558  total   185.359 mW    2195 mW/mm2
+    tt  level top     102698 internal    23.955  switching    14.025  leakage   0.332  total    38.312 mW
+    tt  level sram        16 internal    58.117  switching     0.000  leakage   2.062  total    60.179 mW
+    tt  level tiles   177904 internal    54.450  switching    32.275  leakage   0.171  total    86.895 mW
+
+5. Afterwards on the same build
+===============================
+
+The power at SS and FF was computed after the run from its build, by
+``make views-power POWER_CORNERS=ss`` and ``POWER_CORNERS=ff`` each with a
+folder of its own, and ``make views-selftest`` checked the view checks on
+planted bad views of this layout (5 passed, 0 failed, each planted view
+failing its check). The power figures are in the runs record *Block power*
+and in the integration notes.
+
+6. Release 1.0 run
+==================
+
+6.1 Run
+-------
+
 ``make signoff`` was run once on a clean checkout of commit
 ``fdfd82d``, with an empty home folder and the installed tools. It built
 both levels from RTL to GDS, ran the sign-off command whole on each level
 with ``--record``, and then the project's checks. The tile's run took
 837 s and the top's 3346 s at four threads.
 
-2. Tile
-=======
+6.2 Tile
+--------
 
 ::
 
@@ -25,8 +115,8 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        1 of 1 items passed, 0 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-3. Top
-======
+6.3 Top
+-------
 
 ::
 
@@ -40,8 +130,8 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS idr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-4. Project checks
-=================
+6.4 Project checks
+------------------
 
 ::
 
@@ -61,8 +151,8 @@ with ``--record``, and then the project's checks. The tile's run took
   CHECK untimed_arcs PASS 0 0
   checks: 12 passed, 0 failed
 
-5. Earlier run
-==============
+6.5 Earlier run
+---------------
 
 The run before it, on commit ``5b411c5`` with five rows of cuts in the top's
 supply stacks, gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top on

@@ -101,9 +101,13 @@ In the last case the trace also failed, naming the copy.
 5. Timing and routing
 =====================
 
-The figures of the ECO stage before and after are given in the next table.
-Setup is at SS and hold at FF, which are also the worst hold in shift
-mode.
+The figures of the ECO stage before and after are given in the next table,
+for the flow with the release 1.0 ECO of the top. Setup is at SS and hold
+at FF, which are also the worst hold in shift mode. The top's ECO was then
+changed to time one corner a session on OpenRCX parasitics (runs record
+*ECO hold at FF against the sign-off*), and the release 1.0.1 run gives the
+top +19.1 ps of setup and +8.9 ps of hold at its ECO stage, on the same
+placement and routing.
 
 ========================= ============== ============== ============== ==============
 Figure                    Tile, 1.0      Tile, now      Top, 1.0       Top, now
@@ -127,10 +131,12 @@ Both ECO netlists were proved equal to the RTL (tile in 39 s, top in 29 s).
 ``make checks`` passed 11 of 11 (flat setup +8.3 ps), ``make check-route``
 and ``make slack-gate`` passed, and ``make checks-selftest`` passed 35 of 35.
 
-6. Not checked
-==============
+6. Sign-off
+===========
 
-The sign-off command was not run on the new layout, so DRC, LVS and IR drop
-of this layout are unchecked. ``check-ir-sum`` read the release 1.0 sign-off
-runs. Shift timing is not simulated, because the cell models run without
-their timing checks, and no capture cycle was run.
+The release 1.0.1 run (``make signoff`` on a clean checkout of ``ec6ea07``)
+judged this layout whole at both levels, with SIGNOFF PASS for each, and ran
+``make scan-sim`` on its final netlists with the figures of section 4.
+Shift timing is not simulated, because the cell models run without their
+timing checks, and no capture cycle was run. The sign-off timing judges the
+shift mode.

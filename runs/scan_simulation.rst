@@ -74,7 +74,9 @@ The tile holds 109 flip-flops that shift into no scan output. They are the
 clones of the broadcast registers (``u_broadcast.*_clone1``), which share the
 SI of their original, so they load with the chain but their contents are
 never shifted out. The chain reports count them as on chain. The check lists
-them and does not fail on them.
+them and does not fail on them. From release 1.0.1 on, every copy is a chain
+element of its own and the simulation fails on a flip-flop that is not
+shifted out (runs record *Broadcast clones on the scan chains*).
 
 The top's chain report of the layout being rebuilt no longer names its first
 scan input, so ``SCAN_TOP_OWN_FIRST`` (32) gives it.

@@ -1,29 +1,29 @@
 name,figure,value
 idr_tile,bench_cycles,1518
 idr_tile,bench_stream_slot_rate,1
-idr_tile,cell_area_um2,3644.43
+idr_tile,cell_area_um2,3627.27
 idr_tile,core_area_um2,4897.01
 idr_tile,die_area_um2,5212.41
 idr_tile,excepted_endpoints,0
 idr_tile,exceptions,2
-idr_tile,hold_slack_ns,0.008324
+idr_tile,hold_slack_ns,0.007489
 idr_tile,period_ns,0.7407
-idr_tile,power_mw,10.9214
-idr_tile,setup_slack_ns,0.02581
+idr_tile,power_mw,10.7974
+idr_tile,setup_slack_ns,0.027726
 idr_tile,synth_cells,19302
-idr_tile,timed_endpoints,20106
-idr_tile,wire_length_um,130165
+idr_tile,timed_endpoints,20110
+idr_tile,wire_length_um,120607
 idr_top,bench_cycles,1518
 idr_top,bench_stream_slot_rate,1
-idr_top,cell_area_um2,16696
+idr_top,cell_area_um2,16484.1
 idr_top,core_area_um2,83106
 idr_top,die_area_um2,84434.5
 idr_top,excepted_endpoints,0
 idr_top,exceptions,2
-idr_top,hold_slack_ns,0.002884
+idr_top,hold_slack_ns,0.008891
 idr_top,period_ns,0.7407
-idr_top,power_mw,253.634
-idr_top,setup_slack_ns,0.030449
+idr_top,power_mw,252.197
+idr_top,setup_slack_ns,0.01881
 idr_top,synth_cells,72261
 idr_top,timed_endpoints,92980
-idr_top,wire_length_um,1.09391e+06
+idr_top,wire_length_um,1.0867e+06

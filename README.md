@@ -14,59 +14,64 @@ duplicate removal. It is built on ASAP7 at 1.35 GHz as eight hardened tiles
 ## Targets
 
 The next table holds each target of the block specification against its
-measured figure. All figures come from one `make signoff` on a clean
-checkout of commit `fdfd82d`, which built both levels from RTL to GDS
-and ran the sign-off command whole on each level (`build/signoff/idr_tile`
-and `build/signoff/idr_top`, recorded in `runs/signoff.csv`) and then the
-project's checks on the same layout. The run and its excerpts are in
-`runs/release.rst`, and the run records are in `runs/`. Later commits change
-documents only.
+measured figure for release 1.0.1 (`doc/release.rst`). All figures come from
+one `make signoff` on a clean checkout of commit `ec6ea07`, which built both
+levels from RTL to GDS, ran the sign-off command whole on each level
+(`build/signoff/idr_tile` and `build/signoff/idr_top`, recorded in
+`runs/signoff.csv`), and then checked the hand-off views, computed the
+block's power and ran the project's checks, all on the same layout. The run
+and its excerpts are in `runs/release.rst`, and the run records are in
+`runs/`. Later commits change documents only.
 
 | Target | Limit | Tile | Top | Flat or block | Source |
 |---|---|---|---|---|---|
-| Setup at SS, func, extracted | >= 0 ps | +25.8 ps | +30.4 ps | +16.9 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at FF, func, extracted | >= 0 ps | +8.3 ps | +2.9 ps | +2.9 ps | sign-off `slack`, `make check-flat-timing` |
-| Setup and hold, shift, extracted | >= 0 ps | +1,755 / +8.3 ps | +3,081 / +2.9 ps | | sign-off `slack` |
-| Clock skew | <= 120 ps | 18.6 ps | 34.9 ps | 68.6 ps | sign-off `clocks`, `make check-clock-flat` |
-| Clock insertion | <= 650 ps | 192.7 ps | 376.9 ps | 417.9 ps | sign-off `clocks`, `make check-clock-flat` |
+| Setup at SS, func, extracted | >= 0 ps | +27.7 ps | +18.8 ps | +12.1 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold at FF, func, extracted | >= 0 ps (6 ps flow target) | +7.5 ps | +8.9 ps | +8.3 ps | sign-off `slack`, `make check-flat-timing` |
+| Setup and hold, shift, extracted | >= 0 ps | +1,779 / +7.5 ps | +3,076 / +8.9 ps | | sign-off `slack` |
+| Clock skew | <= 120 ps | 16.7 ps | 32.1 ps | 71.7 ps | sign-off `clocks`, `make check-clock-flat` |
+| Clock insertion | <= 650 ps | 191.7 ps | 378.4 ps | 421.1 ps | sign-off `clocks`, `make check-clock-flat` |
 | Die area | tile <= 5,300 um2, top <= 88,000 um2 | 5,212 um2 | 84,435 um2 (2.02:1) | | sign-off `goals` |
 | Channels between tiles | <= 12 um | | 10.80 and 11.02 um | | `make check-floorplan` |
-| SLVT share of cells | <= 28% | | | 13.27% | `make check-slvt-share` |
-| Static IR drop | 1% tile, 2% top, 3% summed | 0.48% | 1.995% | 2.471% | sign-off `ir`, `make check-ir-sum` |
+| SLVT share of cells | <= 28% | | | 13.56% | `make check-slvt-share` |
+| Static IR drop | 1% tile, 2% top, 3% summed | 0.345% | 1.973% | 2.318% | sign-off `ir`, `make check-ir-sum` |
 | DRC beyond stock markers | 0 | 0 | 0 | | sign-off `drc` |
 | LVS, routing, antennas | clean | clean | clean | | sign-off |
 | SRAM read to output slot | <= 21 cycles | | | 17 cycles | `make check-latency` |
-| Stage fill at SS, survivor stage exempt | >= 518 ps | 613.7 ps | | | `make check-stage-fill` |
-| Sinks per broadcast clone | <= 24 | 24 | | | `make check-clone-fanout` |
-| Scan chains shifted | all | 4 of 4 | 40 of 40 | | `make check-scan-shift` |
+| Stage fill at SS, survivor stage exempt | >= 518 ps | 627.2 ps | | | `make check-stage-fill` |
+| Sinks per broadcast clone, scan successor included | <= 24 | 24 | | | `make check-clone-fanout` |
+| Flip-flops shifted through the scan chains | all | 4,974 of 4,974 | 61,737 of 61,737 | | `make scan-sim` |
+| Hand-off views against the layout | within 1.5 ps tile, 3 ps top | 0.45 ps, shift 0.45 ps | 1.71 ps, shift 1.84 ps | | `make views-checks` |
 | Equivalence of the ECO netlists | proved | proved | proved | | sign-off `equiv` |
 | Stream slot rate | 1.0 | | | 1.0 | bench run `test=workload` |
-| Mutants caught, coverage | 85%, 70%, 90% | | | 100%, 100%, 100% | sign-off `mutants`, `coverage` |
-| Block size | about 310,000 cells planned | 22,519 | 103,622 | 283,774 placed | sign-off `placement` |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 100%, 100% | | sign-off `mutants` |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | | sign-off `coverage` |
+| Planted RTL faults caught by the bench | all | | 12 of 12 | | sign-off `faults` |
+| Block power at TT, workload | | | | 185.4 mW (2,195 mW/mm2) | `make views-power` |
+| Block size | about 310,000 cells planned | 22,238 | 102,698 | 280,602 placed | sign-off `placement` |
 
 **Both levels are signed off.** The sign-off command gave SIGNOFF PASS for
-`idr_tile` and for `idr_top` in that run, and every project check passed
-(`doc/release.rst`). Two margins are small: the top's `VSS` drop of 1.995%
-against its 2% share, and 2.9 ps of hold at FF at the top and flat.
+`idr_tile` and for `idr_top` in that run, and every view check and project
+check passed (`doc/release.rst`). The smallest margin is the top's `VSS`
+drop of 1.973% against its 2% share, which the analysis computes with each
+SRAM at its view's power plus 4 mW.
 
 ## Open items
 
 `signoff/pending` holds three rows, all of the flow's own slack gate, which
-judges every stage: the top misses by 1.2 ps of setup and 4.6 ps of hold after
-placement with ideal clocks, and by 51.7 ps of setup behind the clock tree on
-estimated wires (the reset register's fanout across the die). The routed top
-meets both. Further items noted and left open:
+judges every stage: the top misses by 21.3 ps of setup and 2.9 ps of hold
+after placement with ideal clocks, and by 60.4 ps of setup behind the clock
+tree on estimated wires (the reset register's fanout to the bank clock
+gates). The routed top meets both. Further items noted and left open:
 
+- The tile's mutant 5 (`u_azimuth.local_reset` stuck at 0) survives. It
+  leaves four control flags of the azimuth stage without reset, which the
+  product stage drops because the shortest allowed reset lasts three cycles,
+  so no allowed input shows it (`doc/design_review.rst`, MU-3).
 - The bank protocol models run on a ring of two sectors, because three did
-  not finish in five minutes (`doc/protocol_model.rst`). Two bench scenarios
-  that they suggest are not runs, since the bench already holds the twelve
-  runs that the sign-off command accepts.
-- 109 cloned broadcast flip-flops load with their original's chain but shift
-  into no scan output, so they are observed only through capture.
-- The top's timing models are written in the functional mode only.
-- The sign-off power (254 mW) and the project's power report (187.5 mW at
-  TT) differ in how the tiles and SRAMs are counted; the difference was not
-  traced.
+  not finish in five minutes (`doc/protocol_model.rst`).
+- The sign-off power of the top (252.2 mW) is the load of its IR
+  analysis, not a workload figure: it adds 4 mW to each SRAM on top of the
+  SRAM's own view (`runs/power.rst`).
 - The DRC deck samples windows (a share of the die each run).
 
 The RTL is frozen at commit `9c38022`. A later RTL change needs a reason from
@@ -80,13 +85,14 @@ a report, a review or a failing test.
 | `make` | the hand-off views of the block (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make place` | tile and top through placement, with scan and cloning |
 | `make route` | tile and top through detailed routing |
-| `make signoff` | every level from RTL to GDS with ECOs, the sign-off command on each level with `--record`, the project checks |
+| `make signoff` | every level from RTL to GDS with ECOs, the sign-off command on each level with `--record`, the view checks, the block power at TT, the scan shift simulation and the project checks, all on one layout |
 | `make equiv` | equivalence of the tile and top netlists against the RTL |
 | `make bench` | the testbench, twelve runs |
-| `make checks` | the project's own checks (floorplan, stage fill, latency, SLVT, clones, flat timing, flat clock, scan shift, IR sum, bump list, untimed arcs) |
-| `make views-checks` | the hand-off views against the layout (LEF against DEF, Liberty against flat timing) |
+| `make checks` | the project's own checks (floorplan, stage fill, latency, SLVT, clones, flat timing, flat clock, IR sum, bump list, untimed arcs) |
+| `make views-checks` | the hand-off views against the layout (LEF against DEF, Liberty of both modes against flat timing) |
 | `make views-power` | the block's power by level, corner and threshold flavour, from the activity of the whole sign-off runs |
-| `make scan-sim-tile scan-sim-top` | scan shift simulation of the routed netlists with the kit's cell models |
+| `make scan-sim` | scan shift simulation of both routed netlists with the kit's cell models, counting every flip-flop |
+| `make faults` | the twelve planted RTL faults, each of which one bench run must fail |
 | `make reset-check` | the four-state reset simulation |
 | `make model` | the bank protocol models (needs the Debian package `rumur`; not in CI) |
 | `make early` | the sign-off command's early checks on both levels |
