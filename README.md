@@ -120,3 +120,4 @@ and the Murphi model checker `rumur` as installed, and the ASAP7 platform in
 | `doc/` | specification, interface, integration notes, design review, protocol models, release |
 | `runs/` | run table and run records |
 | `tests/cases/` | test inputs that the project writes |
+| `tests/faults/` | planted RTL faults, each of which a bench run must fail (`make faults`, and the sign-off `faults` check) |
