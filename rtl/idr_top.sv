@@ -288,6 +288,7 @@ module idr_top (
   logic [1:0]             bank_active [8];
   logic [1:0]             event_start [8];
   logic [1:0]             word_write [8];
+  logic [1:0]             write_ahead [8];
   logic [7:0]             write_id [8];
   logic [63:0]            write_data [8];
   logic                   write_band [8];
@@ -312,9 +313,11 @@ module idr_top (
   logic [1:0][63:0]       read_data [8];
 
   logic [1:0]             own_read [8];
+  logic [1:0]             own_read_ahead [8];
   logic [1:0]             own_finish [8];
   logic [1:0]             own_release [8];
   logic [1:0]             band_read [8];
+  logic [1:0]             band_read_ahead [8];
   logic [1:0]             band_finish [8];
   logic [7:0]             read_address [8];
 
@@ -395,11 +398,14 @@ module idr_top (
       .link_cfg          (link_cfg[k]),
       .link_id           (link_id[k]),
       .link_data         (link_data[k]),
+      .ahead_valid       (stage_valid),
+      .ahead_cfg         (stage_cfg),
       .bank_free         (bank_free[k]),
       .bank_group        (bank_group[k]),
       .bank_active       (bank_active[k]),
       .event_start       (event_start[k]),
       .word_write        (word_write[k]),
+      .write_ahead       (write_ahead[k]),
       .write_id          (write_id[k]),
       .write_data        (write_data[k]),
       .write_band        (write_band[k]),
@@ -420,6 +426,7 @@ module idr_top (
         .bank_active         (bank_active[k][b]),
         .event_start         (event_start[k][b]),
         .word_write          (word_write[k][b]),
+        .write_ahead         (write_ahead[k][b]),
         .write_id            (write_id[k]),
         .write_data          (write_data[k]),
         .write_band          (write_band[k]),
@@ -429,9 +436,11 @@ module idr_top (
         .free                (bank_free[k][b]),
         .write_group         (bank_group[k][b]),
         .own_read            (own_read[k][b]),
+        .own_read_ahead      (own_read_ahead[k][b]),
         .own_finish          (own_finish[k][b]),
         .own_address         (read_address[k]),
         .band_read           (band_read[PREVIOUS][b]),
+        .band_read_ahead     (band_read_ahead[PREVIOUS][b]),
         .band_finish         (band_finish[PREVIOUS][b]),
         .band_address        (read_address[PREVIOUS]),
         .valid_map           (valid_map[k][b]),
@@ -464,6 +473,7 @@ module idr_top (
       .own_windows      (snapshot_windows[k]),
       .own_phi_offset   (snapshot_phi_offset[k]),
       .own_read         (own_read[k]),
+      .own_read_ahead   (own_read_ahead[k]),
       .own_finish       (own_finish[k]),
       .own_release      (own_release[k]),
       .band_count       (event_count[NEXT]),
@@ -477,6 +487,7 @@ module idr_top (
       .band_own_release (own_release[NEXT]),
       .band_bank_active (bank_active[NEXT]),
       .band_read        (band_read[k]),
+      .band_read_ahead  (band_read_ahead[k]),
       .band_finish      (band_finish[k]),
       .read_address     (read_address[k]),
       .fd_valid         (fd_valid[k]),

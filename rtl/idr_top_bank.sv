@@ -10,6 +10,7 @@ module idr_top_bank (
   input  logic         bank_active,
   input  logic         event_start,
   input  logic         word_write,
+  input  logic         write_ahead,
   input  logic [7:0]   write_id,
   input  logic [63:0]  write_data,
   input  logic         write_band,
@@ -21,11 +22,13 @@ module idr_top_bank (
 
   // Own reader
   input  logic         own_read,
+  input  logic         own_read_ahead,
   input  logic         own_finish,
   input  logic [7:0]   own_address,
 
   // Band reader
   input  logic         band_read,
+  input  logic         band_read_ahead,
   input  logic         band_finish,
   input  logic [7:0]   band_address,
 
@@ -177,8 +180,34 @@ module idr_top_bank (
   assign chip_enable = word_write | own_read | band_read;
   assign address     = own_read ? own_address : (band_read ? band_address : write_id);
 
+  // SRAM clock gate. Its enable is registered here from the writer's and
+  // both readers' accesses of the next cycle, so it is a superset of the
+  // chip enable that starts at a flip-flop beside the bank. The late write
+  // decision stays off it. In a cycle without an access the macro is not
+  // clocked and holds its read data, which no logic reads then.
+  logic sram_access_next;
+  logic sram_clock_enable;
+  logic sram_clk;
+
+  assign sram_access_next = write_ahead | own_read_ahead | band_read_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sram_clock_enable <= 1'b0;
+    end else begin
+      sram_clock_enable <= sram_access_next;
+    end
+  end
+
+  idr_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sram_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   idr_sram_256x64 u_sram (
-    .clk          (clk),
+    .clk          (sram_clk),
     .chip_enable  (chip_enable),
     .write_enable (word_write),
     .address      (address),

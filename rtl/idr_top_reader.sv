@@ -16,6 +16,7 @@ module idr_top_reader (
   input  logic [1:0][62:0]  own_windows,
   input  logic [1:0][13:0]  own_phi_offset,
   output logic [1:0]        own_read,
+  output logic [1:0]        own_read_ahead,
   output logic [1:0]        own_finish,
   output logic [1:0]        own_release,
 
@@ -31,6 +32,7 @@ module idr_top_reader (
   input  logic [1:0]        band_own_release,
   input  logic [1:0]        band_bank_active,
   output logic [1:0]        band_read,
+  output logic [1:0]        band_read_ahead,
   output logic [1:0]        band_finish,
 
   output logic [7:0]        read_address,
@@ -610,6 +612,13 @@ module idr_top_reader (
       end
     end
   end
+
+  // The reads of the next cycle, bank by bank, for the SRAM clock gates:
+  // the inputs of read_own, read_from_band and read_bank
+  assign own_read_ahead[0]  = emit & ~head_header & ~head_band & ~head_bank;
+  assign own_read_ahead[1]  = emit & ~head_header & ~head_band & head_bank;
+  assign band_read_ahead[0] = emit & ~head_header & head_band & ~head_bank;
+  assign band_read_ahead[1] = emit & ~head_header & head_band & head_bank;
 
   assign read_address   = read_id;
   assign own_read[0]    = read_own & ~read_bank;

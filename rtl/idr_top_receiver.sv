@@ -13,6 +13,10 @@ module idr_top_receiver (
   input  logic [7:0]  link_id,
   input  logic [63:0] link_data,
 
+  // Word kind one stage earlier, for the SRAM clock gates
+  input  logic        ahead_valid,
+  input  logic        ahead_cfg,
+
   // Bank status
   input  logic [1:0]  bank_free,
   input  logic [1:0][15:0] bank_group,
@@ -21,6 +25,7 @@ module idr_top_receiver (
   output logic [1:0]  bank_active,
   output logic [1:0]  event_start,
   output logic [1:0]  word_write,
+  output logic [1:0]  write_ahead,
   output logic [7:0]  write_id,
   output logic [63:0] write_data,
   output logic        write_band,
@@ -65,6 +70,7 @@ module idr_top_receiver (
   logic        first_word;
   logic        end_word;
   logic [1:0]  write_bank;
+  logic [1:0]  next_write_bank;
   logic        selected_free;
   logic        store_word;
   logic        candidate_store;
@@ -96,6 +102,13 @@ module idr_top_receiver (
   assign event_start    = {2{restarted & link_event}} & idle_bank & bank_free;
   assign word_write     = {2{candidate_store}} & write_bank;
   assign write_id       = link_id;
+
+  // Banks that a candidate word may write in the next cycle: the word one
+  // stage earlier is a candidate, on the bank that will be the write bank.
+  // A superset of the next cycle's writes, since it leaves out the restart
+  // and the store decision.
+  assign next_write_bank = end_word ? {write_bank[0], write_bank[1]} : write_bank;
+  assign write_ahead     = {2{ahead_valid & ~ahead_cfg}} & next_write_bank;
   assign write_data     = link_data;
 
   // Band bit against the event's own band limit. Both limits are compared
