@@ -22,7 +22,11 @@ FAULTS ?= \
   band_permission_live:partial \
   tile_offset_bit4:config \
   tile_azimuth_reset:reset \
-  tile_pointer_start:workload
+  tile_pointer_start:workload \
+  sram_gate_no_band:partial \
+  sram_gate_no_write:workload \
+  sram_gate_no_own:repeat \
+  sram_gate_late:spacing
 
 fault_name = $(word 1,$(subst :, ,$(1)))
 fault_run  = $(word 2,$(subst :, ,$(1)))
