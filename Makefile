@@ -191,6 +191,7 @@ include tools/reset.mk
 include tb/scan/scan.mk
 include model/protocol/model.mk
 include tests/faults/faults.mk
+include tb/gates/gates.mk
 
 # ============================================================================
 # Integration

@@ -37,6 +37,8 @@ step function_tile  signoff run signoff/idr_tile.toml -j "$jobs" --only lock,des
 
 # Planted RTL faults, each of which one bench run must fail, about three minutes
 step bench_faults   make -f tests/faults/faults.mk -j "$jobs" faults
+step tile_gates     make gates
+step tile_gates_self make gates-selftest
 step reset_check    make reset-check
 step reset_self     make reset-check-selftest
 
