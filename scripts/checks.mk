@@ -453,3 +453,29 @@ checks-selftest:
 	wrong=$$(cat $(CHECK_SELFTEST)/*.verdict | grep -c -v '^right' || true); \
 	echo "checks-selftest: $$right passed, $$wrong failed"; \
 	test $$wrong -eq 0
+
+# ============================================================================
+# Cells added beyond synthesis
+# ============================================================================
+
+# The top's cells by the step that added them, and its hold cells by the
+# pins that they delay, from the netlist of each stage
+ADDED_CELLS_STAGES := floorplan place cts route eco
+ADDED_CELLS_REPORT ?= $(BUILD)/checks/added_cells_top.rpt
+
+.PHONY: report-added-cells added-cells-selftest
+report-added-cells:
+	@mkdir -p $(dir $(ADDED_CELLS_REPORT))
+	$(PYTHON) scripts/added_cells.py --synth $(BUILD)/idr_top/synth/idr_top.v \
+	  $(foreach stage,$(ADDED_CELLS_STAGES),--stage $(stage)=$(BUILD)/idr_top/$(stage)/idr_top.v) \
+	  --report $(ADDED_CELLS_REPORT)
+
+# A cell whose name gives no cause must fail the report.
+added-cells-selftest:
+	$(PYTHON) scripts/added_cells.py --synth $(CHECK_CASES)/added_cells_synth.v \
+	  --stage place=$(CHECK_CASES)/added_cells_good.v > /dev/null
+	@if $(PYTHON) scripts/added_cells.py --synth $(CHECK_CASES)/added_cells_synth.v \
+	    --stage place=$(CHECK_CASES)/added_cells_unknown.v > /dev/null 2>&1; then \
+	  echo "added-cells-selftest: a cell of no known cause was counted" >&2; exit 1; \
+	fi
+	@echo "added-cells-selftest: the planted good netlist passes and the unknown cell fails"
