@@ -23,10 +23,11 @@ foreach corner {ss ff} {
 # ============================================================================
 
 # The tree builder would put the SRAMs on the macro tree with the tiles and
-# clock them far ahead of the registers that read and write them. Their clock
-# pins leave the clock here and join the register tree once it stands, each
-# by a buffer of its own fed ahead of the nearest ungated leaf.
-set sram_clocks [detach_macro_clocks fakeram_256x64 clk]
+# clock them far ahead of the registers that read and write them. Each SRAM
+# is clocked by its own clock gate, whose clock input leaves the clock here
+# and joins the register tree once it stands, fed ahead of the nearest
+# ungated leaf. The gate then stands where the SRAM's clock buffer stood.
+set sram_gates [detach_macro_gates fakeram_256x64 clk]
 
 # ============================================================================
 # Clock tree
@@ -54,11 +55,7 @@ clock_tree_synthesis \
 file mkdir $build_dir/cts
 report_cts -out_file $build_dir/cts/$design.cts.rpt
 
-set report [open $build_dir/cts/$design.srams.rpt w]
-foreach entry [attach_macro_clocks $sram_clocks clk clk BUFx6f_ASAP7_75t_SL] {
-  puts $report [format "%-52s %-28s %6.1f um" {*}$entry]
-}
-close $report
+set sram_gates [attach_macro_gates $sram_gates clk clk ICGx4_ASAP7_75t_SL]
 
 # ============================================================================
 # Crossing band reads
@@ -86,6 +83,20 @@ foreach tile {u_tile3 u_tile7} {
 }
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# The chains were ordered by place before the tree. Neighbours on a chain
+# often hang on different gated branches, whose arrivals differ by up to
+# 35 ps at FF, and each such scan path then needs hold cells. Each chain now
+# keeps its flip-flops but visits those of a leaf together.
+set port 32
+foreach chain [trace_scan_chains 8 $port] {
+  restitch_scan_chain $port $chain [order_by_clock_leaf $chain]
+  incr port
+}
+
+# ============================================================================
 # Repair behind the tree
 # ============================================================================
 
@@ -94,6 +105,50 @@ read_constraints 1
 
 estimate_parasitics -placement
 repair_clock_nets
+
+# ============================================================================
+# SRAM clock arrival
+# ============================================================================
+
+# Each SRAM's clock pin keeps the arrival of release 1.0.1 behind the tree,
+# where its clock buffer stood. The gate is slower than that buffer, so each
+# gate is tried on the nets up the tree from its leaf and at four sizes in
+# two flavours, and keeps the choice nearest both corners' arrival. The
+# targets are release 1.0.1's arrivals at SS and FF in ps, from this stage's
+# clock report of that release.
+set sram_arrivals {
+  g_sector[0].g_bank[0] 391.0 262.7    g_sector[0].g_bank[1] 399.6 267.0
+  g_sector[1].g_bank[0] 395.7 263.3    g_sector[1].g_bank[1] 386.2 255.7
+  g_sector[2].g_bank[0] 394.2 267.7    g_sector[2].g_bank[1] 389.5 262.6
+  g_sector[3].g_bank[0] 392.2 265.5    g_sector[3].g_bank[1] 389.3 261.8
+  g_sector[4].g_bank[0] 388.4 262.0    g_sector[4].g_bank[1] 385.1 258.4
+  g_sector[5].g_bank[0] 395.0 266.0    g_sector[5].g_bank[1] 389.0 260.0
+  g_sector[6].g_bank[0] 394.4 263.6    g_sector[6].g_bank[1] 393.2 262.5
+  g_sector[7].g_bank[0] 393.8 262.3    g_sector[7].g_bank[1] 392.3 260.7
+}
+set targets [dict create]
+foreach {bank ss ff} $sram_arrivals {
+  dict set targets $bank [list ss $ss ff $ff]
+}
+set gate_masters {}
+foreach flavour {SL L} {
+  foreach size {2 3 4 5} {
+    lappend gate_masters ICGx${size}_ASAP7_75t_$flavour
+  }
+}
+
+# A second round settles the gates that share a net with another.
+foreach round {1 2} {
+  set tuned [tune_macro_gates $sram_gates clk $targets $gate_masters 6]
+}
+set report [open $build_dir/cts/$design.srams.rpt w]
+puts $report [format "%-48s %-24s %-22s %-22s %s" sram feed gate "arrival ps" "worst error ps"]
+foreach entry $tuned {
+  lassign $entry sram feed master arrivals error
+  puts $report [format "%-48s %-24s %-22s %-22s %s" $sram $feed $master $arrivals $error]
+}
+close $report
+
 repair_design
 repair_timing -setup -setup_margin 10
 

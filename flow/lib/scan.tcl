@@ -336,6 +336,94 @@ proc unstitch_scan_chains {chain_count {first_port 0}} {
 }
 
 # ============================================================================
+# Order by clock leaf
+# ============================================================================
+
+# The flip-flops of each chain, in chain order, from scan_in[first_port] on
+proc trace_scan_chains {chain_count {first_port 0}} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain $first_port} {$chain < $first_port + $chain_count} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while 1 {
+      lassign [chain_successors $net] successors ports
+      if {[llength $successors] + [llength $ports] != 1} {
+        error "scan: chain $chain forks or ends after [llength $flops] flip-flops"
+      }
+      if {[llength $ports] == 1} {
+        break
+      }
+      set flop [lindex $successors 0]
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# Once the tree stands, each chain visits the flip-flops of one clock leaf
+# net together, in their order along the chain, and the leaves in the order
+# in which the chain first reached them. A scan path inside a leaf then has
+# almost no skew, and only the steps between leaves can need hold cells.
+proc order_by_clock_leaf {chain} {
+  set leaves [dict create]
+  foreach flop $chain {
+    set net [[$flop findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend leaves $key $flop
+  }
+  set ordered {}
+  dict for {key flops} $leaves {
+    lappend ordered {*}$flops
+  }
+  return $ordered
+}
+
+# Chain port_index is stitched again through the same flip-flops in a new
+# order. Its input net and the buffers ahead of its scan output stay, and
+# repeaters that fed only a scan input are removed.
+proc restitch_scan_chain {port_index old_order new_order} {
+  set block [ord::get_db_block]
+  set head_net [[[lindex $old_order 0] findITerm SI] getNet]
+  set tail [scan_output_head "scan_out\[$port_index\]"]
+  if {$tail eq ""} {
+    error "scan: scan_out\[$port_index\] has no buffer ahead of it"
+  }
+
+  set old_nets [list [[$tail getNet] getName]]
+  $tail disconnect
+  foreach flop $old_order {
+    set scan_input [$flop findITerm SI]
+    set net [$scan_input getNet]
+    $scan_input disconnect
+    if {$net ne $head_net} {
+      lappend old_nets [$net getName]
+    }
+  }
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_unloaded_repeaters $net
+    }
+  }
+
+  set net $head_net
+  foreach flop $new_order {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      $output connect $net
+    }
+  }
+  $tail connect $net
+  return [llength $new_order]
+}
+
+# ============================================================================
 # Check
 # ============================================================================
 

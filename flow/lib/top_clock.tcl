@@ -36,29 +36,6 @@ proc block_clock_tree_delay {lib_file clock_pin} {
 # Macro clock pins
 # ============================================================================
 
-# The clock pins of every instance of the master are taken off their net.
-# Returns {instance net} pairs for attach_macro_clocks.
-proc detach_macro_clocks {master_name clock_pin} {
-  set block [ord::get_db_block]
-  set detached {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
-      continue
-    }
-    set iterm [$inst findITerm $clock_pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "clock: [$inst getName]/$clock_pin is not connected"
-    }
-    lappend detached [list [$inst getName] [$net getName]]
-    $iterm disconnect
-  }
-  if {[llength $detached] == 0} {
-    error "clock: no instance of $master_name"
-  }
-  return $detached
-}
-
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -105,24 +82,68 @@ proc register_tree_leaves {clock_port} {
   return $leaves
 }
 
-# Each detached pin gets a clock buffer of its own beside it, fed from the
-# net ahead of the register tree's nearest leaf. The macro is then clocked
+# The clock gates that drive the clock pins of a macro master, one for each
+# instance. Their clock inputs are taken off the tree's net here and given
+# back by attach_macro_gates once the register tree stands. Returns
+# {gate net} pairs.
+proc detach_macro_gates {master_name clock_pin} {
+  set block [ord::get_db_block]
+  set detached {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set net [[$inst findITerm $clock_pin] getNet]
+    if {$net eq "NULL"} {
+      error "clock: [$inst getName]/$clock_pin is not connected"
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "clock: [$inst getName]/$clock_pin is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "clock: the gate [$gate getName] drives more than [$inst getName]"
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    if {$clock_net eq "NULL"} {
+      error "clock: [$gate getName]/CLK is not connected"
+    }
+    lappend detached [list [$gate getName] [$clock_net getName] [$inst getName]]
+    $clock_iterm disconnect
+  }
+  if {[llength $detached] == 0} {
+    error "clock: no instance of $master_name"
+  }
+  return $detached
+}
+
+# Each detached gate is placed at its macro's clock pin and fed from the tree
+# ahead of the register tree's nearest leaf, so that the macro is clocked
 # about with the registers of that leaf, with a sharp edge, where the leaf's
-# own net would reach it late over a long wire.
-proc attach_macro_clocks {detached clock_pin clock_port buffer_master} {
+# own net would reach it late over a long wire. Returns {macro gate} pairs.
+proc attach_macro_gates {detached clock_pin clock_port gate_master} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster $gate_master]
+  if {$master eq "NULL"} {
+    error "clock: no master $gate_master"
+  }
   set leaves [register_tree_leaves $clock_port]
   if {[llength $leaves] == 0} {
     error "clock: the register tree has no leaf buffers"
   }
   set attached {}
-  foreach pair $detached {
-    lassign $pair inst_name original_net
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $clock_pin]
-    lassign [iterm_center $iterm] x y
+  foreach entry $detached {
+    lassign $entry gate_name original_net macro_name
+    set gate [$block findInst $gate_name]
+    set macro [$block findInst $macro_name]
+    lassign [iterm_center [$macro findITerm $clock_pin]] x y
     set best ""
     foreach leaf $leaves {
       lassign [$leaf getLocation] leaf_x leaf_y
@@ -133,18 +154,121 @@ proc attach_macro_clocks {detached clock_pin clock_port buffer_master} {
       }
     }
     set feed [[$nearest findITerm A] getNet]
-    set name "[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $inst_name] _]_clock"
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend attached [list $inst_name [$feed getName] [expr {$best / double($dbu)}]]
+    $gate swapMaster $master
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend attached [list $macro_name $gate_name]
   }
   return $attached
+}
+
+# The clock nets from a register tree leaf's output up to the root, latest
+# first, each with the pin that drives it.
+proc tree_path_nets {leaf_net} {
+  set path {}
+  set net $leaf_net
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend path [list $net "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $path
+}
+
+# Each macro clock gate is tried on every net of the tree path above its
+# feed and at each size, all gates at once for each choice, and keeps the
+# choice whose arrivals at the macro's clock pin come nearest the targets,
+# {scene time ...} by macro key, in the worst scene. Returns the chosen
+# feed, size and arrivals by macro.
+proc tune_macro_gates {attached clock_pin targets gate_masters levels} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  # Candidate feeds: from the leaf below the current feed up the tree
+  set paths [dict create]
+  foreach entry $attached {
+    lassign $entry macro_name gate_name
+    set gate [$block findInst $gate_name]
+    set feed [[$gate findITerm CLK] getNet]
+    set start $feed
+    set nearest ""
+    lassign [$gate getLocation] gate_x gate_y
+    foreach iterm [$feed getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $load] || $load eq $gate} {
+        continue
+      }
+      lassign [$load getLocation] load_x load_y
+      set distance [expr {abs($load_x - $gate_x) + abs($load_y - $gate_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set start [[output_iterm $load] getNet]
+      }
+    }
+    dict set paths $gate_name [lrange [lmap pair [tree_path_nets $start] {lindex $pair 0}] 0 [expr {$levels - 1}]]
+  }
+
+  # Every choice, all gates at once
+  set best [dict create]
+  for {set level 0} {$level < $levels} {incr level} {
+    foreach master_name $gate_masters {
+      set master [$db findMaster $master_name]
+      foreach entry $attached {
+        lassign $entry macro_name gate_name
+        set gate [$block findInst $gate_name]
+        set path [dict get $paths $gate_name]
+        set net [lindex $path [expr {min($level, [llength $path] - 1)}]]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $net
+        $gate swapMaster $master
+      }
+      estimate_parasitics -placement
+      foreach entry $attached {
+        lassign $entry macro_name gate_name
+        set key [regsub {\.u_bank\..*} [string map {\\ {}} $macro_name] {}]
+        if {![dict exists $targets $key]} {
+          error "clock: no target arrival for $macro_name"
+        }
+        set error 0.0
+        set arrivals {}
+        foreach {scene target} [dict get $targets $key] {
+          set arrival [clock_arrival "$macro_name/$clock_pin" $scene]
+          if {$arrival eq ""} {
+            error "clock: no arrival at $macro_name/$clock_pin"
+          }
+          set error [expr {max($error, abs($arrival - $target))}]
+          lappend arrivals $scene [format %.1f $arrival]
+        }
+        set path [dict get $paths $gate_name]
+        set net [lindex $path [expr {min($level, [llength $path] - 1)}]]
+        if {![dict exists $best $gate_name] || $error < [lindex [dict get $best $gate_name] 0]} {
+          dict set best $gate_name [list $error $net $master_name $arrivals $macro_name]
+        }
+      }
+    }
+  }
+
+  # The best choice of each gate
+  set results {}
+  foreach entry $attached {
+    lassign $entry macro_name gate_name
+    lassign [dict get $best $gate_name] error net master_name arrivals
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    $gate swapMaster [$db findMaster $master_name]
+    lappend results [list $macro_name [$net getName] $master_name $arrivals [format %.1f $error]]
+  }
+  estimate_parasitics -placement
+  return $results
 }
 
 # ============================================================================
