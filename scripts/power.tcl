@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# power.tcl : block power by level, corner and threshold flavour
+# power.tcl : block power by level, part, corner and flavour
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] check_lib.tcl]
@@ -47,16 +47,20 @@ proc power::load {corner} {
   set_propagated_clock [all_clocks]
 }
 
-# Activity of the workload as transitions per second and share of time
-# high, by pin, from the Tcl table of a gate-level run whose names join
-# instance and pin with a dot. A table of the tile is applied to every tile
-# instance.
+# Activity as transitions per second and share of time high, by pin, from
+# the Tcl table of a gate-level run whose names join instance and pin with a
+# dot. A table of the tile is applied to every tile instance, and a table of
+# the whole block, such as that of the idle run, to the block as it stands.
 proc power::annotate {file prefixes} {
   namespace eval ::so {}
   array unset ::so::activity
+  unset -nocomplain ::so::window
   source $file
   if {![array exists ::so::activity] || [array size ::so::activity] == 0} {
     error "$file holds no activity table"
+  }
+  if {[info exists ::so::window]} {
+    puts "POWER window $::so::window"
   }
   set unit [sta::time_ui_sta 1.0]
   set found 0
@@ -75,6 +79,9 @@ proc power::annotate {file prefixes} {
       incr found
     }
   }
+  if {$found == 0} {
+    error "no name in $file is a pin of the design"
+  }
   puts "POWER annotated [file tail $file] $found $missing"
 }
 
@@ -82,13 +89,189 @@ proc power::milliwatts {values} {
   return [lmap value $values {format %.4f [expr {$value * 1e3}]}]
 }
 
+# ============================================================================
+# Parts
+# ============================================================================
+
+# Kind of a master: sram, gate, register, buffer (inverters included) or
+# logic. A master of no known kind stops the report.
+proc power::kind {cell} {
+  variable kinds
+  set master [get_property $cell ref_name]
+  if {[info exists kinds($master)]} {
+    return $kinds($master)
+  }
+  set library [get_lib_cells -quiet -of_objects $cell]
+  if {[llength $library] != 1} {
+    error "master $master of [get_full_name $cell] has no Liberty cell"
+  }
+  if {[string match fakeram* $master]} {
+    set kind sram
+  } elseif {[string match ICG* $master]} {
+    set kind gate
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    set kind register
+  } elseif {[get_property $library is_buffer] || [get_property $library is_inverter]} {
+    set kind buffer
+  } elseif {[regexp {^(A2O1A1|AND|AO|FA|HA|MAJ|NAND|NOR|O2A1O1|OA|OR|TIEHI|TIELO|XNOR|XOR)} $master]} {
+    set kind logic
+  } else {
+    error "master $master of [get_full_name $cell] belongs to no part"
+  }
+  set kinds($master) $kind
+  return $kind
+}
+
+# Causes of buffers and inverters off the clock network, by the name that
+# the flow gave them within their level
+namespace eval power {
+  variable causes {
+    synthesis  {^_\d+_$}
+    hold       {^hold\d+$}
+    rebuffer   {^rebuffer\d+$}
+    load_slew  {^load_slew\d+$}
+    max_length {^max_length\d+$}
+    remap      {^remap\d+$}
+    port       {^(input|output)\d+$}
+    split      {^split\d+$}
+    clone      {(_clone\d+|_inverter)$}
+    scan       {^scan_en_buffer\d+$}
+  }
+}
+
+proc power::cause {name} {
+  variable causes
+  foreach {cause pattern} $causes {
+    if {[regexp $pattern $name]} {
+      return $cause
+    }
+  }
+  return ""
+}
+
+# Clock network: every buffer, inverter and clock gate that the clock port
+# reaches through buffer inputs and clock gate clock pins, with the pins
+# where the trace ends counted by kind
+proc power::clock_network {port} {
+  set cells [dict create]
+  set loads [dict create register 0 sram 0 gate 0 logic 0]
+  set seen [dict create]
+  set pending [get_nets $port]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach pin [get_pins -of_objects $net] {
+      set pin_name [get_full_name $pin]
+      if {[get_property $pin direction] ne "input" || [dict exists $seen $pin_name]} {
+        continue
+      }
+      dict set seen $pin_name 1
+
+      # The net of a block instance's port is listed from outside only, so
+      # the trace goes on from the net of the same name inside the block.
+      if {[get_property $pin is_hierarchical]} {
+        lappend pending [get_nets $pin_name]
+        continue
+      }
+
+      set cell [get_cells -of_objects $pin]
+      set kind [power::kind $cell]
+      if {$kind ne "buffer" && ($kind ne "gate" || [get_property $pin lib_pin_name] ne "CLK")} {
+        dict incr loads $kind
+        continue
+      }
+      dict set cells [get_full_name $cell] 1
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend pending [get_nets -of_objects $output]
+      }
+    }
+  }
+  return [list $cells $loads]
+}
+
+# Part of every leaf cell, as a dict from name to {level part}
+proc power::parts {instances clock} {
+  set parts [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set level top
+    set local $name
+    foreach instance $instances {
+      if {[string match $instance/* $name]} {
+        set level tiles
+        set local [string range $name [string length $instance/] end]
+        break
+      }
+    }
+    set kind [power::kind $cell]
+    if {$kind eq "sram"} {
+      set part {sram macro}
+    } elseif {[dict exists $clock $name]} {
+      set part [list $level clock]
+    } elseif {$kind eq "gate"} {
+      error "clock gate $name is not on the clock network"
+    } elseif {$kind eq "buffer"} {
+      set cause [power::cause $local]
+      if {$cause eq ""} {
+        error "buffer or inverter $name ([get_property $cell ref_name]) has a name of no known cause"
+      }
+      set part [list $level buffer_$cause]
+    } else {
+      set part [list $level $kind]
+    }
+    dict set parts $name $part
+  }
+  return $parts
+}
+
+# Parts in report order
+proc power::order {parts} {
+  variable causes
+  set order {}
+  foreach level {sram top tiles} {
+    foreach name [list macro clock register logic {*}[lmap {cause pattern} $causes {format buffer_%s $cause}]] {
+      if {[lsearch -exact $parts [list $level $name]] >= 0} {
+        lappend order [list $level $name]
+      }
+    }
+  }
+  if {[llength $order] != [llength $parts]} {
+    error "parts out of order: $parts"
+  }
+  return $order
+}
+
+# Adds one cell with its internal, switching, leakage and total power to the
+# sums under key
+proc power::accumulate {sums_name key figures} {
+  upvar 1 $sums_name sums
+  if {![dict exists $sums $key]} {
+    dict set sums $key {0 0 0 0 0}
+  }
+  set sum [dict get $sums $key]
+  dict set sums $key [list [expr {[lindex $sum 0] + 1}] {*}[lmap old [lrange $sum 1 end] new $figures {expr {$old + $new}}]]
+}
+
 if {[power::in_session]} {
   set corner [check::setting corner]
   if {[catch {
     power::load $corner
     set instances [check::setting tile_instances]
-    power::annotate [check::input_file top_activity] {{}}
-    power::annotate [check::input_file tile_activity] [lmap instance $instances {format %s/ $instance}]
+
+    # Parts come before the activity, so that a cell of no part ends the
+    # session before the long power calculation.
+    lassign [power::clock_network clk] clock loads
+    set parts [power::parts $instances $clock]
+    puts "POWER clock [dict size $clock] $loads"
+
+    if {[check::setting flat_activity ""] ne ""} {
+      power::annotate [check::input_file flat_activity] {{}}
+    } else {
+      power::annotate [check::input_file top_activity] {{}}
+      power::annotate [check::input_file tile_activity] [lmap instance $instances {format %s/ $instance}]
+    }
 
     set scene [sta::cmd_scene]
     set design [sta::design_power $scene]
@@ -97,33 +280,22 @@ if {[power::in_session]} {
       puts "POWER group $group [power::milliwatts [lrange $design [expr {4 * $index}] [expr {4 * $index + 3}]]]"
     }
 
-    # Leaf cells by level and by threshold flavour
+    # Leaf cells by level, part and threshold flavour
     set levels [dict create]
+    set sums [dict create]
     set flavours [dict create]
     foreach cell [get_cells -hierarchical *] {
       if {[get_property $cell is_hierarchical]} {
         continue
       }
-      set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      set level top
-      foreach instance $instances {
-        if {[string match $instance/* $name]} {
-          set level tiles
-          break
-        }
-      }
-      if {[string match fakeram* $master]} {
-        set level sram
-      }
-      lassign [sta::instance_power $cell $scene] internal switching leakage total
-      if {![dict exists $levels $level]} {
-        dict set levels $level {0 0 0 0 0}
-      }
-      lassign [dict get $levels $level] count sum_internal sum_switching sum_leakage sum_total
-      dict set levels $level [list [incr count] [expr {$sum_internal + $internal}] \
-        [expr {$sum_switching + $switching}] [expr {$sum_leakage + $leakage}] [expr {$sum_total + $total}]]
+      set part [dict get $parts [get_full_name $cell]]
+      set level [lindex $part 0]
+      set figures [sta::instance_power $cell $scene]
+      power::accumulate levels $level $figures
+      power::accumulate sums $part $figures
 
+      set leakage [lindex $figures 2]
       if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
         set flavour [expr {$level eq "sram" ? "sram" : "other"}]
       }
@@ -139,6 +311,14 @@ if {[power::in_session]} {
     dict for {flavour figures} $flavours {
       puts "POWER flavour $flavour [lindex $figures 0] [power::milliwatts [lrange $figures 1 1]]"
     }
+
+    set sum 0.0
+    foreach part [power::order [dict keys $sums]] {
+      set figures [dict get $sums $part]
+      puts "POWER part $part [lindex $figures 0] [power::milliwatts [lrange $figures 1 end]]"
+      set sum [expr {$sum + [lindex $figures 4]}]
+    }
+    puts "POWER parts [power::milliwatts [list $sum [lindex $design 3]]]"
   } message]} {
     puts "POWER error [string map {\n " "} $message]"
     flush stdout
@@ -205,13 +385,15 @@ proc power::die_area {def} {
   return $area
 }
 
-check::run power none {
+check::run [check::setting name power] none {
   file mkdir [check::setting work]
-  foreach key {top_netlist tile_netlist top_activity tile_activity sdc} {
+  set activity [expr {[check::setting flat_activity ""] ne "" ? "flat_activity" : "top_activity tile_activity"}]
+  foreach key [list top_netlist tile_netlist {*}$activity sdc] {
     check::input_file $key
   }
   set die [power::die_area [check::setting die_def]]
   set threshold [check::setting annotated_pct 90]
+  set tolerance [check::setting parts_pct 0.1]
   set report [open [check::setting report] w]
   proc out {channel text} {
     puts $text
@@ -222,6 +404,7 @@ check::run power none {
   foreach corner [check::setting corners {tt ss ff}] {
     set found 0
     set missing 0
+    set notes {}
     foreach fields [power::session $corner] {
       set rest [lassign $fields kind]
       switch $kind {
@@ -249,12 +432,37 @@ check::run power none {
           lassign $rest flavour count leakage
           out $report [format "  %-3s flavour %-5s %7d leakage %8.4f mW" $corner $flavour $count $leakage]
         }
+        part {
+          lassign $rest level name count internal switching leakage total
+          out $report [format "  %-3s part %-5s %-17s %7d internal %9.3f  switching %9.3f  leakage %7.3f  total %9.3f mW" \
+            $corner $level $name $count $internal $switching $leakage $total]
+        }
+        parts {
+          lassign $rest sum total
+          set difference [expr {$sum - $total}]
+          out $report [format "  %-3s parts sum %9.3f mW, total %9.3f mW, difference %.3f mW (%.3f%%)" \
+            $corner $sum $total $difference [expr {100.0 * $difference / $total}]]
+          if {abs($difference) > $tolerance / 100.0 * abs($total)} {
+            error "$corner: the parts differ from the total by more than $tolerance%"
+          }
+        }
+        clock {
+          set loads [lassign $rest cells]
+          lappend notes [format "  %-3s clock network %d cells, ending on %d register, %d macro, %d gate enable and %d logic pins" \
+            $corner $cells [dict get $loads register] [dict get $loads sram] [dict get $loads gate] [dict get $loads logic]]
+        }
+        window {
+          lappend notes [format "  %-3s activity window %s" $corner [join $rest]]
+        }
         default {
           error "unparsed session line: $fields"
         }
       }
     }
     set share [expr {$found + $missing > 0 ? 100.0 * $found / ($found + $missing) : 0.0}]
+    foreach note $notes {
+      out $report $note
+    }
     out $report [format "  %-3s activity on %d pins, %d names not found (%.1f%%)" $corner $found $missing $share]
     if {$share < $threshold} {
       error "$corner: only $share% of the activity names were found in the netlist"

@@ -182,19 +182,90 @@ POWER_SDC           ?= constraints/idr_top_func.sdc
 # about 18 minutes and 8 GB.
 POWER_TIMER         ?= $(OPENROAD)
 
-power_command = CHECK_CORNERS="$(POWER_CORNERS)" CHECK_WORK=$(VIEWS_OUT)/power \
-  CHECK_REPORT=$(VIEWS_OUT)/power.rpt CHECK_DIE_DEF=$(VIEWS_TOP_DEF) CHECK_SDC=$(POWER_SDC) \
+# $(call power_command,NAME,CORNERS,ACTIVITY,TILE_NETLIST): the report is
+# $(VIEWS_OUT)/NAME.rpt, and ACTIVITY gives the activity settings.
+power_command = CHECK_NAME=$(notdir $(1)) CHECK_CORNERS="$(2)" CHECK_WORK=$(VIEWS_OUT)/$(1) \
+  CHECK_REPORT=$(VIEWS_OUT)/$(1).rpt CHECK_DIE_DEF=$(VIEWS_TOP_DEF) CHECK_SDC=$(POWER_SDC) \
   CHECK_TIMER="$(POWER_TIMER) -threads $(VIEWS_THREADS) -no_init -no_splash -exit" \
   CHECK_LEFS="$(VIEWS_LEFS)" $(views_libs) \
-  CHECK_TOP_NETLIST=$(VIEWS_TOP_NETLIST) CHECK_TILE_NETLIST=$(VIEWS_TILE_NETLIST) \
+  CHECK_TOP_NETLIST=$(VIEWS_TOP_NETLIST) CHECK_TILE_NETLIST=$(or $(4),$(VIEWS_TILE_NETLIST)) \
   CHECK_TOP_SPEF=$(VIEWS_TOP_SPEF) CHECK_TILE_SPEF=$(VIEWS_TILE_SPEF) \
-  CHECK_TILE_INSTANCES="$(VIEWS_TILE_INSTANCES)" \
-  CHECK_TOP_ACTIVITY=$(POWER_TOP_ACTIVITY) CHECK_TILE_ACTIVITY=$(POWER_TILE_ACTIVITY) \
+  CHECK_TILE_INSTANCES="$(VIEWS_TILE_INSTANCES)" $(3) \
   $(TCLSH) scripts/power.tcl
+
+power_workload = CHECK_TOP_ACTIVITY=$(POWER_TOP_ACTIVITY) CHECK_TILE_ACTIVITY=$(POWER_TILE_ACTIVITY)
 
 .PHONY: views-power
 views-power:
-	$(call views_run,power,$(power_command))
+	$(call views_run,power,$(call power_command,power,$(POWER_CORNERS),$(power_workload)))
+
+# ============================================================================
+# Idle power
+# ============================================================================
+
+# The idle block has been reset, restarted and configured on every link and
+# then receives no word at all, with scan_en low. Its activity comes from a
+# gate-level run of both final netlists over a window that starts
+# IDLE_FIRST cycles after the restart word and lasts IDLE_CYCLES cycles.
+# The period is 740 ps, as in the sign-off command's runs, because the
+# simulator counts time in whole picoseconds.
+IDLE_DIR           ?= $(VIEWS_OUT)/idle
+IDLE_TOP_NETLIST   ?= $(VIEWS_TOP_NETLIST)
+IDLE_TILE_NETLIST  ?= $(VIEWS_TILE_NETLIST)
+IDLE_PERIOD_PS     ?= 740
+IDLE_RESTART_EDGE  ?= 6
+IDLE_FIRST         ?= 500
+IDLE_CYCLES        ?= 2000
+POWER_IDLE_CORNERS ?= tt
+
+IDLE_PLUSARGS  = +period_ps=$(IDLE_PERIOD_PS) +restart_edge=$(IDLE_RESTART_EDGE) +first=$(IDLE_FIRST) +cycles=$(IDLE_CYCLES)
+IDLE_FROM_PS   = $$(( ($(IDLE_RESTART_EDGE) + $(IDLE_FIRST)) * $(IDLE_PERIOD_PS) - $(IDLE_PERIOD_PS) / 4 ))
+IDLE_WINDOW    = first cycle $(IDLE_FIRST) after the restart word, $(IDLE_CYCLES) cycles of $(IDLE_PERIOD_PS) ps, run $(IDLE_DIR)/idle.log
+
+include tools/activity.mk
+
+# The kit's RVT models under the names of all three flavours, as for the
+# scan runs, and the clock gate from model/
+IDLE_KIT_CELLS := $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+IDLE_CELLS     := $(foreach flavor,R L SL,$(IDLE_DIR)/cells/cells_$(flavor).v)
+
+$(IDLE_DIR)/cells/cells_R.v: $(IDLE_KIT_CELLS)
+	@test -n "$(IDLE_KIT_CELLS)" || { echo "idle: no cell models in $(KIT_DIR)/verilog/stdcell" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@cat $^ | sed '/^module ICGx1_ASAP7_75t_R /,/^endmodule/d' > $@
+
+$(IDLE_DIR)/cells/cells_%.v: $(IDLE_KIT_CELLS)
+	@test -n "$(IDLE_KIT_CELLS)" || { echo "idle: no cell models in $(KIT_DIR)/verilog/stdcell" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@cat $^ | sed -E '/^primitive/,/^endprimitive/d; /^module ICGx1_ASAP7_75t_R /,/^endmodule/d; s/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+IDLE_SOURCES := $(IDLE_CELLS) model/ICGx1_ASAP7_75t_R.sv model/fakeram_256x64.sv $(IDLE_TILE_NETLIST) \
+  $(IDLE_TOP_NETLIST) tb/idle/idr_idle_tb.sv
+
+$(IDLE_DIR)/inputs.sha1: FORCE
+	$(call stamp,$(filter-out $(IDLE_CELLS),$(IDLE_SOURCES)) $(IDLE_KIT_CELLS) tools/tools.mk tools/activity.mk,$(IDLE_PLUSARGS))
+
+$(IDLE_DIR)/idle.saif: $(IDLE_DIR)/inputs.sha1 $(IDLE_CELLS)
+	@$(if $(value simulate_activity),true,echo "idle: the tools define no simulate_activity command" >&2; false)
+	@printf '%s\n' $(IDLE_SOURCES) > $(IDLE_DIR)/sources.f
+	$(call simulate_activity,idr_idle_tb,$(IDLE_DIR)/sources.f,$(IDLE_PLUSARGS),$(IDLE_DIR),$@,idr_idle_tb.dut,$(IDLE_FROM_PS)) \
+	  > $(IDLE_DIR)/idle.log 2>&1 || { tail -20 $(IDLE_DIR)/idle.log; exit 1; }
+	@grep '^IDLE' $(IDLE_DIR)/idle.log
+	@grep -q '^IDLE PASS' $(IDLE_DIR)/idle.log && ! grep -q '^IDLE FAIL' $(IDLE_DIR)/idle.log
+
+# $(call idle_activity_command,NAME,SAIF,OUT,SCOPE,CYCLES)
+idle_activity_command = $(PYTHON) scripts/saif_activity.py --name $(1) --saif $(2) --scope $(or $(4),idr_idle_tb/dut) \
+  --top idr_top --netlist $(IDLE_TILE_NETLIST) --netlist $(IDLE_TOP_NETLIST) \
+  --cycles $(or $(5),$(IDLE_CYCLES)) --period-ps $(IDLE_PERIOD_PS) --window "$(IDLE_WINDOW)" --out $(3)
+
+$(IDLE_DIR)/activity.tcl: $(IDLE_DIR)/idle.saif scripts/saif_activity.py
+	$(call views_run,idle_activity,$(call idle_activity_command,idle_activity,$<,$@))
+
+.PHONY: views-idle-activity views-power-idle
+views-idle-activity: $(IDLE_DIR)/activity.tcl
+
+views-power-idle: $(IDLE_DIR)/activity.tcl
+	$(call views_run,power_idle,$(call power_command,power_idle,$(POWER_IDLE_CORNERS),CHECK_FLAT_ACTIVITY=$<))
 
 # ============================================================================
 # Self-test on planted views
@@ -280,3 +351,60 @@ views-selftest:
 	wrong=$$(cat $(VIEWS_SELFTEST)/*.verdict | grep -c -v '^right' || true); \
 	echo "views-selftest: $$right passed, $$wrong failed"; \
 	test $$wrong -eq 0
+
+# ============================================================================
+# Self-test of the power reports
+# ============================================================================
+
+# Each case must fail: an activity table none of whose names is a pin, an
+# absent table, a tile netlist in which one hold buffer has a name of no
+# known cause, and a SAIF read at a scope that it lacks, in a window of
+# the wrong length, or not at all. The first and third take an OpenROAD
+# session of a few minutes each up to the point of failure.
+$(VIEWS_SELFTEST)/absent_names.tcl: $(IDLE_DIR)/activity.tcl
+	@mkdir -p $(@D)
+	@sed 's|::so::activity(|::so::activity(absent/|' $< > $@
+
+# The netlist is read, never made here, so that a self-test cannot start
+# the layout of the build it is pointed at.
+$(VIEWS_SELFTEST)/renamed_hold.v: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@.cell
+	@awk '!done && $$2 ~ /^hold[0-9]+$$/ { print $$2 > "$@.cell"; sub(/ hold/, " detour"); done = 1 } { print }' \
+	  $(VIEWS_TILE_NETLIST) > $@
+	@test -s $@.cell
+
+.PHONY: views-selftest-power views-selftest-power-names views-selftest-power-missing views-selftest-power-part \
+  views-selftest-idle-scope views-selftest-idle-window views-selftest-idle-missing
+
+views-selftest-power-names: $(VIEWS_SELFTEST)/absent_names.tcl
+	$(call views_case,$@,cannot run: .*no name in .*absent_names.tcl is a pin,$(call power_command,selftest/power_names,tt,CHECK_FLAT_ACTIVITY=$<))
+
+views-selftest-power-missing:
+	$(call views_case,$@,cannot run: missing input .*absent_activity.tcl,$(call power_command,selftest/power_missing,tt,CHECK_FLAT_ACTIVITY=$(VIEWS_SELFTEST)/absent_activity.tcl))
+
+views-selftest-power-part: $(VIEWS_SELFTEST)/renamed_hold.v
+	$(call views_case,$@,cannot run: .*detour.* has a name of no known cause,$(call power_command,selftest/power_part,tt,$(power_workload),$<))
+
+views-selftest-idle-scope: $(IDLE_DIR)/idle.saif
+	$(call views_case,$@,cannot run: .*no INSTANCE absent,$(call idle_activity_command,idle_activity,$<,$(VIEWS_SELFTEST)/idle_scope.tcl,idr_idle_tb/absent))
+
+views-selftest-idle-window: $(IDLE_DIR)/idle.saif
+	$(call views_case,$@,cannot run: .*not 1000 cycles,$(call idle_activity_command,idle_activity,$<,$(VIEWS_SELFTEST)/idle_window.tcl,,1000))
+
+views-selftest-idle-missing:
+	$(call views_case,$@,cannot run: .*absent.saif,$(call idle_activity_command,idle_activity,$(VIEWS_SELFTEST)/absent.saif,$(VIEWS_SELFTEST)/idle_missing.tcl))
+
+VIEWS_POWER_SELFTEST_CASES := power-missing idle-scope idle-window idle-missing power-names power-part
+
+views-selftest-power:
+	@mkdir -p $(VIEWS_SELFTEST)
+	@rm -f $(addprefix $(VIEWS_SELFTEST)/views-selftest-,$(addsuffix .verdict,$(VIEWS_POWER_SELFTEST_CASES)))
+	@for case in $(VIEWS_POWER_SELFTEST_CASES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-selftest-$$case \
+	    || echo wrong > $(VIEWS_SELFTEST)/views-selftest-$$case.verdict; \
+	done
+	@right=$$(cat $(addprefix $(VIEWS_SELFTEST)/views-selftest-,$(addsuffix .verdict,$(VIEWS_POWER_SELFTEST_CASES))) \
+	  2>/dev/null | grep -c '^right' || true); \
+	echo "views-selftest-power: $$right passed, $$(( $(words $(VIEWS_POWER_SELFTEST_CASES)) - right )) failed"; \
+	test $$right -eq $(words $(VIEWS_POWER_SELFTEST_CASES))
