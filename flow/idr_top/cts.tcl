@@ -149,8 +149,12 @@ foreach entry $tuned {
 }
 close $report
 
+# Setup is repaired here by sizing alone. On placement wires it read some
+# 150 ps short at clock gate enables that the routed top meets, and buffers
+# and new logic spent up to 5,000 cells on them. The repair on global routes
+# finishes it.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -sequence size,vt_swap,swap
 
 # The SRAM inputs ask for about 50 ps of hold at every corner, which the
 # band in front of their pins was kept open for.

@@ -37,12 +37,6 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# The top has room to spare outside the tiles, so setup repair may spend
-# more area for each picosecond than by default.
-estimate_parasitics -placement
-set_opt_config -area_per_period 10
-repair_timing -setup
-detailed_placement
 optimize_mirroring
 check_placement
 
@@ -50,10 +44,12 @@ check_placement
 # Repair on global routes and congestion estimate
 # ============================================================================
 
-# The wires that cross the array (band reads of tiles 3 and 7, the reader
-# state of sectors 0 and 4) are priced far better from global routes than
-# from placement, so setup is repaired once more on them. Global routing
-# only judges the placement here and is not kept.
+# Setup is repaired on global routes only. The wires that cross the array
+# (band reads of tiles 3 and 7, the reader state of sectors 0 and 4) are
+# priced far better from them than from placement, and a first repair on
+# placement wires added about 3,800 cells that the tree step and routing
+# did not need. Global routing only judges the placement here and is not
+# kept.
 global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
