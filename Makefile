@@ -226,11 +226,13 @@ signoff-top: signoff-tile top-eco top-views top-gds
 
 # The hand-off views are checked against the same final layout as the whole
 # runs, and beside them under make -j2, which fits the memory: a flat corner
-# of the top takes about 8 GB next to the top's whole run at 30 GB. The power
-# at TT then runs beside the project's checks, so make -j2 signoff grows only
-# by the part of its 15 minutes that outlasts them.
+# of the top takes about 8 GB next to the top's whole run at 30 GB. The idle
+# power needs no whole run and follows the view checks. The power at TT then
+# runs beside the project's checks, so make -j2 signoff grows only by the
+# part of its 15 minutes that outlasts them.
 signoff-views: tile-eco tile-views top-eco top-views
 	$(MAKE) views-checks
+	$(MAKE) views-power-idle
 
 # Block power needs the activity of both whole runs. TT gives the block
 # figure, and make views-power adds SS and FF at about 15 minutes a corner.
@@ -244,12 +246,14 @@ signoff-checks: signoff-top
 
 # Result lines of the view checks and the power totals by level, in
 # $(BUILD)/views_checks/summary.txt
-SIGNOFF_VIEW_LOGS := $(foreach name,lef_tile lef_top liberty_tile liberty_tile_shift liberty_top liberty_top_shift power, \
-  $(BUILD)/views_checks/$(name).log)
+SIGNOFF_VIEW_LOGS := $(foreach name,lef_tile lef_top liberty_tile liberty_tile_shift liberty_top liberty_top_shift \
+  power power_idle,$(BUILD)/views_checks/$(name).log)
 
 signoff: signoff-views signoff-power signoff-checks
 	@{ grep -H '^CHECK ' $(SIGNOFF_VIEW_LOGS) | sed 's|^.*/||'; \
-	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks/power.rpt; } | tee $(BUILD)/views_checks/summary.txt
+	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks/power.rpt; \
+	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks/power_idle.rpt | sed 's/^/  idle/'; } \
+	  | tee $(BUILD)/views_checks/summary.txt
 
 .PHONY: place route handoff
 place: tile-place top-place
