@@ -8,7 +8,9 @@ Indigobird-DR design review
 The architecture of Indigobird-DR was reviewed against the block requirements
 before design work began. Every finding was shown with a concrete failing
 case, and the architecture was then fixed. Findings DR-01 to DR-13 come from
-that review. A second reading of the revised architecture found R2-1 to R2-3,
+that review, DR-14 to DR-17 from the review of release 1.1, and PW-1 from
+the power record of release 1.0.1. A second reading of the revised
+architecture found R2-1 to R2-3,
 whose fixes changed the event spacing, the handling of dropped events and the
 restart rules. The fixes are part of *Indigobird-DR track-duplicate merger*
 and of *Indigobird-DR interface*.
@@ -182,6 +184,59 @@ that covers each finding, and results are recorded in runs/.
        never restarts is flagged by its neighbours' stall counters.
      - Bench run test=restart, with markers before and at edge 0, at edge 1
        and later behind discarded words, and at a running receiver.
+   * - DR-14
+     - The flow hangs every SRAM clock pin on a buffer of its own from the
+       ungated tree. Left so, the netlist's SRAM clock is ungated and nothing
+       is saved. Left on an ICGx1, the pin sees 170 to 200 ps of delay and a
+       transition beyond the clock-pin limit at SS, and the delay lands on
+       the feeder reads.
+     - high
+     - The gate takes the buffer's place at the SRAM pin. The tree step tries
+       it on each net up the tree from the nearest leaf, at four sizes in two
+       flavours, and keeps the choice nearest the pin's release 1.0.1
+       arrival at SS and FF.
+     - Sign-off ``equiv`` (clock item), ``electrical`` and ``slack``, and the
+       SRAM clock arrivals against release 1.0.1 in the runs record *Release
+       1.1*.
+   * - DR-15
+     - A gate enable taken from the chip enable carries the late write
+       decision, and needs 60 to 80 ps of setup at SS against 50 ps at
+       ``ce_in``.
+     - high
+     - The enable is a flip-flop beside the bank, loaded with the next
+       cycle's candidate on the link (one input stage ahead) and both
+       readers' read register inputs. ``ce_in`` keeps its logic.
+     - Sign-off ``slack`` at the gates' enable pins, four planted faults in
+       ``tests/faults/`` (band reads, writes and own reads left off, and the
+       enable a cycle late), each failing the bench.
+   * - DR-16
+     - A tile tree built with a skew bound above 30 ps moves the port
+       registers away from the mean arrival and eats into the tile's hold at
+       FF and the flat skew budget.
+     - medium
+     - The tile keeps its 30 ps bound, and the flat skew budget is split in
+       *Indigobird-DR integration notes* between the top tree, the tiles, the
+       delayed clocks of tiles 3 and 7 and the SRAM gates.
+     - Sign-off ``clocks`` at both levels and ``make check-clock-flat``.
+   * - DR-17
+     - Pulling a link's first input stage to the mean clock arrival clears
+       the port's hold, but the logic-free paths from stage 1 to stage 2 and
+       from stage 2 to the SRAM pins then fall short and take the delay
+       cells back.
+     - medium
+     - The top's added cells are counted by cause and its hold cells by the
+       pins they delay, before any change (``make report-added-cells``).
+     - Counts before and after in the runs record *Release 1.1*.
+   * - PW-1
+     - The SRAM's view charges 1.345 pJ on every clock edge whatever its
+       enables: 58 mW of release 1.0.1's 185.4 mW at TT, while a sector's
+       write bank is accessed 45 cycles in 72 on the workload and no bank is
+       accessed at idle.
+     - high
+     - Each SRAM is clocked through a clock gate that opens only for a cycle
+       with an access (DR-14, DR-15).
+     - Block power at TT on the workload and at idle, release 1.0.1 against
+       1.1, in the runs record *Release 1.1*.
 
 3. Floorplan review
 ===================

@@ -54,7 +54,9 @@ Port             Width Dir  Edge      Reset Meaning
 The link inputs arrive up to 330 ps after the clock edge at the pin, and the
 outputs are taken by the vertexing block with an output delay of 300 ps. The
 40 scan chains are the four chains of each tile and eight chains of the top's
-own flip-flops.
+own flip-flops. During shift every SRAM is clocked with enables and address
+taken from the shifting flip-flops, so the SRAM contents are undefined after
+shift. The block must be reset and restarted before functional use.
 
 3. Link words
 =============
@@ -393,6 +395,11 @@ busy is not written at all (section 10.7). The valid map, the band map, the
 snapshot and the tag of a bank follow the same order. Meanwhile the other bank
 of the sector is written with the next event, so a write and a read can stand
 in the same cycle only on different banks.
+
+The SRAM is clocked only in the cycles in which one of the three requesters
+may access it, through a clock gate whose enable is loaded one cycle ahead.
+This changes nothing seen at the ports. The read data of a cycle without an
+access is never used.
 
 10.2 Configuration against events in flight
 -------------------------------------------

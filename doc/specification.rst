@@ -111,6 +111,17 @@ Each sector owns two banks. A bank is one ``idr_sram_256x64`` around one
 ``fakeram_256x64``, a 256-bit valid map, a 256-bit band map, the configuration
 snapshot and an event tag. A candidate is stored at address = track ID.
 
+The SRAM is clocked through a clock gate of its own, because the macro draws
+its clock-edge energy whatever its enables. The gate's enable is a flip-flop
+beside the bank, loaded with the bank's accesses of the next cycle: a
+candidate word one input stage ahead on the link whose write bank the bank
+will be, and the read register inputs of the own reader and of the band
+reader. It is a superset of the chip enable, because it leaves out the
+restart and the store decision. The SRAM's ``ce_in``, ``we_in`` and address
+are the same as without the gate. In a cycle without an access the macro is
+not clocked and holds its read data, and no logic uses the read data of such
+a cycle.
+
 Receiver k numbers the events of its link from 0 after the restart marker, and
 counts every event that ends, stored or dropped. Event n goes to bank n mod 2.
 If that bank is free at the event's first word, the event is stored there, the
@@ -401,9 +412,18 @@ Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, both with 5% OCV,
 Each tile has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), and the top
 has eight chains of its own flip-flops, so the top has 40 scan inputs and 40
 scan outputs. Tile k uses ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``, and
-the top's own chains use bits 32 to 39. Clock gates (``idr_clock_gate`` around the kit's ICG cells) gate
-the group, sort, window and map registers when idle, with their test enable on
-``scan_en``.
+the top's own chains use bits 32 to 39. Clock gates (``idr_clock_gate``
+around the kit's ICG cells) gate the group, sort, window and map registers and
+each SRAM when idle, with their test enable on ``scan_en``. Each tile clock
+gate is open only in a cycle in which a valid word enters the registers that
+it clocks, or during the tile's local reset.
+
+During shift every SRAM is clocked, and its ``ce_in``, ``we_in``, address and
+write data follow the shifting flip-flops, so the SRAM may be read and written
+at any address. SRAM contents are therefore undefined after shift, as they are
+after reset, and the block must be reset and restarted before functional use.
+Every flip-flop takes its scan input during shift, so no read data of that
+time is captured.
 
 8. Size
 =======
