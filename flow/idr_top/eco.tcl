@@ -122,9 +122,45 @@ proc needs_repair {step setup hold} {
   expr {$step eq "hold" ? $hold < $::hold_target : $setup < 0}
 }
 
+# Where the rows beside a short path hold no room for a delay cell, the
+# flip-flop that launches it is swapped to the RVT cell of the same size.
+# The flavours share footprint and pins, so no wire changes, and the slower
+# clock-to-output buys a few ps. The setup step that follows repairs any
+# setup that this costs.
+proc slow_hold_launchers {target} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  set paths [find_timing_paths -path_delay min -slack_max $target \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base]} {
+      continue
+    }
+    set slower [$db findMaster ${base}R]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $slower
+    incr swapped
+  }
+  return $swapped
+}
+
 set rounds 0
 set violations 0
 lassign [list $setup_before $hold_before] setup hold
+if {$eco_step eq "hold" && $hold < $hold_target} {
+  set swapped [slow_hold_launchers [expr {$hold_target + 2}]]
+  lassign [worst_slacks] setup hold
+  puts [format "eco: %d launching flip-flops swapped to RVT, setup %.1f ps, hold %.1f ps" $swapped $setup $hold]
+}
 while {$eco_step ne "check" && [needs_repair $eco_step $setup $hold] && $rounds < 3} {
   repair_round $eco_step
   incr rounds

@@ -273,12 +273,15 @@ proc stitch_scan_chains {chains buffer_master {first_port 0}} {
 # Unstitching
 # ============================================================================
 
-# Input pin of the first buffer or inverter ahead of a scan output
+# Input pin of the first buffer or inverter ahead of a scan output. The walk
+# stops at a repeater whose output has other loads as well, since repair may
+# share a buffer between the last flip-flop's logic and the scan output.
 proc scan_output_head {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   set head ""
   set driver [driver_iterm $net]
-  while {$driver ne "" && [is_repeater [$driver getInst]]} {
+  while {$driver ne "" && [is_repeater [$driver getInst]] &&
+         [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
     set head [[$driver getInst] findITerm A]
     set net [$head getNet]
     if {$net eq "NULL"} {
