@@ -68,12 +68,24 @@ Run Change against the run before it, or against run 1            Cells    Setup
 9   8 with setup repair behind the tree but no buffering           98,297   +14.7    +8.5
 10  9 with power recovery on global routes                         98,297   +13.2    +8.6
 11  5 with setup repair behind the tree by sizing alone            95,252   +26.9    +5.5
+12  11 with the scan output kept off shared repair buffers         95,233   +34.1    +3.9
+13  12 with each chain stepping to the least late of the next      94,032   +24.4    -5.1
+    four leaves
 === ============================================================= ======== ======== ========
 
 Run 1 was stopped behind the tree once its SRAM arrivals were known, with
 97,742 cells there against release 1.0.1's 97,301.
-Run 11 is the flow of release 1.1. Its ECO met hold at FF with 6.1 ps and
-setup at SS with 30.6 ps without a change, at 95,252 cells.
+Run 11 restitched one chain through a repair buffer that also drove the
+last flip-flop's logic, so that flip-flop's loads moved to another register,
+and the sign-off ``equiv`` check found ``g_sector[4].u_receiver.event_count[6]``
+different from the synthesized netlist. The walk back from a scan output now
+stops at a repeater with other loads (run 12). Run 12 is the flow of release
+1.1. Its ECO found two scan paths between clock leaves 5.1 ps short of the
+6 ps hold target at FF with no room in the rows for a delay cell, swapped
+their launching flip-flops from SLVT to RVT of the same size, and met hold
+at FF with 8.2 ps and setup at SS with 32.1 ps, at 95,233 cells. Run 13,
+which chose the next leaf by its arrival, left one scan path 3.9 ps short
+after the ECO, and was dropped.
 
 3. Findings
 ===========
@@ -102,8 +114,9 @@ setup at SS with 30.6 ps without a change, at 95,252 cells.
 4. Result
 =========
 
-The top has 95,252 placed cells in release 1.1 against the target of 92,000.
-The cells added beyond synthesis by cause are given in the next table.
+The top has 95,233 placed cells in run 12 against the target of 92,000.
+The cells added beyond synthesis by cause in run 11, which differs from run
+12 by 19 cells, are given in the next table.
 
 ================ ========= ======= ======= =========
 Cause            place     cts     route   in final
@@ -119,7 +132,7 @@ ties             7         0       0       7
 
 The hold cells now delay the first input stage (2,131), the reader's band
 copies (1,394), the SRAM write data (746), the output registers (352) and
-the scan inputs (about 550). The target is missed by 3,252 cells and stays
+the scan inputs (about 550). The target is missed by 3,233 cells and stays
 in ``signoff/pending``. Design repair and repeaters are placed for the slew
 limit and long wires across the array, and most of the rest is the hold of
 the logic-free link input chain against the port budget and the SRAM's
