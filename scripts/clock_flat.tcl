@@ -43,6 +43,9 @@ if {[flat::in_session]} {
     if {$group eq "top" && ![regexp {_ASAP7_75t_} [get_property [get_cells -of_objects $pin] ref_name]]} {
       set group macros
     }
+    if {$group eq "macros"} {
+      flat::result macro $name [format "%.1f %.1f" $latency [get_property $pin slew_max]]
+    }
     if {![dict exists $groups $group]} {
       dict set groups $group [list 0 $latency $latency]
     }
@@ -148,6 +151,7 @@ set worst_insertion 0.0
 set rows {}
 set slews {}
 set details {}
+set macros {}
 set first_mode [lindex [check::setting modes] 0]
 foreach session $sessions {
   lassign $session mode corner lines
@@ -176,6 +180,15 @@ foreach session $sessions {
         lassign $fields - group count low high
         if {$mode eq $first_mode} {
           lappend details [format "  %-6s %-9s %7d %9.1f %9.1f" $corner $group $count $low $high]
+        }
+      }
+      macro {
+        lassign $fields - pin latency slew
+        if {![string is double -strict $latency] || ![string is double -strict $slew]} {
+          error "unparsed session line: $fields"
+        }
+        if {$mode eq $first_mode} {
+          lappend macros [format "  %-6s %-52s %9.1f %9.1f" $corner $pin $latency $slew]
         }
       }
       unclocked {
@@ -222,6 +235,10 @@ foreach row $slews {
 }
 puts [format "  %-6s %-9s %7s %9s %9s" corner level sinks "least ps" "most ps"]
 foreach row $details {
+  puts $row
+}
+puts [format "  %-6s %-52s %9s %9s" corner "macro clock pin" "ps" "slew ps"]
+foreach row $macros {
   puts $row
 }
 check::finish [expr {$failures == 0}] [format "%.1f/%.1f" $worst_skew $worst_insertion]
