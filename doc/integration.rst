@@ -13,7 +13,7 @@ the floorplan in *Indigobird-DR track-duplicate merger*, section 9.
 
 Figures in these notes name the run that made them, as a make target and
 the report it writes under ``build/``. Every figure was measured in the one
-``make signoff`` of release 1.0.1 (*Indigobird-DR release 1.0.1*), on the
+``make signoff`` of release 1.1 (*Indigobird-DR releases*), on the
 layout that its whole sign-off runs ``build/signoff/idr_tile`` and
 ``build/signoff/idr_top`` judged. The power at SS and FF was computed
 afterwards from the same build, as section 7.3 states.
@@ -57,14 +57,37 @@ insertion and 120 ps of skew.
 ======= ============ ============ ============
 Corner  Least (ps)   Most (ps)    Skew (ps)
 ======= ============ ============ ============
-SS      349.4        421.1        71.7
-TT      266.4        324.2        57.8
-FF      220.8        272.0        51.2
+SS      358.5        429.3        70.8
+TT      275.8        328.4        52.6
+FF      229.6        274.3        44.7
 ======= ============ ============ ============
 
 ``make check-clock-flat``, ``build/checks/clock_flat.log``. The shift mode
 gives the same figures. The latest sinks are in tiles 3 and 7, whose clock
 pins carry two more buffers for the band reads that cross the die.
+
+The 120 ps of flat skew are shared out as the next table gives. The earliest
+sinks are registers of the other six tiles and the latest are registers of
+tile 3 or 7, so the flat skew is the spread of the six tiles' clock pins
+behind the top's tree, plus the delay of the clocks of tiles 3 and 7 beyond
+them, plus the tiles' own skew. The top's registers and the SRAM clock pins
+lie inside that range at both corners, so the SRAM gates add nothing to it.
+
+=========================================== ======== ========== ==========
+Part                                        Budget   SS         FF
+=========================================== ======== ========== ==========
+Top tree, spread of the six tiles' pins     20 ps    9.4 ps     4.6 ps
+Delayed clocks of tiles 3 and 7             50 ps    45.0 ps    28.0 ps
+Tiles' own trees (bound 30 ps)              30 ps    16.4 ps    12.1 ps
+SRAM gates, beyond the registers' range     20 ps    0 ps       0 ps
+Flat skew                                   120 ps   70.8 ps    44.7 ps
+=========================================== ======== ========== ==========
+
+The tile figure is the spread of one tile's registers. The SRAM clock pins
+arrive at 372.5 to 385.3 ps at SS and 238.6 to 257.3 ps at FF, within the
+top registers' 360.9 to 400.9 ps and 229.7 to 269.3 ps (same run). Thirteen
+of the sixteen SRAM clock pins keep their release 1.0.1 arrival within
+10 ps at both corners (runs record *SRAM clock gates*).
 
 4. Port timing
 ==============
@@ -94,26 +117,26 @@ without the driving cells and the 5% derates.
 ================== =============== ===============
 Ports              Setup at SS     Hold at FF
 ================== =============== ===============
-``fit*`` in        +110.1 ps       +31.7 ps
-``rst_n`` in       +137.6 ps       +64.9 ps
-``vtx*`` out       +137.2 ps       +51.5 ps
-``err_*`` out      +205.0 ps       +52.1 ps
-``scan_in`` in     +144.7 ps       +42.5 ps
-``scan_out`` out   +127.1 ps       +64.7 ps
+``fit*`` in        +97.3 ps        +33.8 ps
+``rst_n`` in       +177.2 ps       +45.2 ps
+``vtx*`` out       +152.4 ps       +50.2 ps
+``err_*`` out      +199.0 ps       +61.1 ps
+``scan_in`` in     +149.7 ps       +29.9 ps
+``scan_out`` out   +129.1 ps       +65.9 ps
 ================== =============== ===============
 
 ``make views-liberty-top``, ``build/views_checks/liberty_top.log`` (column
 flat slack). ``scan_en`` is held low in the functional mode and is left out
 of the table. Its budget is met in the shift mode, which the sign-off timing
-judges. In the shift mode the least hold margin of each group is 0.5 to 7.5 ps
-below the table's, the least being +31.1 ps on ``fit*``
+judges. In the shift mode the least hold margin of each group is at most
+6.8 ps below the table's, the least being +30.2 ps on ``scan_in``
 (``build/views_checks/liberty_top_shift.log``), and setup has over 3 ns.
 
 The block has Liberty models of both modes, the functional one at SS, TT and
 FF and the shift one at SS and FF. At SS and FF each agrees with flat timing
 of the same paths in its mode within 3 ps, the tolerance derived in the
-check: the functional models within 1.71 ps on 5,256 arcs and the shift
-models within 1.84 ps on 5,252 arcs (``make views-liberty-top`` and
+check: the functional models within 1.69 ps on 5,256 arcs and the shift
+models within 1.82 ps on 5,252 arcs (``make views-liberty-top`` and
 ``views-liberty-top-shift``). The shift models contain the tiles' shift
 models and hold ``scan_en`` high, so they carry no ``scan_en`` arc.
 
@@ -175,10 +198,10 @@ top's sign-off configuration.
 
 The specification takes each SRAM at 4 mW, its power when read every cycle.
 The sign-off's IR analysis draws each SRAM at the power of its own Liberty
-view on the workload (3.8 to 3.9 mW) plus the limits' 4 mW, so at about
-7.9 mW, and each tile at the power of the tile's own sign-off run. The top's
+view on the workload (2.4 to 2.7 mW, with the SRAM clock gates) plus the
+limits' 4 mW, so at about 6.6 mW, and each tile at the power of the tile's own sign-off run. The top's
 drop figures are therefore conservative by roughly the SRAMs' own view
-power, 61 mW of the 252 mW that the analysis draws.
+power, 41 mW of the 232 mW that the analysis draws.
 
 The block's 3% static drop limit is shared as 1% inside a tile and 2% at the
 top. The measured drops are given in the next table.
@@ -186,14 +209,14 @@ top. The measured drops are given in the next table.
 ======= =========== =========== ===========
 Rail    Tile        Top         Sum
 ======= =========== =========== ===========
-VDD     0.329%      1.775%      2.104%
-VSS     0.345%      1.973%      2.318%
+VDD     0.329%      1.773%      2.102%
+VSS     0.345%      1.969%      2.314%
 ======= =========== =========== ===========
 
 The figures come from the whole sign-off runs ``build/signoff/idr_tile`` and
 ``build/signoff/idr_top`` of ``make signoff`` (``make check-ir-sum``,
 ``build/checks/ir_sum.log``). Both rails are within the block's 3% and each
-level within its share, the top's ``VSS`` with 0.027% of margin. The worst point of each rail is the node where
+level within its share, the top's ``VSS`` with 0.031% of margin. The worst point of each rail is the node where
 the check draws a tile's whole current, while the top's own cells beside the
 tiles see at most 0.9%.
 
@@ -207,24 +230,27 @@ macro's typical-only view and are estimates.
 ================================== ===============
 Figure                             Value at TT
 ================================== ===============
-Dynamic (internal and switching)   182.8 mW
+Dynamic (internal and switching)   162.5 mW
 Leakage                            2.56 mW
-Total                              185.4 mW
-SRAMs within the total (est.)      60.2 mW
-Density over the die               2,195 mW/mm2
+Total                              165.0 mW
+SRAMs within the total (est.)      40.2 mW
+Density over the die               1,955 mW/mm2
 ================================== ===============
 
-``make views-power``, ``build/views_checks/power.rpt``. The same build gave
-164.4 mW at SS and 222.2 mW at FF, computed after the run by ``make
-views-power`` at each of those corners. The levels, flavours and corners,
-and why the sign-off's own total of 252.2 mW is higher, are given in the
-runs record *Block power*.
+``make views-power``, ``build/views_checks/power.rpt``. The block draws
+30.9 mW at idle at TT, reset, restarted and configured with no word on any
+link (``make views-power-idle``, ``build/views_checks/power_idle.rpt``), of
+which the SRAMs leak 2.1 mW. The power at SS and FF was not computed for
+release 1.1; release 1.0.1 drew 164.4 mW at SS and 222.2 mW at FF. The parts
+of both releases' power are given in the runs record *Block power by part,
+workload and idle*, and why the sign-off's own total (232.2 mW) is higher
+in the runs record *Block power*.
 
 7.4 Threshold flavours
 ----------------------
 
-SLVT cells make up 9.2% of the block's standard cells (25,893 of 280,602)
-and 0.41 mW of their 0.50 mW leakage at TT, against a limit of 28% (same
+SLVT cells make up 9.0% of the block's standard cells (24,520 of 273,113)
+and 0.41 mW of their 0.52 mW leakage at TT, against a limit of 28% (same
 run).
 
 8. Test
@@ -240,14 +266,14 @@ Chains          Flip-flops a chain   Inverting    Location
 0 to 31, even   1,243                yes          tile k, bits 4k to
                                                   4k+3
 0 to 31, odd    1,244                none         tile k
-32 to 38        2,743                yes          top
-39              2,744                none         top
+32 to 38        2,745                yes          top
+39              2,746                none         top
 =============== ==================== ============ ====================
 
 Every flip-flop of the block is on exactly one chain, the 110 copies of the
-tile's broadcast register included: 61,737 flip-flops, 4,974 in each tile
-and 21,945 in the top. ``make scan-sim`` shifts every chain of the routed
-netlists in simulation with the kit's cell models, 2,872 shift cycles, and
+tile's broadcast register included: 61,753 flip-flops, 4,974 in each tile
+and 21,961 in the top. ``make scan-sim`` shifts every chain of the routed
+netlists in simulation with the kit's cell models, 2,874 shift cycles, and
 counts every flip-flop (``build/scan_sim/top/scan.log``).
 An inverting chain delivers the complement of the bit shifted in, because
 the kit's scan flip-flop has only an inverted output.
@@ -260,7 +286,7 @@ GDS, LEF abstract, Liberty of the functional mode at SS, TT and FF and of the
 shift mode at SS and FF, netlist, SPEF per corner and SDC per mode. ``make
 signoff`` checks them against the layout that it signs off and fails when a
 check fails. The next table gives the checks and their results in the
-release 1.0.1 run (``build/views_checks/``).
+release 1.1 run (``build/views_checks/``).
 
 ============================== ============================================ ========
 Target                         Judges                                       Result
@@ -274,9 +300,9 @@ Target                         Judges                                       Resu
 ``views-liberty-tile-shift``   Tile shift models, the same way (worst       PASS
                                0.45 ps)
 ``views-liberty-top``          Top models against the flat block, within    PASS
-                               3 ps (worst 1.71 ps, 5,256 arcs)
+                               3 ps (worst 1.69 ps, 5,256 arcs)
 ``views-liberty-top-shift``    Top shift models against the flat block in   PASS
-                               the shift mode (worst 1.84 ps, 5,252 arcs)
+                               the shift mode (worst 1.82 ps, 5,252 arcs)
 ``views-selftest``             Each check on planted bad views, run after   PASS
                                the release run on its build (5 of 5)
 ============================== ============================================ ========

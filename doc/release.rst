@@ -1,8 +1,147 @@
-====================================
-Indigobird-DR releases 1.0.1 and 1.0
-====================================
+=========================================
+Indigobird-DR releases 1.1, 1.0.1 and 1.0
+=========================================
 
-1. Release 1.0.1
+1. Release 1.1
+==============
+
+Release 1.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
+``15edb48``, with its eight ``idr_tile`` blocks and sixteen SRAMs. It keeps
+the function, outline, pins, port budgets and targets of release 1.0.1, and
+recovers power and cells in three ways.
+
+- Each SRAM is clocked through a clock gate whose enable, a flip-flop beside
+  the bank, is loaded with the bank's accesses of the next cycle
+  (*Indigobird-DR track-duplicate merger*, section 3.1). The top's RTL
+  changes in ``idr_top.sv``, ``idr_top_bank.sv``, ``idr_top_receiver.sv`` and
+  ``idr_top_reader.sv``, for the reason recorded as PW-1 in *Indigobird-DR
+  design review*. The tile's RTL is unchanged, and the testbench is the
+  locked copy of release 1.0.1's.
+- The tree step places each SRAM's gate where its clock buffer stood, on the
+  tree net and at the size nearest the pin's release 1.0.1 arrival (runs
+  record *SRAM clock gates*).
+- The top's cells added beyond synthesis were counted by cause and cut:
+  each scan chain is stitched again by clock leaf after the tree, setup is
+  repaired on global routes only at placement and by sizing alone behind
+  the tree, and the ECO swaps the launching flip-flops of the last short hold
+  paths to RVT of the same footprint (runs record *Top cells added beyond
+  synthesis*).
+
+Every figure of this release comes from one ``make signoff`` on a clean
+checkout of commit ``15edb48``, with the sign-off command 1.6d, unless it
+says otherwise. The run built both levels from RTL to GDS, ran the sign-off
+command whole on each level with ``--record``, checked the views, computed
+the power on the workload and at idle, and ran the project's checks. It took
+94 minutes at ``make -j2``. Its results per level are given in the next
+table.
+
+=========== ============================================================
+Level       Result of the sign-off command
+=========== ============================================================
+idr_tile    ``SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+idr_top     ``SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record``
+=========== ============================================================
+
+The same run gave the results in the next table for the project's own
+checks. Excerpts of both sign-off reports are in the runs record *Release
+sign-off*, and the figures in the README's target table and in
+``runs/signoff.csv``.
+
+================================= =============================================
+Check                             Result
+================================= =============================================
+Project checks (``make checks``)  11 passed, 0 failed
+Route check, both levels          PASS at both levels
+Reset check (four-state)          pass
+View checks (LEF, Liberty of      six of six PASS (Liberty worst 0.45 ps tile,
+both modes, both levels)          1.69 ps top, 1.82 ps top shift)
+Scan shift simulation             pass, 4,974 and 61,753 flip-flops shifted
+Block power at TT, workload       165.03 mW, all activity names found
+Block power at TT, idle           30.87 mW, all activity names found
+================================= =============================================
+
+Hold at FF meets the ECO's 6 ps target at every level, as the next table
+shows with setup at SS.
+
+=============== ============== ============== ==================
+Level           Setup at SS    Hold at FF     Source
+=============== ============== ============== ==================
+Tile            +27.7 ps       +7.5 ps        sign-off ``slack``
+Top             +32.4 ps       +8.2 ps        sign-off ``slack``
+Flat block      +13.1 ps       +7.7 ps        ``check-flat-timing``
+=============== ============== ============== ==================
+
+The sign-off mutant runs caught 29 of 30 mutants and 20 of 20 control
+mutants in the tile, the same survivor as in release 1.0.1 (design review
+MU-3), and 30 of 30 and 20 of 20 in the top. Line and branch coverage are
+100% at both levels. The sign-off command planted the sixteen RTL faults of
+``tests/faults/``, four of them on the SRAM clock gate, and saw each fail
+the bench. ``make gates`` shows every tile clock gate closed in each cycle
+without a word.
+
+1.1 Power and cells against release 1.0.1
+-----------------------------------------
+
+The block's power at TT and its placed cells are given in the next table,
+release 1.0.1 from its own ``make signoff`` and the idle figure from the same
+build (runs record *Block power by part, workload and idle*).
+
+=============================== =============== =============== ============
+Figure                          Release 1.0.1   Release 1.1     Target
+=============================== =============== =============== ============
+Power, workload                 185.36 mW       165.03 mW       172 mW
+  SRAMs (est.)                  60.18 mW        40.20 mW
+  Top's own cells               38.31 mW        37.90 mW
+  Tiles                         86.90 mW        86.94 mW
+Power, idle                     88.88 mW        30.87 mW        44.44 mW
+  SRAMs (est.)                  60.17 mW        2.06 mW
+Top placed cells                102,698         95,209          92,000
+  Added beyond synthesis        30,437          22,854
+  Hold cells                    11,964          5,782
+Tile placed cells               22,238          22,238          22,238
+Block placed cells              280,602         273,113
+SRAM clock pins within 10 ps    (reference)     13 of 16        16 of 16
+=============================== =============== =============== ============
+
+1.2 Hand-off views
+------------------
+
+``make`` builds the hand-off views from the routed databases, with the same
+files as in release 1.0.1 (section 2.1). The top's netlist now holds the
+SRAM clock gates.
+
+1.3 Open items
+--------------
+
+The pending list holds four rows. Two are of the flow's own slack gate: the
+top misses by 5.0 ps of hold after placement with ideal clocks and by
+56.6 ps of setup behind the clock tree on estimated wires, at the enables of
+clock gates across the die, and the routed top meets both. Two are release
+1.1 targets: the top's 95,209 placed cells against 92,000, and three of the
+sixteen SRAM clock pins more than 10 ps from their release 1.0.1 arrival
+(+15.6 and +13.9 ps at SS, -12.4 ps at FF). The items in the next list are
+open without a pending row.
+
+- The top's tree stays SLVT. An LVT tree met the insertion budget, but with
+  the SRAM pins at their release 1.0.1 arrival the SRAM inputs missed hold
+  by 74 ps at SS.
+- The tile's mutant 5 survives, as in release 1.0.1 (design review MU-3).
+- The top's ``VSS`` drop is 1.969% against its 2% share, with the SRAMs at
+  their view's power plus 4 mW.
+- The bank protocol models run on a ring of two sectors.
+- Twelve counters in each tile are never reset and run at idle.
+- The DRC deck samples windows of the die in each run.
+
+1.4 Building an earlier release
+-------------------------------
+
+Release 1.0.1 stays buildable from its commit: ``git checkout ec6ea07``
+and ``make signoff`` rebuild it and its sign-off. Its flow pins every
+thread count, and repeated runs of one commit gave identical layouts (runs
+record *Release sign-off*). Release 1.0 is built the same way from
+``fdfd82d``.
+
+2. Release 1.0.1
 ================
 
 Release 1.0.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -70,7 +209,7 @@ survivor changes no output under any input that the specification allows
 both levels, and the sign-off command planted the twelve RTL faults of
 ``tests/faults/`` and saw each fail the bench.
 
-1.1 Hand-off views
+2.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -93,7 +232,7 @@ Tile views                  ``build/idr_tile/views/``
 The integration notes (*Indigobird-DR integration*) give the figures that
 the chip needs, all from this run.
 
-1.2 Open items
+2.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the
@@ -117,7 +256,7 @@ The items in the next list are open without a pending row.
   1,244 in the tiles, so the shift length is set by the top.
 - The DRC deck samples windows of the die in each run.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -143,7 +282,7 @@ and ``make reset-check``) gave: 12 passed, 0 failed among the project checks, th
 the README's target table and in ``runs/signoff.csv``, and excerpts of both
 reports in the runs record *Release sign-off*.
 
-2.1 Hand-off views
+3.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -170,7 +309,7 @@ compares each abstract with its routed DEF and each model with flat timing of
 the same paths. The integration notes (*Indigobird-DR integration*) give the
 figures that the chip needs.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the

@@ -51,4 +51,13 @@ eco-2 top (clones)      eco       +19.1     0          +8.9      n/a        0   
 signoff-6 tile (PASS)   sign-off  +27.7     0          +7.5      0          0     3,627        release.rst
 signoff-6 top (PASS)    sign-off  +18.8     0          +8.9      0          0     16,484       release.rst
 flat-4 (release 1.0.1)  flat      +12.1     0          +8.3      n/a        n/a   n/a          release.rst
+route-5 top (1.1 gates) route     +34.1     0          +7.3      0          0     n/a          top_cells.rst
+route-6 top (no place)  route     +19.2     0          -6.0      0          0     n/a          top_cells.rst
+route-7 top (LVT tree)  route     +17.9     0          -74.1     0          0     n/a          sram_clock.rst
+route-8 top (sizing)    route     +26.9     0          +5.5      0          0     n/a          top_cells.rst
+eco-3 top (equiv fail)  eco       +30.6     0          +6.1      n/a        0     n/a          top_cells.rst
+eco-4 top (RVT swap)    eco       +32.1     0          +8.2      n/a        0     n/a          top_cells.rst
+signoff-7 tile (PASS)   sign-off  +27.7     0          +7.5      0          0     3,627        release.rst
+signoff-7 top (PASS)    sign-off  +32.4     0          +8.2      0          0     16,165       release.rst
+flat-5 (release 1.1)    flat      +13.1     0          +7.7      n/a        n/a   n/a          release.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

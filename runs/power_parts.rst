@@ -57,5 +57,33 @@ idle power is the clock network and the flip-flops' clock pins behind it.
 3. Release 1.1 at TT
 ====================
 
-The same two reports on release 1.1's layout, from its ``make signoff``, are
-given in the runs record *Release 1.1*.
+The same two reports ran in release 1.1's ``make signoff`` on its own
+layout (``make views-power`` and ``make views-power-idle``, both at TT, with
+the same script, test and window). Their parts are given in the next table
+in mW, beside release 1.0.1's totals of each part.
+
+============================== ========== ========== ========== ========== ==========
+Part                           Workload   Workload   Idle       Idle       1.0.1
+                               top        tiles      top        tiles      workload
+============================== ========== ========== ========== ========== ==========
+SRAMs (16, est.)               40.20                 2.06                  60.18
+Clock network                  8.71       12.65      3.52       6.20       21.49
+Flip-flops                     17.57      46.61      5.18       12.34      63.49
+Logic                          1.84       15.34      0.10       0.59       17.10
+Buffers from synthesis         2.05       4.51       0.02       0.09       5.68
+Hold cells                     1.44       0.76       0.01       0.01       2.54
+Setup repair (rebuffer, remap) 2.03       2.78       0.06       0.57       6.69
+Design repair (load_slew)      2.90       0.01       0.08       0.00       2.62
+Repeaters (max_length)         1.07                  0.05                  1.08
+Port buffers                   0.30       1.28       0.00       0.00       1.52
+Clones                                    3.00                  0.00       3.00
+Total                          165.03                30.87                 185.36
+============================== ========== ========== ========== ========== ==========
+
+The workload power fell by 20.3 mW, of which 20.0 mW are the SRAMs, whose
+clocks now run only in the cycles with an access. The top's own cells draw
+0.4 mW less with 7,489 fewer cells, because most of the cells removed were
+hold and repair buffers on quiet paths. The idle power fell from 88.88 to
+30.87 mW (35%), the SRAMs from 60.17 to their 2.06 mW of leakage. What is
+left at idle is the clock network and the clock pins of the registers that
+no gate covers, 27.2 mW of the 30.87 mW.

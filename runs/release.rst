@@ -2,8 +2,88 @@
 Release sign-off
 =================
 
-1. Run
-======
+1. Release 1.1
+==============
+
+``make signoff`` was run once on a clean checkout of commit ``15edb48``
+(release 1.1), with an empty home folder and the installed tools, as ``make
+-j2 signoff``. It built both levels from RTL to GDS, ran the sign-off
+command whole on each level with ``--record``, checked the hand-off views
+and computed the idle power beside the top's run, and then computed the
+block's power on the workload at TT and ran the project's checks, the route
+check, the reset check and the scan shift simulation. It took 94 minutes.
+The tile's layout and figures are those of release 1.0.1, since its RTL and
+flow did not change. The top's layout is the same as that of the last
+development run of the same flow (95,233 cells in the flow's count, ECO hold
++8.2 ps at FF and setup +32.1 ps at SS).
+
+Tile::
+
+  PASS  lvs          7 of 7 items passed, 72 s
+  PASS  slack        30 of 30 items passed, 266 s
+  PASS  equiv        5 of 5 items passed, 552 s
+  PASS  clocks       10 of 10 items passed, 654 s
+  PASS  ir           2 of 2 items passed, 712 s
+  PASS  drc          3 of 3 items passed, 847 s
+  PASS  mutants      2 of 2 items passed, 875 s
+  SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top::
+
+  PASS  equiv        6 of 6 items passed, 258 s
+  PASS  lvs          7 of 7 items passed, 428 s
+  PASS  electrical   13 of 13 items passed, 639 s
+  PASS  slack        36 of 36 items passed, 643 s
+  PASS  power        3 of 3 items passed, 1649 s
+  PASS  ir           2 of 2 items passed, 1930 s
+  PASS  clocks       10 of 10 items passed, 2230 s
+  PASS  mutants      2 of 2 items passed, 3316 s
+  PASS  drc          3 of 3 items passed, 3426 s
+  PASS  faults       16 of 16 items passed, 400 s
+  SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Views, power and project checks (``build/views_checks/summary.txt`` and the
+run's log)::
+
+  CHECK lef_tile PASS 0 0
+  CHECK lef_top PASS 0 0
+  CHECK liberty_tile PASS 0.45 1.5
+  CHECK liberty_tile_shift PASS 0.45 1.5
+  CHECK liberty_top PASS 1.69 3.0
+  CHECK liberty_top_shift PASS 1.82 3.0
+  CHECK idle_activity PASS 100.00 99.0
+  CHECK power_idle PASS 0.084435 none
+  CHECK power PASS 0.084435 none
+  tt  total          internal   116.312  switching    46.149  leakage   2.571  total   165.032 mW
+  idle  tt  total    internal    21.064  switching     7.107  leakage   2.693  total    30.865 mW
+  CHECK floorplan_tile PASS 0 0
+  CHECK floorplan_top PASS 0 0
+  CHECK stage_fill PASS 627.2 518
+  CHECK latency PASS 17 21
+  CHECK slvt_share PASS 16.95 28
+  CHECK clone_fanout PASS 24 24
+  CHECK flat_timing PASS 7.7 0
+  CHECK clock_flat PASS 70.8/429.3 120/650
+  CHECK ir_sum PASS 2.314 3
+  CHECK bumps PASS 0 0
+  CHECK untimed_arcs PASS 0 0
+  checks: 11 passed, 0 failed
+  CHECK route_check PASS 0 0
+  CHECK route_check PASS 0 0
+  SCAN PASS 40 chains, 61753 flip-flops, 2874 shift cycles
+  reset-check: pass
+
+After the run, ``make check-clock-flat`` with the per-SRAM listing of commit
+``f2852b2`` and ``make report-added-cells`` were run on the same build, and
+the flat clock check on the release 1.0.1 build. They gave the SRAM clock
+arrivals of the runs record *SRAM clock gates* and the cell counts of the
+runs record *Top cells added beyond synthesis*.
+
+2. Release 1.0.1
+================
+
+2.1 Run
+-------
 
 ``make signoff`` was run once on a clean checkout of commit ``ec6ea07``
 (release 1.0.1), with an empty home folder and the installed tools, as
@@ -16,8 +96,8 @@ The layout is identical to that of the run on commit ``709dc37`` before it
 (the same DEF and netlist of each level, by checksum), which differed only
 in the testbench and the make targets.
 
-2. Tile
-=======
+2.2 Tile
+--------
 
 ::
 
@@ -30,8 +110,8 @@ in the testbench and the make targets.
   PASS  mutants      2 of 2 items passed, 878 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-3. Top
-======
+2.3 Top
+-------
 
 ::
 
@@ -45,8 +125,8 @@ in the testbench and the make targets.
   PASS  faults       12 of 12 items passed, 294 s
   SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-4. Views, power and project checks
-==================================
+2.4 Views, power and project checks
+-----------------------------------
 
 ::
 
@@ -79,8 +159,8 @@ in the testbench and the make targets.
     tt  level sram        16 internal    58.117  switching     0.000  leakage   2.062  total    60.179 mW
     tt  level tiles   177904 internal    54.450  switching    32.275  leakage   0.171  total    86.895 mW
 
-5. Afterwards on the same build
-===============================
+2.5 Afterwards on the same build
+--------------------------------
 
 The power at SS and FF was computed after the run from its build, by
 ``make views-power POWER_CORNERS=ss`` and ``POWER_CORNERS=ff`` each with a
@@ -89,10 +169,10 @@ planted bad views of this layout (5 passed, 0 failed, each planted view
 failing its check). The power figures are in the runs record *Block power*
 and in the integration notes.
 
-6. Release 1.0 run
+3. Release 1.0 run
 ==================
 
-6.1 Run
+3.1 Run
 -------
 
 ``make signoff`` was run once on a clean checkout of commit
@@ -101,7 +181,7 @@ both levels from RTL to GDS, ran the sign-off command whole on each level
 with ``--record``, and then the project's checks. The tile's run took
 837 s and the top's 3346 s at four threads.
 
-6.2 Tile
+3.2 Tile
 --------
 
 ::
@@ -115,7 +195,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        1 of 1 items passed, 0 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-6.3 Top
+3.3 Top
 -------
 
 ::
@@ -130,7 +210,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS idr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-6.4 Project checks
+3.4 Project checks
 ------------------
 
 ::
@@ -151,7 +231,7 @@ with ``--record``, and then the project's checks. The tile's run took
   CHECK untimed_arcs PASS 0 0
   checks: 12 passed, 0 failed
 
-6.5 Earlier run
+3.5 Earlier run
 ---------------
 
 The run before it, on commit ``5b411c5`` with five rows of cuts in the top's

@@ -15,15 +15,15 @@ idr_tile,timed_endpoints,20110
 idr_tile,wire_length_um,120607
 idr_top,bench_cycles,1518
 idr_top,bench_stream_slot_rate,1
-idr_top,cell_area_um2,16484.1
+idr_top,cell_area_um2,16165.1
 idr_top,core_area_um2,83106
 idr_top,die_area_um2,84434.5
 idr_top,excepted_endpoints,0
 idr_top,exceptions,2
-idr_top,hold_slack_ns,0.008891
+idr_top,hold_slack_ns,0.008212
 idr_top,period_ns,0.7407
-idr_top,power_mw,252.197
-idr_top,setup_slack_ns,0.01881
-idr_top,synth_cells,72261
-idr_top,timed_endpoints,92980
-idr_top,wire_length_um,1.0867e+06
+idr_top,power_mw,232.178
+idr_top,setup_slack_ns,0.032387
+idr_top,synth_cells,72355
+idr_top,timed_endpoints,93076
+idr_top,wire_length_um,1.10264e+06

@@ -47,15 +47,26 @@ nets of the tree give steps of 20 ps and more, and was dropped.
 3. Result
 =========
 
-In run 2, twelve of the sixteen SRAM clock pins keep their release 1.0.1
-arrival within 10 ps at both corners. At SS ``g_sector[2].g_bank[1]`` is
-15.6 ps and ``g_sector[3].g_bank[0]`` 13.9 ps late, and at FF
-``g_sector[5].g_bank[0]`` is 12.4 ps early and ``g_sector[1].g_bank[1]``
-10.0 ps late. The whole register tree of the top is about 8 ps slower at SS
-than in release 1.0.1 (flip-flops 360.9 to 400.9 ps against 352.2 to
-379.9 ps), so the SRAMs lead the registers by no more than before. The
-target stays open in ``signoff/pending``. A tuning of the gates on routed
-wires, in the ECO, is the next step that the runs suggest.
+In run 2, the release 1.1 layout, thirteen of the sixteen SRAM clock pins
+keep their release 1.0.1 arrival within 10 ps at both corners, as the next
+table gives for the other three (``make check-clock-flat`` on the release
+1.1 and 1.0.1 builds).
+
+======================== ========= ========= ========= =========
+SRAM                     SS 1.0.1  SS 1.1    FF 1.0.1  FF 1.1
+======================== ========= ========= ========= =========
+``g_sector[2].g_bank[1]`` 368.9 ps  384.5 ps  246.7 ps  250.3 ps
+``g_sector[3].g_bank[0]`` 371.3 ps  385.2 ps  249.3 ps  251.1 ps
+``g_sector[5].g_bank[0]`` 381.9 ps  377.0 ps  255.6 ps  243.2 ps
+======================== ========= ========= ========= =========
+
+The whole register tree of the top is about 8 ps slower at SS than in
+release 1.0.1 (flip-flops 360.9 to 400.9 ps against 352.2 to 379.9 ps), so
+the SRAMs do not lead the registers by more than before. The edge at every
+SRAM clock pin is at most 120.2 ps at SS, within the SRAM view's 227 ps
+limit. The arrival target stays open in ``signoff/pending``. A tuning of
+the gates on routed wires, in the ECO, is the next step that the runs
+suggest.
 
 4. Clock tree flavour
 =====================

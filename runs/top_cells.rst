@@ -48,9 +48,10 @@ sits behind its word gate about 35 ps later.
 =======
 
 Each run below went from synthesis to detailed routing on the release 1.1
-RTL, with the tile of release 1.0.1 (unchanged). Cells are the top's placed
-cells after routing, setup is at SS and hold at FF, both on the router's
-extraction before the ECO.
+RTL, with the tile of release 1.0.1 (unchanged). Cells are the flow's count
+after routing, which includes the 16 SRAMs and 8 tiles (the sign-off's
+placed standard cells are 24 fewer). Setup is at SS and hold at FF, both on
+the router's extraction before the ECO.
 
 === ============================================================= ======== ======== ========
 Run Change against the run before it, or against run 1            Cells    Setup    Hold
@@ -114,26 +115,28 @@ after the ECO, and was dropped.
 4. Result
 =========
 
-The top has 95,233 placed cells in run 12 against the target of 92,000.
-The cells added beyond synthesis by cause in run 11, which differs from run
-12 by 19 cells, are given in the next table.
+The top of release 1.1 (run 12, rebuilt in the release's ``make signoff``)
+has 95,209 placed standard cells against the target of 92,000 and release
+1.0.1's 102,698, so 22,854 were added beyond synthesis against 30,437. They
+are given by cause in the next table (``make report-added-cells`` on the
+release build).
 
-================ ========= ======= ======= =========
-Cause            place     cts     route   in final
-================ ========= ======= ======= =========
-port buffers     641       0       0       641
-hold repair      64        3,233   2,505   5,802
-setup repair     5,472     0       494     5,749
-design repair    6,113     63      0       6,092
-repeaters        4,106     30      0       3,831
-clock cells      0         1,324   0       1,324
-ties             7         0       0       7
-================ ========= ======= ======= =========
+================ ========= ======= ======= ======= =========
+Cause            place     cts     route   eco     in final
+================ ========= ======= ======= ======= =========
+port buffers     641       0       0       0       641
+hold repair      64        3,233   2,485   0       5,782
+setup repair     5,472     0       483     0       5,738
+design repair    6,113     63      0       0       6,093
+repeaters        4,106     30      0       0       3,827
+clock cells      0         1,324   0       0       1,324
+ties             7         0       0       0       7
+================ ========= ======= ======= ======= =========
 
-The hold cells now delay the first input stage (2,131), the reader's band
-copies (1,394), the SRAM write data (746), the output registers (352) and
-the scan inputs (about 550). The target is missed by 3,233 cells and stays
-in ``signoff/pending``. Design repair and repeaters are placed for the slew
-limit and long wires across the array, and most of the rest is the hold of
-the logic-free link input chain against the port budget and the SRAM's
-50 ps hold.
+The hold cells now delay the first input stage (2,135), the reader's band
+copies (1,357), the SRAM write data (749), the output registers and ports
+(616) and the scan inputs (about 520). The target is missed by 3,209 cells
+and stays in ``signoff/pending``. Design repair and repeaters are placed for
+the slew limit and long wires across the array, and most of the rest is the
+hold of the logic-free link input chain against the port budget and the
+SRAM's 50 ps hold.
