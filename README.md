@@ -25,7 +25,9 @@ on the same layout. The SRAM clock arrivals and the added cells were read
 afterwards from the same build. The run and its excerpts are in
 `runs/release.rst`. Release 1.0.1's figures come from the `make signoff` of
 commit `ec6ea07`, its idle power and power by part from the same build
-(`runs/power_parts.rst`). Later commits change documents only.
+(`runs/power_parts.rst`). Of the later commits, `f2852b2` adds the
+per-SRAM listing to the flat clock check, and the others change documents
+only.
 
 | Target | Limit | Tile | Top | Flat or block | Release 1.0.1 (tile, top, flat) | Source |
 |---|---|---|---|---|---|---|
