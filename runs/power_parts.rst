@@ -1,6 +1,6 @@
-=====================================
+======================================
 Block power by part, workload and idle
-=====================================
+======================================
 
 1. Runs
 =======

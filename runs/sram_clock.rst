@@ -1,6 +1,6 @@
-=====================
-SRAM clock gates (1.1)
-=====================
+================
+SRAM clock gates
+================
 
 1. Change
 =========
@@ -52,13 +52,13 @@ keep their release 1.0.1 arrival within 10 ps at both corners, as the next
 table gives for the other three (``make check-clock-flat`` on the release
 1.1 and 1.0.1 builds).
 
-======================== ========= ========= ========= =========
-SRAM                     SS 1.0.1  SS 1.1    FF 1.0.1  FF 1.1
-======================== ========= ========= ========= =========
+========================= ========= ========= ========= =========
+SRAM                      SS 1.0.1  SS 1.1    FF 1.0.1  FF 1.1
+========================= ========= ========= ========= =========
 ``g_sector[2].g_bank[1]`` 368.9 ps  384.5 ps  246.7 ps  250.3 ps
 ``g_sector[3].g_bank[0]`` 371.3 ps  385.2 ps  249.3 ps  251.1 ps
 ``g_sector[5].g_bank[0]`` 381.9 ps  377.0 ps  255.6 ps  243.2 ps
-======================== ========= ========= ========= =========
+========================= ========= ========= ========= =========
 
 The whole register tree of the top is about 8 ps slower at SS than in
 release 1.0.1 (flip-flops 360.9 to 400.9 ps against 352.2 to 379.9 ps), so

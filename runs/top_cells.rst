@@ -1,6 +1,6 @@
-==========================================
-Top cells added beyond synthesis (1.1)
-==========================================
+================================
+Top cells added beyond synthesis
+================================
 
 1. Count at release 1.0.1
 =========================
