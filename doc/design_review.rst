@@ -8,12 +8,18 @@ Indigobird-DR design review
 The architecture of Indigobird-DR was reviewed against the block requirements
 before design work began. Every finding was shown with a concrete failing
 case, and the architecture was then fixed. Findings DR-01 to DR-13 come from
-that review, DR-14 to DR-17 from the review of release 1.1, and PW-1 from
-the power record of release 1.0.1. A second reading of the revised
-architecture found R2-1 to R2-3,
-whose fixes changed the event spacing, the handling of dropped events and the
-restart rules. The fixes are part of *Indigobird-DR track-duplicate merger*
-and of *Indigobird-DR interface*.
+that review, DR-14 to DR-17 from the review of release 1.1, DR-18 to DR-20
+from the error flag clear of release 1.2, and PW-1 from the power record of
+release 1.0.1. A second reading of the revised architecture found R2-1 to
+R2-3, whose fixes changed the event spacing, the handling of dropped events
+and the restart rules. The fixes are part of *Indigobird-DR track-duplicate
+merger* and of *Indigobird-DR interface*.
+
+Release 1.2 adds a clear of the overflow and repeat flags by a configuration
+word, because slow control must clear a sector's flags while the block runs,
+without the reset that drops every event in flight. The clear is a functional
+ECO on release 1.1's routed top. The frozen RTL stays, and the change is a
+patch that the build applies to a copy of it.
 
 2. Findings
 ===========
@@ -237,6 +243,44 @@ that covers each finding, and results are recorded in runs/.
        with an access (DR-14, DR-15).
      - Block power at TT on the workload and at idle, release 1.0.1 against
        1.1, in the runs record *Release 1.1*.
+   * - DR-18
+     - The ECO's sign-off configuration as first planned fails the
+       ``design`` and ``lock`` checks. It adds a thirteenth bench run where
+       the sign-off command accepts twelve at most, and a configuration
+       under a new name must include a locked limits file of that name.
+     - high
+     - The clear cases go into the existing runs test=overflow,
+       test=repeat, test=stall, test=restart and test=config. The ECO is
+       signed off with ``signoff/idr_top_eco.toml``, which includes
+       ``signoff/idr_top_eco.limits.toml``, a copy of the top's limits.
+     - SIGNOFF PASS of ``idr_top_eco`` in the release run, with ``design``,
+       ``bench`` and ``lock`` among its checks.
+   * - DR-19
+     - A clear of ``err_stall`` hides a sector that stays out of step. With
+       reader 4 held while link 4 sends on, the lag signal rises at a
+       distance of 2,048 events and falls again when the 12-bit distance
+       wraps. An early marker on link 3 that is discarded sets
+       ``err_stall[3]`` after 4,096 cycles, and a later marker restarts the
+       link, so after a clear nothing shows the wrong pairing of events.
+     - high
+     - The clear covers ``err_overflow`` and ``err_repeat`` only.
+       ``err_stall`` stays high until reset.
+     - Bench run test=stall, in which a clear after a stall leaves
+       ``err_stall`` high, and the planted fault ``clear_stall``, which the
+       patched bench must fail.
+   * - DR-20
+     - The same-edge rule cannot be seen or tested on the link. A clear
+       sampled at edge C acts at C+2, while an overflow's flag rises at E+3
+       and a repeat's at E+4 after their words at E. A clear right after a
+       repeated ID leaves ``err_repeat`` high although the repeat came
+       first, which a model that follows link order gets wrong, and the
+       bench's flag windows of eleven edges cannot catch a clear that wins.
+     - medium
+     - *Indigobird-DR interface*, section 6, states for each flag how many
+       edges the cause's word must precede the clear word, and the bench's
+       model follows exactly those edges.
+     - Clears one to three words after each cause in the patched bench,
+       and the planted fault ``clear_wins``.
 
 3. Floorplan review
 ===================

@@ -155,24 +155,52 @@ sends its restart marker, and the event after the marker is event 0
 6. Error flags and recovery
 ===========================
 
-The error flags are listed in the next table. Each flag bit belongs to one
-sector, rises within four cycles of the word that causes it, and stays high
-until reset.
+6.1 Flags
+---------
 
-=================== ====================================== =================
-Flag                Cause                                  Recovery
-=================== ====================================== =================
-``err_overflow[k]`` An event finds its bank busy and is    None needed, the
+The error flags are listed in the next table, with the data bit of the
+``error_clear`` word that clears each (section 6.2). Each flag bit belongs to
+one sector and rises within four cycles of the word that causes it. The
+overflow and repeat flags stay high until reset or until slow control clears
+them, and the stall flag stays high until reset.
+
+=================== ====================================== ================= ===========
+Flag                Cause                                  Recovery          Cleared by
+=================== ====================================== ================= ===========
+``err_overflow[k]`` An event finds its bank busy and is    None needed, the  Data bit 0
                     dropped whole                          sectors stay
                                                            aligned
-``err_repeat[k]``   A track ID repeats within one event    None needed
-``err_stall[k]``    A reader waits 4,096 cycles on sector  Reset and restart
+``err_repeat[k]``   A track ID repeats within one event    None needed       Data bit 1
+``err_stall[k]``    A reader waits 4,096 cycles on sector  Reset and restart Reset only
                     k, a second restart marker, or sector
                     k runs 2,048 events ahead
-=================== ====================================== =================
+=================== ====================================== ================= ===========
 
 A stall spreads round the ring of sectors, so several ``err_stall`` bits
 can follow the first one (*Indigobird-DR interface*, sections 6 and 10).
+
+6.2 Clearing a flag while the block runs
+----------------------------------------
+
+Slow control can clear ``err_overflow[k]`` and ``err_repeat[k]`` without a
+reset, which would drop every event in flight. The clear is the function that
+the ECO patch of release 1.2 adds. The fitter of sector k sends an
+``error_clear`` word on link k at any time after the link's restart marker.
+It is a configuration word (``fit<k>_valid`` and ``fit<k>_cfg`` high) with
+``fit<k>_id`` = 0x07, and ``fit<k>_data`` bit 0 high clears the overflow
+flag, bit 1 high the repeat flag, and both bits high clear both. The word may stand
+between events or between the candidates of an event. It changes no
+configuration and no other sector's flags.
+
+The flag is read after the clear. A cause whose word arrives within the edges
+that *Indigobird-DR interface*, section 6, gives before the clear word, or
+any time after it, leaves the flag high. A flag that reads high again is
+therefore taken as a further error of that sector and cleared with another
+word.
+
+``err_stall[k]`` is not cleared by any word. It needs a reset and a restart
+of every link (section 5), because a sector that stalled or ran out of step
+stays out of step after its cause has ended.
 
 7. Supply and power
 ===================

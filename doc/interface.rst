@@ -74,7 +74,7 @@ valid  cfg    last   Word
 0      x      1      End of event, or an empty event when no candidate precedes
 1      0      0      Candidate
 1      0      1      Candidate, last word of the event
-1      1      x      Configuration word for register ``fit<k>_id``
+1      1      x      Configuration word for address ``fit<k>_id``
 ====== ====== ====== ==========================================================
 
 An event is every candidate word after the previous end of event, up to and
@@ -122,16 +122,22 @@ Address Register              Bits   Reset Meaning
 0x04    ``phi_window_const``  12     0     Constant of the azimuth window
 0x05    ``phi_window_coef``   8      0     Curvature coefficient of the window
 0x06    ``band_limit``        12     0     Signed, phi at or below it is in band
+0x07    ``error_clear``       [1:0]  n/a   Clears error flags, see section 6
 0xFF    restart marker        none   n/a   Starts event numbering (section 8)
 ======= ===================== ====== ===== =====================================
 
-A write to any other address has no effect. A configuration word applies to
-every event whose first word arrives after it on the same link. The block
-takes a snapshot of the sector's registers at each event's first word, and
-every use of that event's configuration reads the snapshot. Tile k uses the
-windows and ``phi_offset`` of sector k for its event, and the ``phi_offset``
-of sector k+1 for its band candidates. ``band_limit`` of sector k selects the
-candidates that tile k-1 receives as its band part.
+A write to any other address has no effect. A register write applies to every
+event whose first word arrives after it on the same link. The block takes a
+snapshot of the sector's registers at each event's first word, and every use
+of that event's configuration reads the snapshot. Tile k uses the windows and
+``phi_offset`` of sector k for its event, and the ``phi_offset`` of sector k+1
+for its band candidates. ``band_limit`` of sector k selects the candidates
+that tile k-1 receives as its band part.
+
+Address 0x07 is a command and not a register. It holds no value, has no reset
+value, is not part of the snapshot and changes no register. Bits 0 and 1 of
+``fit<k>_data`` select the flags that it clears (section 6), and bits [63:2]
+are ignored.
 
 5. Output links
 ===============
@@ -185,8 +191,10 @@ also gives one cycle without a slot. Within a part the slots are consecutive.
 6. Error flags
 ==============
 
-Each flag bit is set by the cause in the next table and then stays high until
-reset. Bit k belongs to sector k.
+Each flag bit is set by the cause in the next table. Bit k belongs to sector
+k. ``err_overflow[k]`` and ``err_repeat[k]`` stay high until reset or until an
+``error_clear`` word on link k clears them. ``err_stall[k]`` stays high until
+reset.
 
 ==================== =========================================================
 Flag                 Set when
@@ -205,6 +213,39 @@ Flag                 Set when
                      events ahead of a reader that uses it. The results of
                      sector k are then undefined until reset and restart.
 ==================== =========================================================
+
+The clear by configuration word comes from the ECO patch of release 1.2
+(``eco/rtl.patch``). A configuration word on link k with ``fit<k>_id`` equal
+to 0x07 clears ``err_overflow[k]`` when ``fit<k>_data[0]`` is high and
+``err_repeat[k]`` when ``fit<k>_data[1]`` is high. Like every configuration
+word it is ignored before the link's receiver has restarted (section 8). It
+may stand between the candidates of an event, which it neither ends nor
+disturbs. The flags of the other seven sectors are untouched.
+
+No word clears ``err_stall[k]``. A stall marks a sector that is out of step,
+which only reset and restart recover, and several of its causes end while the
+fault remains. A lag count that wraps is one, and a discarded early marker
+followed by a later one is another.
+
+A clear word sampled at edge C acts at edge C+2, and the flag reads low from
+then on. A cause sets its flag a few edges after the edge E that samples its
+word, and a set and a clear that reach the flag at the same edge leave it
+high, so no error is lost. A cause is therefore cleared only when its word is
+sampled at least the number of edges in the next table before the clear word.
+Consecutive words on a link are sampled at consecutive edges.
+
+==================== ========================= ========= =====================
+Flag                 Cause word, sampled at E  Flag set  Edges ahead of clear
+==================== ========================= ========= =====================
+``err_overflow[k]``  First word of the         E+3       2
+                     dropped event
+``err_repeat[k]``    Candidate with the        E+4       3
+                     repeated track ID
+==================== ========================= ========= =====================
+
+A cause word sampled later leaves the flag high after the clear. This is the
+case when the clear word directly follows the first word of a dropped event,
+or is the next or second next word after a repeated candidate.
 
 7. Tile ports
 =============
@@ -418,6 +459,9 @@ During an event that is dropped                     The next stored event
 After reset and before the restart marker           None, the word is discarded
 =================================================== ===========================
 
+The ``error_clear`` word holds no value, so no event uses it. It acts on the
+flags at the edge that section 6 gives, wherever it stands on the link.
+
 An event that has already started keeps its snapshot while it is written,
 stored, streamed and processed. The tile follows the same rule, because the
 headers travel in the stream and every pipeline stage updates its own copy of
@@ -544,5 +588,7 @@ event, and the stall spreads as follows.
 ``err_stall[k]`` is the first stall flag set. Readers k-2, k-3 and so on each
 begin their band wait later, on a sector that is itself held up, so
 ``err_stall`` of those sectors can follow. If link k resumes before a reset,
-the streams continue in order and the flags stay set. Recovery from a stopped
-link is reset and restart.
+the streams continue in order and ``err_stall`` stays set. The
+``err_overflow`` bits that the stall raised on other sectors can be cleared
+by ``error_clear`` words (section 6). Recovery from a stopped link is reset
+and restart.

@@ -91,15 +91,18 @@ Address Register           Bits   Meaning
 0x04    phi_window_const   12     Constant term of the azimuth window
 0x05    phi_window_coef    8      Curvature coefficient of the azimuth window
 0x06    band_limit         12     Signed; local phi at or below it is in band
+0x07    error_clear        2      Command that clears error flags, section 3.5
 0xFF    restart            none   Restart marker, see section 4
 ======= ================== ====== =============================================
 
 Other addresses have no effect, and data bits above a register's width are
 ignored. Configuration words take effect also while the link's current event
-is being dropped. A configuration word applies to every event
-whose first word arrives after it on the same link. Each bank keeps a snapshot
-of its sector's registers, taken at the event's first word, and every later use
-of that event reads the snapshot.
+is being dropped. A register write applies to every event whose first word
+arrives after it on the same link. Each bank keeps a snapshot of its sector's
+registers, taken at the event's first word, and every later use of that event
+reads the snapshot. The ``error_clear`` word at 0x07 is a command, not a
+register. It holds no value, is not part of the snapshot and acts only on the
+sector's own error flags (section 3.5).
 
 3. Storage and streaming
 ========================
@@ -217,8 +220,8 @@ reader busy without a drop, which the workload run of the testbench checks.
 Spacing below D_min may drop events, and every drop is flagged and keeps the
 sectors aligned.
 
-3.5 Stall
----------
+3.5 Stall and error flags
+-------------------------
 
 A link that stops sending stops its own tile and, through the band wait and
 the banks that stay busy, every other tile in turn. The block invents no event.
@@ -230,7 +233,22 @@ busy, so ``err_stall`` spreads round the ring after the first flag. Recovery
 is reset and restart.
 
 Each error flag rises within four cycles of the edge that samples the word
-that causes it, and stays high until reset.
+that causes it. ``err_stall`` stays high until reset. ``err_overflow[k]`` and
+``err_repeat[k]`` stay high until reset or until an ``error_clear`` word on
+link k clears them, with data bit 0 for the overflow flag and bit 1 for the
+repeat flag. This clear is added in release 1.2 by the ECO patch of the
+routed top (section 11). The word is ignored before the link has restarted,
+may stand between the candidates of an event and leaves the other sectors'
+flags alone. A stall is never cleared by a word, because it marks a sector
+that is out of step, which only reset and restart recover, and several of its
+causes end while the fault remains (a lag count that wraps, or a discarded
+early marker followed by a later one).
+
+The clear acts a fixed number of edges after its word, and a set that
+reaches a flag at the same edge as a clear wins, so no error is lost. A cause
+whose word lies only a few words ahead of the clear word therefore leaves its
+flag high. How far ahead each cause must be is given in *Indigobird-DR
+interface*, section 6.
 
 3.6 Bank rules
 --------------
@@ -579,3 +597,9 @@ routed block judges the minimum.
 The RTL is frozen at commit ``9c38022``, after the reader changes that the
 first placements of the top called for. A later change of the RTL needs a
 reason from a report, a review or a failing test.
+
+Release 1.2 keeps the frozen RTL. Its one change of function, the clear of
+the error flags by a configuration word (section 3.5), is the patch
+``eco/rtl.patch``, which the build applies to a copy of the RTL and which is
+placed as a functional ECO on release 1.1's routed top. The patch adds no
+register. The reason for it is given in *Indigobird-DR design review*.
