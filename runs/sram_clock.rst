@@ -72,8 +72,40 @@ suggest.
 =====================
 
 The top's tree was also built of LVT cells (run 7 of the runs record *Top
-cells added beyond synthesis*). It reached 479 ps of insertion at SS, within
-the 650 ps limit, but its registers came 47 ps later (440 ps mean against
-393 ps), while the SRAM pins keep their release 1.0.1 arrival. The SRAM
-inputs then missed hold by 74 ps at SS, which repair could not mend. The
-top's tree stays SLVT.
+cells added beyond synthesis*). It reached 479.1 ps of insertion at SS,
+within the 650 ps limit, but its registers came 47 ps later (440.0 ps mean
+against 393 ps), while the SRAM pins kept their release 1.0.1 arrival
+(398.5 ps mean). The SRAM pins then lead the registers by about 40 ps, which
+gives hold into the SRAMs margin and takes it from the paths out of the SRAMs.
+
+The worst hold paths of run 7 lie elsewhere. Its routed top misses hold by
+74.1 ps at SS and 55.7 ps at FF, and the five worst paths at SS (-72.6 to
+-74.1 ps) all run from the link 1 ports into the first input stage of link 1.
+The ports are timed from a clock arrival of 387.0 ps, while that stage's
+flip-flops are clocked at 482.5 ps. Hold repair found no room in the rows for
+more cells. The route summary and the worst path of run 7
+(``build/idr_top/route/idr_top.summary`` and ``idr_top.timing.rpt``) read
+as follows.
+
+::
+
+  ss         setup wns     17.9 ps  tns        0.0 ps   hold wns    -74.1 ps  tns    -7986.5 ps
+  ff         setup wns    220.9 ps  tns        0.0 ps   hold wns    -55.7 ps  tns    -8215.1 ps
+
+  Startpoint: fit1_data[38] (input port clocked by clk)
+  Endpoint: g_sector[1].u_stage1.out_data[38]$_DFF_P_
+  ...
+  Corner: ss
+  ...
+   387.0  387.0   clock network delay (propagated)
+     0.0  387.0 v input external delay
+     7.4  394.4 v fit1_data[38] (in)
+    28.8  423.1 v input108/Y (BUFx2_ASAP7_75t_R)
+  ...
+   482.5  482.5   clock network delay (propagated)
+  ...
+          -74.1   slack (VIOLATED)
+
+The timing report lists hold paths at SS only, so the paths behind the FF
+figure were not read, and no path at an SRAM pin appears among the worst.
+The top's tree stays SLVT.

@@ -106,9 +106,12 @@ after the ECO, and was dropped.
   from the port to the path between the stages and to the SRAM pins, as the
   design review's DR-17 expects, and saved none after routing.
 - The LVT tree (run 7) is 47 ps slower at SS (440 ps mean at the flip-flops
-  against 393 ps). The SRAM clock pins must keep their release 1.0.1
-  arrival, so they then lead the registers by about 40 ps and the SRAM
-  inputs miss hold by 74 ps at SS. The top's tree stays SLVT.
+  against 393 ps). The SRAM clock pins keep their release 1.0.1 arrival and
+  lead the registers by about 40 ps, but the worst hold paths are at the
+  link inputs. Run 7 misses hold by 74.1 ps at SS and 55.7 ps at FF, and its
+  five worst paths at SS run from the link 1 ports into the first input
+  stage, which hold repair found no room to pad (runs record *SRAM clock
+  gates*, section 4). The top's tree stays SLVT.
 - The delay cells (run 6) replaced buffers one for one, as hold repair chose
   the smallest, and saved about 400 cells.
 
