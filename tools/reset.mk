@@ -4,8 +4,11 @@
 
 .PHONY: reset-check reset-check-selftest
 
-reset-check:
-	SIM=$(SIM) bash tools/reset_xcheck.sh
+# The RTL of the released design, by default the project's rtl/
+RESET_RTL ?= rtl
 
-reset-check-selftest:
-	SIM=$(SIM) bash tools/reset_xcheck.sh -s
+reset-check: $(if $(filter-out rtl,$(RESET_RTL)),$(ECO_SRC)/patched)
+	SIM=$(SIM) RESET_RTL=$(RESET_RTL) bash tools/reset_xcheck.sh
+
+reset-check-selftest: $(if $(filter-out rtl,$(RESET_RTL)),$(ECO_SRC)/patched)
+	SIM=$(SIM) RESET_RTL=$(RESET_RTL) bash tools/reset_xcheck.sh -s

@@ -3,10 +3,11 @@
 # reset_xcheck.sh : four-state reset check of idr_top in poppy
 # ============================================================================
 #
-# Usage: tools/reset_xcheck.sh [-n RESET_CYCLES] [-s]
-# Run from the project root. -n sets how many edges rst_n is held low (3 by
-# default, 0 never applies it). -s is the self-test: the check must report
-# unknown outputs when reset is never applied and when it lasts one edge.
+# Usage: [RESET_RTL=DIR] tools/reset_xcheck.sh [-n RESET_CYCLES] [-s]
+# Run from the project root. RESET_RTL names the RTL folder, rtl by default.
+# -n sets how many edges rst_n is held low (3 by default, 0 never applies
+# it). -s is the self-test: the check must report unknown outputs when reset
+# is never applied and when it lasts one edge.
 
 set -euo pipefail
 
@@ -22,6 +23,7 @@ done
 
 root=$(pwd)
 build=${RESET_BUILD:-$root/build/reset_check}
+rtl=$(cd "${RESET_RTL:-rtl}" && pwd)
 sim=${SIM:-poppy}
 threads=${RESET_THREADS:-2}
 
@@ -39,7 +41,7 @@ sources=$build/sources.f
 {
   echo "$root/model/fakeram_256x64.sv"
   echo "$root/model/ICGx1_ASAP7_75t_R.sv"
-  for file in "$root"/rtl/*.sv; do echo "$file"; done
+  for file in "$rtl"/*.sv; do echo "$file"; done
   echo "$root/tests/reset/idr_reset_tb.sv"
 } > "$sources"
 
