@@ -166,7 +166,7 @@ endif
 # synthesized netlist.
 early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/$(1).def) $(BUILD)/$(1)/synth/$(1).v)
 
-.PHONY: tile-early top-early early
+.PHONY: tile-early top-early eco-early early
 tile-early: $(if $(wildcard $(BUILD)/idr_tile/place/idr_tile.def),,$(TILE_NETLIST))
 	$(SIGNOFF) run signoff/idr_tile.toml -j $(TOOL_THREADS) --early $(call early_input,idr_tile)
 
@@ -174,10 +174,16 @@ tile-early: $(if $(wildcard $(BUILD)/idr_tile/place/idr_tile.def),,$(TILE_NETLIS
 top-early: tile-views $(if $(wildcard $(BUILD)/idr_top/place/idr_top.def),,$(TOP_NETLIST))
 	$(SIGNOFF) run signoff/idr_top.toml -j $(TOOL_THREADS) --early $(call early_input,idr_top)
 
+# The ECO's level is judged on its final DEF, since the ECO places its cells
+# on a routed top.
+eco-early: tile-views eco-src eco-synth eco-stage
+	$(SIGNOFF) run signoff/idr_top_eco.toml -j $(TOOL_THREADS) --early $(ECO_FINAL)/idr_top.def
+
 # One sign-off run at a time, so the levels go in turn.
 early:
 	$(MAKE) tile-early
 	$(MAKE) top-early
+	$(MAKE) eco-early
 
 # ============================================================================
 # Layout
@@ -185,6 +191,25 @@ early:
 
 include flow/tile.mk
 include flow/top.mk
+include flow/top_eco.mk
+
+# The project's checks judge the released top, which since release 1.2 is
+# release 1.1's routed top after the error flag clear ECO. Placement and
+# floorplan checks read release 1.1's placed top, which the ECO keeps.
+CHECK_TOP_NETLIST       := $(ECO_NETLIST)
+CHECK_FLAT_TOP_NETLIST  := $(ECO_PD)/views/idr_top.v
+CHECK_FLAT_TOP_SPEF     := $(ECO_PD)/views/idr_top_%.spef
+CHECK_ARC_NETLISTS      := $(BUILD)/idr_tile/eco/idr_tile.v $(ECO_FINAL)/idr_top.v
+CHECK_TOP_ROUTED        := $(ECO_FINAL)/idr_top.def
+CHECK_IR_LEVELS         := idr_tile idr_top_eco
+CHECK_RTL               := $(ECO_SRC)/rtl
+BUMP_TOML               := signoff/idr_top.toml signoff/idr_top_eco.toml
+VIEWS_TOP_DIR           := $(ECO_PD)/views
+VIEWS_TOP_DEF           := $(ECO_FINAL)/idr_top.def
+POWER_TOP_ACTIVITY      := $(BUILD)/signoff/idr_top_eco/activity/activity.tcl
+SCAN_TOP_NETLIST        := $(ECO_FINAL)/idr_top.v
+RESET_RTL               := $(ECO_SRC)/rtl
+
 include scripts/checks.mk
 include scripts/views.mk
 include tools/reset.mk
@@ -192,12 +217,14 @@ include tb/scan/scan.mk
 include model/protocol/model.mk
 include tests/faults/faults.mk
 include tb/gates/gates.mk
+include tests/faults/eco/eco_faults.mk
 
 # ============================================================================
 # Integration
 # ============================================================================
 
-FLOW_SUMMARIES = $(foreach stage,place cts route eco,$(BUILD)/idr_tile/$(stage)/idr_tile.summary $(BUILD)/idr_top/$(stage)/idr_top.summary)
+FLOW_SUMMARIES = $(foreach stage,place cts route eco,$(BUILD)/idr_tile/$(stage)/idr_tile.summary $(BUILD)/idr_top/$(stage)/idr_top.summary) \
+  $(ECO_FINAL)/idr_top.summary
 
 # Negative flow slack fails unless signoff/pending names it.
 .PHONY: slack-gate ci
@@ -216,13 +243,18 @@ ci:
 # because two at once do not fit this machine's memory.
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
 
-.PHONY: signoff-tile signoff-top signoff-views signoff-power signoff-checks signoff
+.PHONY: signoff-tile signoff-top signoff-top-eco signoff-views signoff-power signoff-checks signoff
 # Each whole run records its figures in runs/signoff.csv.
 signoff-tile: tile-eco tile-views
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_tile.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_tile
 
+# Release 1.1's top, which release 1.2 no longer signs off on its own
 signoff-top: signoff-tile top-eco top-views top-gds
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_top
+
+# The released top: release 1.1's routed top after the error flag clear ECO
+signoff-top-eco: signoff-tile eco-src eco-synth eco-stage eco-views eco-gds
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top_eco.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_top_eco
 
 # The hand-off views are checked against the same final layout as the whole
 # runs, and beside them under make -j2, which fits the memory: a flat corner
@@ -230,7 +262,7 @@ signoff-top: signoff-tile top-eco top-views top-gds
 # power needs no whole run and follows the view checks. The power at TT then
 # runs beside the project's checks, so make -j2 signoff grows only by the
 # part of its 15 minutes that outlasts them.
-signoff-views: tile-eco tile-views top-eco top-views
+signoff-views: tile-eco tile-views eco-stage eco-views
 	$(MAKE) views-checks
 	$(MAKE) views-power-idle
 
@@ -238,11 +270,11 @@ signoff-views: tile-eco tile-views top-eco top-views
 # figure, and make views-power adds SS and FF at about 15 minutes a corner.
 SIGNOFF_POWER_CORNERS := tt
 
-signoff-power: signoff-top
+signoff-power: signoff-top-eco
 	$(MAKE) views-power POWER_CORNERS="$(SIGNOFF_POWER_CORNERS)"
 
-signoff-checks: signoff-top
-	$(MAKE) checks check-route reset-check scan-sim
+signoff-checks: signoff-top-eco
+	$(MAKE) checks check-route reset-check scan-sim eco-equiv eco-faults
 
 # Result lines of the view checks and the power totals by level, in
 # $(BUILD)/views_checks/summary.txt
@@ -260,5 +292,6 @@ place: tile-place top-place
 route: tile-route top-route
 
 # Hand-off views of the block: GDS, LEF, Liberty per corner, netlist, SPEF
-# per corner and SDC per mode, in build/idr_top/views/.
-handoff: tile-views top-views top-gds
+# per corner and SDC per mode, in build/idr_top_eco/views/ and
+# build/idr_top_eco/final/.
+handoff: tile-views eco-views eco-gds

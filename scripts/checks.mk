@@ -100,7 +100,8 @@ LATENCY_DIR        := $(CHECK_DIR)/latency
 LATENCY_BINARY     := $(LATENCY_DIR)/Vlatency_harness
 LATENCY_HARNESS    := tests/latency/latency_pkg.sv tests/latency/latency_sram_probe.sv \
   tests/latency/latency_harness.sv
-LATENCY_SOURCES    := $(LATENCY_HARNESS) $(sort $(wildcard rtl/*.sv)) \
+CHECK_RTL          ?= rtl
+LATENCY_SOURCES    := $(LATENCY_HARNESS) $(patsubst rtl/%,$(CHECK_RTL)/%,$(sort $(wildcard rtl/*.sv))) \
   model/fakeram_256x64.sv model/ICGx1_ASAP7_75t_R.sv
 LATENCY_ARGS    ?=
 
@@ -187,10 +188,11 @@ check-clock-flat:
 # ============================================================================
 
 CHECK_SIGNOFF_DIR  ?= $(BUILD)/signoff
+CHECK_IR_LEVELS    ?= idr_tile idr_top
 
 .PHONY: check-ir-sum
 check-ir-sum:
-	$(call check_run,ir_sum,CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) $(TCLSH) scripts/ir_sum.tcl)
+	$(call check_run,ir_sum,CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) CHECK_LEVELS="$(CHECK_IR_LEVELS)" $(TCLSH) scripts/ir_sum.tcl)
 
 # ============================================================================
 # Untimed arcs
@@ -223,10 +225,10 @@ bump_command = $(PYTHON) scripts/bump_sources.py --def $(1) --toml $(2)
 
 .PHONY: bumps check-bumps
 bumps:
-	$(call bump_command,$(BUMP_DEF),$(BUMP_TOML))
+	for toml in $(BUMP_TOML); do $(call bump_command,$(BUMP_DEF),$$toml); done
 
 check-bumps:
-	$(call check_run,bumps,$(call bump_command,$(BUMP_DEF),$(BUMP_TOML)) --out $(CHECK_DIR)/bumps.toml --check)
+	$(call check_run,bumps,for toml in $(BUMP_TOML); do $(call bump_command,$(BUMP_DEF),$$toml) --out $(CHECK_DIR)/bumps.toml --check || exit 1; done)
 
 # ============================================================================
 # All checks

@@ -35,6 +35,12 @@ step() {
 step function_top   signoff run signoff/idr_top.toml  -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_top
 step function_tile  signoff run signoff/idr_tile.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_tile
 
+# The same on the copies of the RTL and the bench with the error flag clear
+# of release 1.2, and the clear's planted faults
+step eco_src        make eco-src
+step function_eco   signoff run signoff/idr_top_eco.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco
+step eco_faults     make eco-faults
+
 # Planted RTL faults, each of which one bench run must fail, about three minutes
 step bench_faults   make -f tests/faults/faults.mk -j "$jobs" faults
 step tile_gates     make gates
@@ -42,10 +48,13 @@ step tile_gates_self make gates-selftest
 step reset_check    make reset-check
 step reset_self     make reset-check-selftest
 
-# Flow at full size, through detailed routing and the ECO stage
+# Flow at full size, through detailed routing, the ECO stage of each level,
+# and the error flag clear on the routed top
 step flow           make tile-views top-views
+step flow_eco       make eco-synth eco-stage eco-views
 step equiv_tile     make tile-equiv TILE_EQUIV_NETLIST=build/idr_tile/eco/idr_tile.v
 step equiv_top      make top-equiv TOP_EQUIV_NETLIST=build/idr_top/eco/idr_top.v
+step equiv_eco      make eco-equiv
 step early          make early
 step route_check    make check-route
 step slack_gate     make slack-gate
