@@ -51,8 +51,8 @@ eco-fault-$(1): $(ECO_SOURCE)/patched
 	@cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_FAULT_BUILD)/$(1)/
 	@patch -s -p4 -d $(ECO_FAULT_BUILD)/$(1) < $(ECO_FAULT_DIR)/$(1).patch \
 	  || { echo "eco fault $(1): patch does not apply" >&2; exit 1; }
-	@(cd $(ECO_FAULT_BUILD)/$(1) && BENCH_BUILD=$$$$(pwd)/bench bash tb/run_bench.sh $(2) > bench.txt 2>&1); \
-	result=$$$$?; \
+	@if (cd $(ECO_FAULT_BUILD)/$(1) && BENCH_BUILD=$$$$(pwd)/bench bash tb/run_bench.sh $(2) > bench.txt 2>&1); \
+	then result=0; else result=1; fi; \
 	if ! grep -qE '^$(2) +[0-9]+ +[0-9.]+ +(pass|FAIL)' $(ECO_FAULT_BUILD)/$(1)/bench.txt; then \
 	  tail -5 $(ECO_FAULT_BUILD)/$(1)/bench.txt >&2; \
 	  echo "eco fault $(1): run $(2) did not complete, see $(ECO_FAULT_BUILD)/$(1)/bench.txt" >&2; exit 1; \
