@@ -136,6 +136,7 @@ namespace eval power {
     split      {^split\d+$}
     clone      {(_clone\d+|_inverter)$}
     scan       {^scan_en_buffer\d+$}
+    eco        {^error_clear_}
   }
 }
 
