@@ -20,7 +20,13 @@ proc whole_run {folder level} {
     if {[catch {json::json2dict $text} data]} {
       error "unparsed report $report"
     }
-    if {![dict exists $data top] || [dict get $data top] ne $level} {
+    # A level is its configuration's name, which the ECO's level shares
+    # its top module with.
+    set name [expr {[dict exists $data name] ? [dict get $data name] : ""}]
+    if {$name eq "" && [dict exists $data top]} {
+      set name [dict get $data top]
+    }
+    if {$name ne $level} {
       continue
     }
     if {[dict exists $data early] || ([dict exists $data not_run] && [llength [dict get $data not_run]] > 0)} {
