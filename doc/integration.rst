@@ -11,12 +11,17 @@ hardened tiles and sixteen SRAM macros inside. It runs on one clock at
 The ports and their behaviour are given in *Indigobird-DR interface*, and
 the floorplan in *Indigobird-DR track-duplicate merger*, section 9.
 
+Release 1.2 is release 1.1's routed top with the error flag clear (section
+6.2) added as an ECO. The ECO adds 72 cells and reroutes 200 nets, and keeps
+the placement, clock tree, pins and outline of release 1.1. The ECO'd top is
+signed off as the level ``idr_top_eco``, beside release 1.1's tile.
+
 Figures in these notes name the run that made them, as a make target and
 the report it writes under ``build/``. Every figure was measured in the one
-``make signoff`` of release 1.1 (*Indigobird-DR releases*), on the
-layout that its whole sign-off runs ``build/signoff/idr_tile`` and
-``build/signoff/idr_top`` judged. The power at SS and FF was computed
-afterwards from the same build, as section 7.3 states.
+``make signoff`` of release 1.2 (*Indigobird-DR releases*), on the layout
+that its whole sign-off runs ``build/signoff/idr_tile`` and
+``build/signoff/idr_top_eco`` judged. Figures of earlier releases are named
+as such.
 
 2. Outline and pins
 ===================
@@ -76,18 +81,19 @@ lie inside that range at both corners, so the SRAM gates add nothing to it.
 =========================================== ======== ========== ==========
 Part                                        Budget   SS         FF
 =========================================== ======== ========== ==========
-Top tree, spread of the six tiles' pins     20 ps    9.4 ps     4.6 ps
+Top tree, spread of the six tiles' pins     20 ps    9.5 ps     4.6 ps
 Delayed clocks of tiles 3 and 7             50 ps    45.0 ps    28.0 ps
-Tiles' own trees (bound 30 ps)              30 ps    16.4 ps    12.1 ps
+Tiles' own trees (bound 30 ps)              30 ps    16.3 ps    12.1 ps
 SRAM gates, beyond the registers' range     20 ps    0 ps       0 ps
 Flat skew                                   120 ps   70.8 ps    44.7 ps
 =========================================== ======== ========== ==========
 
-The tile figure is the spread of one tile's registers. The SRAM clock pins
-arrive at 372.5 to 385.3 ps at SS and 238.6 to 257.3 ps at FF, within the
-top registers' 360.9 to 400.9 ps and 229.7 to 269.3 ps (same run). Thirteen
-of the sixteen SRAM clock pins keep their release 1.0.1 arrival within
-10 ps at both corners (runs record *SRAM clock gates*).
+The tile figure is the spread of the registers of the tile that holds the
+latest sink. The SRAM clock pins arrive at 372.6 to 385.4 ps at SS and 238.7
+to 257.3 ps at FF, within the top registers' 360.9 to 401.3 ps and 229.7 to
+269.3 ps (same run). Thirteen of the sixteen SRAM clock pins keep their
+release 1.0.1 arrival within 10 ps at both corners, as in release 1.1 (runs
+record *SRAM clock gates*).
 
 4. Port timing
 ==============
@@ -117,19 +123,19 @@ without the driving cells and the 5% derates.
 ================== =============== ===============
 Ports              Setup at SS     Hold at FF
 ================== =============== ===============
-``fit*`` in        +97.3 ps        +33.8 ps
-``rst_n`` in       +177.2 ps       +45.2 ps
-``vtx*`` out       +152.4 ps       +50.2 ps
-``err_*`` out      +199.0 ps       +61.1 ps
-``scan_in`` in     +149.7 ps       +29.9 ps
-``scan_out`` out   +129.1 ps       +65.9 ps
+``fit*`` in        +97.2 ps        +33.8 ps
+``rst_n`` in       +177.2 ps       +45.3 ps
+``vtx*`` out       +152.4 ps       +50.4 ps
+``err_*`` out      +198.6 ps       +61.6 ps
+``scan_in`` in     +149.7 ps       +29.7 ps
+``scan_out`` out   +128.7 ps       +65.8 ps
 ================== =============== ===============
 
 ``make views-liberty-top``, ``build/views_checks/liberty_top.log`` (column
 flat slack). ``scan_en`` is held low in the functional mode and is left out
 of the table. Its budget is met in the shift mode, which the sign-off timing
 judges. In the shift mode the least hold margin of each group is at most
-6.8 ps below the table's, the least being +30.2 ps on ``scan_in``
+7.3 ps below the table's, the least being +29.4 ps on ``scan_in``
 (``build/views_checks/liberty_top_shift.log``), and setup has over 3 ns.
 
 The block has Liberty models of both modes, the functional one at SS, TT and
@@ -242,7 +248,7 @@ VSS     0.345%      1.969%      2.314%
 ======= =========== =========== ===========
 
 The figures come from the whole sign-off runs ``build/signoff/idr_tile`` and
-``build/signoff/idr_top`` of ``make signoff`` (``make check-ir-sum``,
+``build/signoff/idr_top_eco`` of ``make signoff`` (``make check-ir-sum``,
 ``build/checks/ir_sum.log``). Both rails are within the block's 3% and each
 level within its share, the top's ``VSS`` with 0.031% of margin. The worst point of each rail is the node where
 the check draws a tile's whole current, while the top's own cells beside the
@@ -259,7 +265,7 @@ macro's typical-only view and are estimates.
 Figure                             Value at TT
 ================================== ===============
 Dynamic (internal and switching)   162.5 mW
-Leakage                            2.56 mW
+Leakage                            2.57 mW
 Total                              165.0 mW
 SRAMs within the total (est.)      40.2 mW
 Density over the die               1,955 mW/mm2
@@ -268,16 +274,20 @@ Density over the die               1,955 mW/mm2
 ``make views-power``, ``build/views_checks/power.rpt``. The block draws
 30.9 mW at idle at TT, reset, restarted and configured with no word on any
 link (``make views-power-idle``, ``build/views_checks/power_idle.rpt``), of
-which the SRAMs leak 2.1 mW. The power at SS and FF was not computed for
-release 1.1; release 1.0.1 drew 164.4 mW at SS and 222.2 mW at FF. The parts
-of both releases' power are given in the runs record *Block power by part,
-workload and idle*, and why the sign-off's own total (232.2 mW) is higher
-in the runs record *Block power*.
+which the SRAMs leak 2.1 mW. Release 1.1 drew 165.0 mW on the workload and
+30.9 mW at idle. The ECO adds 0.02 mW on the workload (165.05 against
+165.03 mW).
+
+The power at SS and FF was not computed for release 1.2. Release 1.0.1 drew
+164.4 mW at SS and 222.2 mW at FF. The parts of the power of releases 1.1
+and 1.0.1 are given in the runs record *Block power by part, workload and
+idle*, and why the sign-off's own total (232.2 mW) is higher in the runs
+record *Block power*.
 
 7.4 Threshold flavours
 ----------------------
 
-SLVT cells make up 9.0% of the block's standard cells (24,520 of 273,113)
+SLVT cells make up 9.0% of the block's standard cells (24,520 of 273,185)
 and 0.41 mW of their 0.52 mW leakage at TT, against a limit of 28% (same
 run).
 
@@ -309,12 +319,14 @@ the kit's scan flip-flop has only an inverted output.
 9. Views
 ========
 
-``make handoff`` builds the hand-off views into ``build/idr_top/views/``:
-GDS, LEF abstract, Liberty of the functional mode at SS, TT and FF and of the
-shift mode at SS and FF, netlist, SPEF per corner and SDC per mode. ``make
-signoff`` checks them against the layout that it signs off and fails when a
-check fails. The next table gives the checks and their results in the
-release 1.1 run (``build/views_checks/``).
+``make handoff`` builds the hand-off views of the top into
+``build/idr_top_eco/views/``: LEF abstract, Liberty of the functional mode at
+SS, TT and FF and of the shift mode at SS and FF, netlist, SPEF per corner
+and SDC per mode. The top's GDS is ``build/idr_top_eco/final/idr_top.gds``,
+and the tile's views are in ``build/idr_tile/views/``. ``make signoff``
+checks them against the layout that it signs off and fails when a check
+fails. The next table gives the checks and their results in the release 1.2
+run (``build/views_checks/``).
 
 ============================== ============================================ ========
 Target                         Judges                                       Result

@@ -1,8 +1,163 @@
-=========================================
-Indigobird-DR releases 1.1, 1.0.1 and 1.0
-=========================================
+==============================================
+Indigobird-DR releases 1.2, 1.1, 1.0.1 and 1.0
+==============================================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 of Indigobird-DR is release 1.1's hardened block with one change
+of function: a configuration word on link k at address 0x07
+(``error_clear``) clears ``err_overflow[k]`` with data bit 0 and
+``err_repeat[k]`` with bit 1, so that slow control can clear a sector's
+flags while the block runs, without the reset that drops every event in
+flight (*Indigobird-DR interface*, section 6). ``err_stall`` stays high until
+reset. The change is a functional ECO on release 1.1's final routed top.
+
+- The RTL, testbench, constraints and flow scripts of release 1.1 are
+  unchanged, so that ``make`` rebuilds release 1.1's final top. The change of
+  function is the patch ``eco/rtl.patch`` (receiver decode and flag gates,
+  no register), and the clear's cases in the bench are ``eco/bench.patch``.
+  Make applies both to copies under ``build/idr_top_eco/src``.
+- ``flow/idr_top_eco/eco.tcl`` opens release 1.1's final top, adds the
+  clear's gates in free sites with every start cell locked, reroutes the
+  changed nets, and judges setup at SS and hold at FF on the new paths
+  (runs record *Error flag clear as an ECO*).
+- The ECO'd top is signed off as the level ``idr_top_eco``, with the top's
+  limits, a ``[frozen]`` start of release 1.1's final top (placement, clock
+  tree, pins, pin order and outline kept) and its own goals of at most 250
+  cells added and none moved. The tile is release 1.1's.
+
+Every figure of this release comes from one ``make signoff`` on a clean
+checkout of commit ``656838d``, with the sign-off command 1.6d, unless it
+says otherwise. The run rebuilt both levels of release 1.1 from RTL to GDS,
+ran the ECO stage on the rebuilt top, ran the sign-off command whole on
+``idr_tile`` and ``idr_top_eco`` with ``--record``, checked the views,
+computed the power on the workload and at idle, and ran the project's
+checks. It took 101 minutes at ``make -j2``. Its results per level are
+given in the next table.
+
+=========== ============================================================
+Level       Result of the sign-off command
+=========== ============================================================
+idr_tile    ``SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+idr_top_eco ``SIGNOFF PASS idr_top_eco: 31 passed; not applicable: antenna, rebuilt, record``
+=========== ============================================================
+
+The same run gave the results in the next table for the project's own
+checks. Excerpts of both sign-off reports are in the runs record *Release
+sign-off*, and the figures in the README's target table and in
+``runs/signoff.csv``.
+
+================================= =============================================
+Check                             Result
+================================= =============================================
+Project checks (``make checks``)  11 passed, 0 failed
+Route check, both levels          PASS at both levels
+Reset check (four-state, patched  pass
+RTL)
+View checks (LEF, Liberty of      six of six PASS (Liberty worst 0.45 ps tile,
+both modes, both levels)          1.69 ps top, 1.82 ps top shift)
+Scan shift simulation             pass, 4,974 and 61,753 flip-flops shifted
+Equivalence of the ECO'd netlist  proved (``make eco-equiv``)
+with the patched RTL
+Planted faults of the clear       8 caught, 1 listed miss (``make eco-faults``)
+Block power at TT, workload       165.05 mW, all activity names found
+Block power at TT, idle           30.87 mW, all activity names found
+================================= =============================================
+
+1.1 The ECO
+-----------
+
+The sign-off command's ``frozen`` check compared the ECO'd top with release
+1.1's final top, rebuilt in the same run, and gave the figures in the next
+table.
+
+=============================== ==============================================
+Figure                          Release 1.2
+=============================== ==============================================
+Cells added                     72 (48 decode gates, 8 buffers, 16 OR2)
+Cells removed                   0
+Cells resized                   0
+Cells moved                     0
+Nets rerouted                   200
+Placement, clock tree, pins,    unchanged (``frozen``, 5 of 5 items)
+pin order, outline
+=============================== ==============================================
+
+Hold at FF meets the ECO's 6 ps target at every level, as the next table
+shows with setup at SS. The paths through the new cells keep 148.0 ps of
+setup at SS and 56.2 ps of hold at FF (runs record *Error flag clear as an
+ECO*).
+
+=============== ============== ============== ==================
+Level           Setup at SS    Hold at FF     Source
+=============== ============== ============== ==================
+Tile            +27.7 ps       +7.5 ps        sign-off ``slack``
+Top (ECO)       +31.0 ps       +8.2 ps        sign-off ``slack``
+Flat block      +13.1 ps       +7.2 ps        ``check-flat-timing``
+=============== ============== ============== ==================
+
+The sign-off mutant runs caught 29 of 30 mutants and 20 of 20 control
+mutants in the tile, the survivor of release 1.1 (design review MU-3), and
+30 of 30 and 20 of 20 in the patched top. No mutant of that draw lies in the
+clear's logic, which the planted faults cover. Line and branch coverage are
+100% at both levels. The sign-off command planted the eight faults of the
+clear that ``signoff/idr_top_eco.toml`` lists and saw each fail the
+patched bench.
+
+1.2 Power and cells against release 1.1
+---------------------------------------
+
+The block's power at TT and its placed cells are given in the next table,
+release 1.1 from its own ``make signoff``.
+
+=============================== =============== ===============
+Figure                          Release 1.1     Release 1.2
+=============================== =============== ===============
+Power, workload                 165.03 mW       165.05 mW
+Power, idle                     30.87 mW        30.87 mW
+Top placed cells                95,209          95,281
+Block placed cells              273,113         273,185
+=============================== =============== ===============
+
+1.3 Hand-off views
+------------------
+
+``make`` builds the hand-off views of the ECO'd top into
+``build/idr_top_eco/views/`` and its GDS into ``build/idr_top_eco/final/``,
+with the same files as in release 1.1. The tile's views are release 1.1's.
+
+1.4 Open items
+--------------
+
+The pending list holds release 1.1's four rows, which the ECO keeps: the
+flow's slack gate after placement (hold, 5.0 ps) and behind the tree (setup,
+56.6 ps), the top's placed cells against release 1.1's target of 92,000
+(95,281 after the ECO), and three SRAM clock arrivals more than 10 ps from
+release 1.0.1's. The items in the next list are open without a pending row.
+
+- The planted fault ``clear_before_restart`` is not caught. Both flags that
+  a clear acts on are still low from the reset until the link has
+  restarted, so no run can show at the ports a clear honoured before the
+  marker, and the bench may not look inside the design. ``equiv`` proves
+  the netlist's restart qualifier against the patched RTL.
+- The clears after the wait stalls in the stall run show nothing, because a
+  wait at its limit sets ``err_stall`` in every cycle. The second-marker
+  case in the same run catches a cleared ``err_stall``. No run clears after
+  a stall from a wrapped lag count.
+- The tile's mutant 5 survives, as in release 1.1 (design review MU-3).
+- The power at SS and FF was not computed for release 1.2.
+
+1.5 Building an earlier release
+-------------------------------
+
+Release 1.1 stays buildable from its commit: ``git checkout 15edb48`` and
+``make signoff`` rebuild it and its sign-off, as its section below gives.
+On the current commit, ``make signoff-top`` still signs off release 1.1's
+top, which is also the start of the ECO. Releases 1.0.1 and 1.0 are built
+the same way from ``ec6ea07`` and ``fdfd82d``.
+
+2. Release 1.1
 ==============
 
 Release 1.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -79,7 +234,7 @@ MU-3), and 30 of 30 and 20 of 20 in the top. Line and branch coverage are
 the bench. ``make gates`` shows every tile clock gate closed in each cycle
 without a word.
 
-1.1 Power and cells against release 1.0.1
+2.1 Power and cells against release 1.0.1
 -----------------------------------------
 
 The block's power at TT and its placed cells are given in the next table,
@@ -103,14 +258,14 @@ Block placed cells              280,602         273,113
 SRAM clock pins within 10 ps    (reference)     13 of 16        16 of 16
 =============================== =============== =============== ============
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases, with the same
-files as in release 1.0.1 (section 2.1). The top's netlist now holds the
+files as in release 1.0.1 (section 3.1). The top's netlist now holds the
 SRAM clock gates.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The pending list holds four rows. Two are of the flow's own slack gate: the
@@ -122,9 +277,11 @@ sixteen SRAM clock pins more than 10 ps from their release 1.0.1 arrival
 (+15.6 and +13.9 ps at SS, -12.4 ps at FF). The items in the next list are
 open without a pending row.
 
-- The top's tree stays SLVT. An LVT tree met the insertion budget, but with
-  the SRAM pins at their release 1.0.1 arrival the SRAM inputs missed hold
-  by 74 ps at SS.
+- The top's tree stays SLVT. An LVT tree met the insertion budget but
+  clocked the registers 47 ps later at SS, and the routed top then missed
+  hold by 74.1 ps at SS (55.7 ps at FF), worst on the link 1 ports into
+  their first input stage. Release 1.1's notes first gave this as a hold
+  miss of the SRAM inputs, which that run's report does not show.
 - The tile's mutant 5 survives, as in release 1.0.1 (design review MU-3).
 - The top's ``VSS`` drop is 1.969% against its 2% share, with the SRAMs at
   their view's power plus 4 mW.
@@ -132,7 +289,7 @@ open without a pending row.
 - Twelve counters in each tile are never reset and run at idle.
 - The DRC deck samples windows of the die in each run.
 
-1.4 Building an earlier release
+2.4 Building an earlier release
 -------------------------------
 
 Release 1.0.1 stays buildable from its commit: ``git checkout ec6ea07``
@@ -141,7 +298,7 @@ thread count, and repeated runs of one commit gave identical layouts (runs
 record *Release sign-off*). Release 1.0 is built the same way from
 ``fdfd82d``.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
 Release 1.0.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -209,7 +366,7 @@ survivor changes no output under any input that the specification allows
 both levels, and the sign-off command planted the twelve RTL faults of
 ``tests/faults/`` and saw each fail the bench.
 
-2.1 Hand-off views
+3.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -232,7 +389,7 @@ Tile views                  ``build/idr_tile/views/``
 The integration notes (*Indigobird-DR integration*) give the figures that
 the chip needs, all from this run.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the
@@ -256,7 +413,7 @@ The items in the next list are open without a pending row.
   1,244 in the tiles, so the shift length is set by the top.
 - The DRC deck samples windows of the die in each run.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -282,7 +439,7 @@ and ``make reset-check``) gave: 12 passed, 0 failed among the project checks, th
 the README's target table and in ``runs/signoff.csv``, and excerpts of both
 reports in the runs record *Release sign-off*.
 
-3.1 Hand-off views
+4.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -309,7 +466,7 @@ compares each abstract with its routed DEF and each model with flat timing of
 the same paths. The integration notes (*Indigobird-DR integration*) give the
 figures that the chip needs.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the

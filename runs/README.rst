@@ -62,4 +62,7 @@ signoff-7 top (PASS)    sign-off  +32.4     0          +8.2      0          0   
 flat-5 (release 1.1)    flat      +13.1     0          +7.7      n/a        n/a   n/a          release.rst
 eco-5 top (clear)       eco       +30.7     0          +8.2      n/a        0     n/a          error_clear_eco.rst
 signoff-8 eco (trial)   sign-off  +31.0     0          +8.2      0          0     16,174       error_clear_eco.rst
+signoff-9 tile (PASS)   sign-off  +27.7     0          +7.5      0          0     3,627        release.rst
+signoff-10 eco (PASS)   sign-off  +31.0     0          +8.2      0          0     16,174       release.rst
+flat-6 (release 1.2)    flat      +13.1     0          +7.2      n/a        n/a   n/a          release.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

@@ -2,7 +2,104 @@
 Release sign-off
 =================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+``make signoff`` was run once on a clean checkout of commit ``656838d``
+(release 1.2), with an empty home folder and the installed tools, as ``make
+-j2 signoff``. It rebuilt both levels of release 1.1 from RTL to GDS, copied
+release 1.1's final top to ``build/idr_top_eco/start``, applied the ``eco/``
+patches to copies of the RTL and bench and synthesized the patched RTL, ran
+the ECO stage, and ran the sign-off command whole on ``idr_tile`` and
+``idr_top_eco`` with ``--record``. Beside that it checked the hand-off views
+and computed the idle power, and then it computed the block's power on the
+workload at TT and ran the project's checks, the route check, the reset
+check on the patched RTL, the scan shift simulation, ``make eco-equiv`` and
+``make eco-faults``. It took 101 minutes. The rebuilt release 1.1 layouts
+are those of release 1.1's run (the top's ECO again at +8.2 ps of hold at FF
+and +32.1 ps of setup at SS), and the ECO stage gave the figures of its
+trial (runs record *Error flag clear as an ECO*).
+
+ECO stage::
+
+  eco: setup at ss, setup 30.7 ps, hold 16.8 ps, 32 new paths, worst 148.0 ps
+  eco: hold at ff, setup 217.9 ps, hold 8.2 ps, 32 new paths, worst 56.2 ps
+  eco: check at ss, setup 30.7 ps, hold 16.8 ps, 32 new paths, worst 148.0 ps
+  cells added 72, nets rerouted 192, router violations 0
+
+Tile::
+
+  PASS  lvs          7 of 7 items passed, 72 s
+  PASS  equiv        5 of 5 items passed, 192 s
+  PASS  slack        30 of 30 items passed, 255 s
+  PASS  ir           2 of 2 items passed, 836 s
+  PASS  drc          3 of 3 items passed, 901 s
+  PASS  mutants      2 of 2 items passed, 942 s
+  SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top after the ECO::
+
+  PASS  frozen       5 of 5 items passed, 370 s
+  PASS  equiv        6 of 6 items passed, 484 s
+  PASS  rtl          6 of 6 items passed, 486 s
+  PASS  lvs          7 of 7 items passed, 650 s
+  PASS  slack        36 of 36 items passed, 753 s
+  PASS  power        3 of 3 items passed, 1969 s
+  PASS  ir           2 of 2 items passed, 2277 s
+  PASS  clocks       10 of 10 items passed, 2398 s
+  PASS  mutants      2 of 2 items passed, 3618 s
+  PASS  drc          3 of 3 items passed, 3817 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 276 s
+  figures: cells_added=72 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=200
+  SIGNOFF PASS idr_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Views, power and project checks (``build/views_checks/summary.txt`` and the
+run's log)::
+
+  CHECK lef_tile PASS 0 0
+  CHECK lef_top PASS 0 0
+  CHECK liberty_tile PASS 0.45 1.5
+  CHECK liberty_tile_shift PASS 0.45 1.5
+  CHECK liberty_top PASS 1.69 3.0
+  CHECK liberty_top_shift PASS 1.82 3.0
+  CHECK idle_activity PASS 100.00 99.0
+  CHECK power_idle PASS 0.084435 none
+  CHECK power PASS 0.084435 none
+  tt  total          internal   116.314  switching    46.164  leakage   2.571  total   165.048 mW
+  idle  tt  total    internal    21.064  switching     7.108  leakage   2.693  total    30.866 mW
+  CHECK floorplan_tile PASS 0 0
+  CHECK floorplan_top PASS 0 0
+  CHECK stage_fill PASS 627.2 518
+  CHECK latency PASS 17 21
+  CHECK slvt_share PASS 16.95 28
+  CHECK clone_fanout PASS 24 24
+  CHECK flat_timing PASS 7.2 0
+  CHECK clock_flat PASS 70.8/429.3 120/650
+  CHECK ir_sum PASS 2.314 3
+  CHECK bumps PASS 0 0
+  CHECK bumps PASS 0 0
+  CHECK untimed_arcs PASS 0 0
+  checks: 11 passed, 0 failed
+  CHECK route_check PASS 0 0
+  CHECK route_check PASS 0 0
+  RESET CHECK PASS
+  SCAN PASS 40 chains, 61753 flip-flops, 2874 shift cycles
+  Verdict: EQUIVALENT (exit 0)
+  fault clear_before_restart   missed by restart   listed miss
+
+The bump check runs once for each of the two top configurations. The SLVT
+check reads the placed top before the ECO, which adds only RVT cells.
+
+Two earlier attempts of the same run from commits ``6fc0a1c`` and
+``e187fbf`` were stopped: the first at the idle power, whose split by part
+failed on the ECO's buffers (``error_clear_*``, a name of no known cause),
+and the second after two minutes, when the IR sum, tried on the trial's
+sign-off run, found a level's run by the report's top module, which the
+ECO's level shares with release 1.1's top. Both scripts were mended and the
+run started again from a clean checkout.
+
+2. Release 1.1
 ==============
 
 ``make signoff`` was run once on a clean checkout of commit ``15edb48``
@@ -79,10 +176,10 @@ the flat clock check on the release 1.0.1 build. They gave the SRAM clock
 arrivals of the runs record *SRAM clock gates* and the cell counts of the
 runs record *Top cells added beyond synthesis*.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
-2.1 Run
+3.1 Run
 -------
 
 ``make signoff`` was run once on a clean checkout of commit ``ec6ea07``
@@ -96,7 +193,7 @@ The layout is identical to that of the run on commit ``709dc37`` before it
 (the same DEF and netlist of each level, by checksum), which differed only
 in the testbench and the make targets.
 
-2.2 Tile
+3.2 Tile
 --------
 
 ::
@@ -110,7 +207,7 @@ in the testbench and the make targets.
   PASS  mutants      2 of 2 items passed, 878 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-2.3 Top
+3.3 Top
 -------
 
 ::
@@ -125,7 +222,7 @@ in the testbench and the make targets.
   PASS  faults       12 of 12 items passed, 294 s
   SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-2.4 Views, power and project checks
+3.4 Views, power and project checks
 -----------------------------------
 
 ::
@@ -159,7 +256,7 @@ in the testbench and the make targets.
     tt  level sram        16 internal    58.117  switching     0.000  leakage   2.062  total    60.179 mW
     tt  level tiles   177904 internal    54.450  switching    32.275  leakage   0.171  total    86.895 mW
 
-2.5 Afterwards on the same build
+3.5 Afterwards on the same build
 --------------------------------
 
 The power at SS and FF was computed after the run from its build, by
@@ -169,10 +266,10 @@ planted bad views of this layout (5 passed, 0 failed, each planted view
 failing its check). The power figures are in the runs record *Block power*
 and in the integration notes.
 
-3. Release 1.0 run
+4. Release 1.0 run
 ==================
 
-3.1 Run
+4.1 Run
 -------
 
 ``make signoff`` was run once on a clean checkout of commit
@@ -181,7 +278,7 @@ both levels from RTL to GDS, ran the sign-off command whole on each level
 with ``--record``, and then the project's checks. The tile's run took
 837 s and the top's 3346 s at four threads.
 
-3.2 Tile
+4.2 Tile
 --------
 
 ::
@@ -195,7 +292,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        1 of 1 items passed, 0 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-3.3 Top
+4.3 Top
 -------
 
 ::
@@ -210,7 +307,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS idr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-3.4 Project checks
+4.4 Project checks
 ------------------
 
 ::
@@ -231,7 +328,7 @@ with ``--record``, and then the project's checks. The tile's run took
   CHECK untimed_arcs PASS 0 0
   checks: 12 passed, 0 failed
 
-3.5 Earlier run
+4.5 Earlier run
 ---------------
 
 The run before it, on commit ``5b411c5`` with five rows of cuts in the top's

@@ -27,3 +27,17 @@ idr_top,setup_slack_ns,0.032387
 idr_top,synth_cells,72355
 idr_top,timed_endpoints,93076
 idr_top,wire_length_um,1.10264e+06
+idr_top_eco,bench_cycles,1518
+idr_top_eco,bench_stream_slot_rate,1
+idr_top_eco,cell_area_um2,16173.7
+idr_top_eco,core_area_um2,83106
+idr_top_eco,die_area_um2,84434.5
+idr_top_eco,excepted_endpoints,0
+idr_top_eco,exceptions,2
+idr_top_eco,hold_slack_ns,0.008212
+idr_top_eco,period_ns,0.7407
+idr_top_eco,power_mw,232.194
+idr_top_eco,setup_slack_ns,0.031008
+idr_top_eco,synth_cells,72408
+idr_top_eco,timed_endpoints,93076
+idr_top_eco,wire_length_um,1.10481e+06
