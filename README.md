@@ -27,7 +27,7 @@ release 1.1's final top and its own goals. The tile is release 1.1's.
 The next table holds each target of the block specification and of the ECO
 against its measured figure for release 1.2 (`doc/release.rst`), with
 release 1.1's figure beside it. All release 1.2 figures come from one
-`make signoff` on a clean checkout of commit `6fc0a1c`, which rebuilt both
+`make signoff` on a clean checkout of commit `656838d`, which rebuilt both
 levels of release 1.1 from RTL to GDS, ran the ECO stage, ran the sign-off
 command whole on `idr_tile` and `idr_top_eco` (`build/signoff/idr_tile`
 and `build/signoff/idr_top_eco`, recorded in `runs/signoff.csv`), and then
@@ -40,7 +40,7 @@ documents and run records only.
 | Target | Limit | Tile | Top (ECO) | Flat or block | Release 1.1 (tile, top, flat) | Source |
 |---|---|---|---|---|---|---|
 | Cells added by the ECO | <= 250 (estimate 100 to 200) | | 72 (48 decode, 8 buffers, 16 OR2) | | | sign-off `goals`, `frozen` |
-| Start cells moved, removed, resized | 0, listed, - | | 0, none, 0 | | | sign-off `frozen` |
+| Start cells moved, removed | moved 0, removed only in the flags' D cone and listed | | 0 moved, 0 removed (0 resized) | | | sign-off `frozen`, `goals` |
 | Clock tree, pins, pin order, outline | unchanged | | unchanged | | | sign-off `frozen` |
 | Setup at SS, func, extracted | >= 0 ps | +27.7 ps | +31.0 ps | +13.1 ps | +27.7, +32.4, +13.1 ps | sign-off `slack`, `make check-flat-timing` |
 | Hold at FF, func, extracted | >= 0 ps (6 ps flow target) | +7.5 ps | +8.2 ps | +7.2 ps | +7.5, +8.2, +7.7 ps | sign-off `slack`, `make check-flat-timing` |
