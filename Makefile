@@ -192,6 +192,7 @@ early:
 include flow/tile.mk
 include flow/top.mk
 include flow/top_eco.mk
+include flow/release12.mk
 
 # The project's checks judge the released top, which since release 1.2 is
 # release 1.1's routed top after the error flag clear ECO. Placement and
