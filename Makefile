@@ -215,6 +215,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include tools/reset.mk
 include tb/scan/scan.mk
+include flow/period_trial.mk
 include model/protocol/model.mk
 include tests/faults/faults.mk
 include tb/gates/gates.mk
