@@ -164,7 +164,8 @@ endif
 
 # Each level is judged on its placed DEF once there is one, else on its
 # synthesized netlist.
-early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/$(1).def) $(BUILD)/$(1)/synth/$(1).v)
+# $(call early_input,LEVEL[,DESIGN])
+early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/$(or $(2),$(1)).def) $(BUILD)/$(1)/synth/$(or $(2),$(1)).v)
 
 .PHONY: tile-early top-early eco-early early
 tile-early: $(if $(wildcard $(BUILD)/idr_tile/place/idr_tile.def),,$(TILE_NETLIST))
@@ -185,6 +186,19 @@ early:
 	$(MAKE) top-early
 	$(MAKE) eco-early
 
+# The grade's levels, each on its placed DEF once there is one. The top reads
+# the grade tile's views and the retargeted planted faults.
+.PHONY: tile-1450-early top-1450-early early-1450
+tile-1450-early: eco-src $(if $(wildcard $(BUILD)/idr_tile_1450/place/idr_tile.def),,$(TILE_1450_NETLIST))
+	$(SIGNOFF) run signoff/idr_tile_1450.toml -j $(TOOL_THREADS) --early $(call early_input,idr_tile_1450,idr_tile)
+
+top-1450-early: tile-1450-views eco-src faults-1450-patches $(if $(wildcard $(BUILD)/idr_top_1450/place/idr_top.def),,$(TOP_1450_NETLIST))
+	$(SIGNOFF) run signoff/idr_top_1450.toml -j $(TOOL_THREADS) --early $(call early_input,idr_top_1450,idr_top)
+
+early-1450:
+	$(MAKE) tile-1450-early
+	$(MAKE) top-1450-early
+
 # ============================================================================
 # Layout
 # ============================================================================
@@ -192,6 +206,8 @@ early:
 include flow/tile.mk
 include flow/top.mk
 include flow/top_eco.mk
+include flow/tile_1450.mk
+include flow/top_1450.mk
 include flow/release12.mk
 
 # The project's checks judge the released top, which since release 1.2 is
@@ -215,11 +231,13 @@ include scripts/checks.mk
 include scripts/views.mk
 include tools/reset.mk
 include tb/scan/scan.mk
+include flow/checks_1450.mk
 include flow/period_trial.mk
 include model/protocol/model.mk
 include tests/faults/faults.mk
 include tb/gates/gates.mk
 include tests/faults/eco/eco_faults.mk
+include tests/faults/grade/grade_faults.mk
 
 # ============================================================================
 # Integration
@@ -283,17 +301,53 @@ signoff-checks: signoff-top-eco
 SIGNOFF_VIEW_LOGS := $(foreach name,lef_tile lef_top liberty_tile liberty_tile_shift liberty_top liberty_top_shift \
   power power_idle,$(BUILD)/views_checks/$(name).log)
 
-signoff: signoff-views signoff-power signoff-checks
+# Release 1.2 signed off again at the head, as its release run did
+.PHONY: signoff-release12
+signoff-release12: signoff-views signoff-power signoff-checks
 	@{ grep -H '^CHECK ' $(SIGNOFF_VIEW_LOGS) | sed 's|^.*/||'; \
 	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks/power.rpt; \
 	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks/power_idle.rpt | sed 's/^/  idle/'; } \
 	  | tee $(BUILD)/views_checks/summary.txt
 
+# ============================================================================
+# Sign-off of release 1.3
+# ============================================================================
+
+# The 1.45 GHz grade's two levels, each whole run recorded, with the grade's
+# view checks, power and project checks, and release 1.2 rebuilt at the head
+# and compared with its recorded checksums.
+.PHONY: signoff-tile-1450 signoff-top-1450 signoff-views-1450 signoff-power-1450 signoff-checks-1450
+signoff-tile-1450: eco-src tile-1450-eco tile-1450-views
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_tile_1450.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_tile_1450
+
+signoff-top-1450: signoff-tile-1450 eco-src faults-1450-patches top-1450-eco top-1450-views top-1450-gds
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top_1450.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_top_1450
+
+signoff-views-1450: tile-1450-views top-1450-views
+	$(MAKE) views-checks-1450
+	$(MAKE) views-power-idle-1450
+
+signoff-power-1450: signoff-top-1450
+	$(MAKE) views-power-1450 POWER_CORNERS="$(SIGNOFF_POWER_CORNERS)"
+
+signoff-checks-1450: signoff-top-1450
+	$(MAKE) checks-1450 check-route-1450 reset-check-1450 scan-sim-1450 equiv-1450 faults-1450
+
+SIGNOFF_1450_VIEW_LOGS := $(foreach name,lef_tile lef_top liberty_tile liberty_tile_shift liberty_top liberty_top_shift \
+  power power_idle,$(BUILD)/views_checks_1450/$(name).log)
+
+signoff: signoff-views-1450 signoff-power-1450 signoff-checks-1450 release12-check
+	@{ grep -H '^CHECK ' $(SIGNOFF_1450_VIEW_LOGS) | sed 's|^.*/||'; \
+	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks_1450/power.rpt; \
+	  grep -E '^  [a-z]+ +(total|level) ' $(BUILD)/views_checks_1450/power_idle.rpt | sed 's/^/  idle/'; } \
+	  | tee $(BUILD)/views_checks_1450/summary.txt
+
 .PHONY: place route handoff
 place: tile-place top-place
 route: tile-route top-route
 
-# Hand-off views of the block: GDS, LEF, Liberty per corner, netlist, SPEF
+# Hand-off views of both grades: GDS, LEF, Liberty per corner, netlist, SPEF
 # per corner and SDC per mode, in build/idr_top_eco/views/ and
-# build/idr_top_eco/final/.
-handoff: tile-views eco-views eco-gds
+# build/idr_top_eco/final/ for 1.35 GHz, and in build/idr_top_1450/views/ and
+# build/idr_top_1450/final/ for 1.45 GHz.
+handoff: tile-views eco-views eco-gds tile-1450-views top-1450-views top-1450-gds

@@ -84,13 +84,18 @@ check-floorplan:
 # Stage fill
 # ============================================================================
 
+# The limit is 70% of the period. Left empty, the script's own 518 ps of
+# release 1.2 applies.
+CHECK_TILE_SDC         ?= constraints/idr_tile_func.sdc
+CHECK_STAGE_FILL_LIMIT ?=
+
 stage_fill_command = CHECK_DEF=$(1) CHECK_NETLIST=$(2) CHECK_LEFS="$(CHECK_CELL_LEFS)" \
   CHECK_LIBS="$(CHECK_SS_LIBS)" CHECK_SDC=$(3) CHECK_RC=$(KIT_DIR)/setRC.tcl \
-  $(CHECK_OPENROAD) scripts/stage_fill.tcl
+  $(if $(CHECK_STAGE_FILL_LIMIT),CHECK_LIMIT=$(CHECK_STAGE_FILL_LIMIT) )$(CHECK_OPENROAD) scripts/stage_fill.tcl
 
 .PHONY: check-stage-fill
 check-stage-fill:
-	$(call check_run,stage_fill,$(call stage_fill_command,$(CHECK_TILE_DEF),,constraints/idr_tile_func.sdc))
+	$(call check_run,stage_fill,$(call stage_fill_command,$(CHECK_TILE_DEF),,$(CHECK_TILE_SDC)))
 
 # ============================================================================
 # Latency
@@ -125,10 +130,15 @@ check-latency:
 # SLVT share
 # ============================================================================
 
+# Each file is counted alone. The flat netlists, when given, are also read
+# as one design, the top with its tiles.
+CHECK_SLVT_FILES   ?= $(CHECK_TILE_NETLIST) $(CHECK_TILE_DEF) $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF)
+CHECK_SLVT_FLAT    ?=
+
 .PHONY: check-slvt-share
 check-slvt-share:
-	$(call check_run,slvt_share,CHECK_FILES="$(CHECK_TILE_NETLIST) $(CHECK_TILE_DEF) $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF)" \
-	  $(TCLSH) scripts/slvt_share.tcl)
+	$(call check_run,slvt_share,CHECK_FILES="$(CHECK_SLVT_FILES)" \
+	  $(if $(CHECK_SLVT_FLAT),CHECK_FLAT_NETLISTS="$(CHECK_SLVT_FLAT)" )$(TCLSH) scripts/slvt_share.tcl)
 
 # ============================================================================
 # Clone fanout
@@ -241,8 +251,11 @@ check-bumps:
 CHECK_TILE_ROUTED  ?= $(BUILD)/idr_tile/route/idr_tile.def
 CHECK_TOP_ROUTED   ?= $(BUILD)/idr_top/route/idr_top.def
 
+# A speed grade's suffix to the design name in its pending rows, such as _1450
+CHECK_LEVEL_SUFFIX ?=
+
 route_check_command = CHECK_DEF=$(1) CHECK_LEFS="$(2)" CHECK_PENDING=signoff/pending \
-  $(CHECK_OPENROAD) scripts/route_check.tcl
+  $(if $(CHECK_LEVEL_SUFFIX),CHECK_LEVEL_SUFFIX=$(CHECK_LEVEL_SUFFIX) )$(CHECK_OPENROAD) scripts/route_check.tcl
 
 .PHONY: check-route check-route-tile check-route-top
 check-route-tile:

@@ -41,6 +41,13 @@ step eco_src        make eco-src
 step function_eco   signoff run signoff/idr_top_eco.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_eco
 step eco_faults     make eco-faults
 
+# The 1.45 GHz grade: lock, design and bench of both levels. The bench runs
+# again at each level, because the sign-off command times every run at the
+# level's own period, although the sources equal those of the clear ECO.
+step faults_1450_patches make faults-1450-patches
+step function_tile_1450 signoff run signoff/idr_tile_1450.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci_function_tile_1450
+step function_top_1450  signoff run signoff/idr_top_1450.toml  -j "$jobs" --only lock,design,bench --out build/signoff/ci_function_top_1450
+
 # Planted RTL faults, each of which one bench run must fail, about three minutes
 step bench_faults   make -f tests/faults/faults.mk -j "$jobs" faults
 step tile_gates     make gates
@@ -58,6 +65,14 @@ step equiv_eco      make eco-equiv
 step early          make early
 step route_check    make check-route
 step slack_gate     make slack-gate
+
+# The grade's flow through routing and the ECO stage at both levels, its
+# equivalence, early checks, route check and slack gate
+step flow_1450        make tile-1450-views top-1450-eco
+step equiv_1450       make equiv-1450
+step early_1450       make early-1450
+step route_check_1450 make check-route-1450
+step slack_gate_1450  make slack-gate-1450
 
 # Project checks; the IR sum needs whole sign-off runs and stays in make signoff
 step floorplan      make check-floorplan

@@ -2,7 +2,8 @@
 # route_check.tcl : unrouted signal nets of a routed DEF
 # ----------------------------------------------------------------------------
 # A signal net with two or more pins and no wire is unrouted. It fails unless
-# signoff/pending holds a row route_unrouted_<design>.
+# signoff/pending holds a row route_unrouted_<design>, where a speed grade
+# appends its CHECK_LEVEL_SUFFIX to the design (route_unrouted_idr_top_1450).
 
 source [file join [file dirname [info script]] check_lib.tcl]
 
@@ -15,7 +16,7 @@ check::run route_check 0 {
   if {$block eq "NULL"} {
     error "no design in the DEF"
   }
-  set design [$block getName]
+  set design [$block getName][check::setting level_suffix ""]
 
   set nets 0
   set unrouted {}

@@ -4,7 +4,10 @@
 # A stage summary line reads "ss setup wns -15.4 ps ... hold wns 9.3 ps".
 # Negative slack fails unless signoff/pending holds a row whose key is
 # <stage>_<corner>_<kind>_<level>, for example place_ss_setup_idr_tile, and a
-# router violation unless it holds <stage>_router_<level>.
+# router violation unless it holds <stage>_router_<level>. A speed grade
+# names its levels with CHECK_LEVEL_SUFFIX (place_ss_setup_idr_tile_1450),
+# because its summaries carry the module's name, and a row of release 1.2
+# must not excuse the grade.
 
 source [file join [file dirname [info script]] check_lib.tcl]
 
@@ -25,10 +28,12 @@ if {[file isfile $pending_file]} {
   close $channel
 }
 
+set suffix [check::setting level_suffix ""]
+
 set failures 0
 set least ""
 foreach summary [check::input_files summaries] {
-  set level [file rootname [file tail $summary]]
+  set level [file rootname [file tail $summary]]$suffix
   set stage [file tail [file dirname $summary]]
   set channel [open $summary]
   set text [read $channel]

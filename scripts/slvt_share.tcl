@@ -90,9 +90,19 @@ proc flatten {modules module counts_name {depth 0}} {
   }
 }
 
-proc netlist_counts {path counts_name} {
+# One netlist, or several read as one design, so that the top's tile
+# instances count the tile's cells
+proc netlist_counts {paths counts_name} {
   upvar 1 $counts_name counts
-  set modules [read_netlist $path]
+  set modules [dict create]
+  foreach path $paths {
+    dict for {module cells} [read_netlist $path] {
+      if {[dict exists $modules $module]} {
+        error "module $module defined twice in [join $paths {, }]"
+      }
+      dict set modules $module $cells
+    }
+  }
   set instantiated {}
   dict for {module cells} $modules {
     lappend instantiated {*}[dict keys $cells]
@@ -104,7 +114,7 @@ proc netlist_counts {path counts_name} {
     }
   }
   if {[llength $tops] == 0} {
-    error "no top module in $path"
+    error "no top module in [join $paths {, }]"
   }
   foreach top $tops {
     flatten $modules $top counts
@@ -158,23 +168,10 @@ proc def_counts {path counts_name} {
   }
 }
 
-check::begin slvt_share [check::setting limit 28]
-set limit [check::setting limit 28]
-set worst -1.0
-set missing {}
-foreach path [check::setting files] {
-  if {![file isfile $path]} {
-    lappend missing $path
-    continue
-  }
-  array unset counts
-  array set counts {}
-  if {[string match *.def $path]} {
-    def_counts $path counts
-  } else {
-    netlist_counts $path counts
-  }
-
+# Share of one count, noted under its label, and the worst so far
+proc judge_share {label counts_name} {
+  upvar 1 $counts_name counts
+  global standard_cell physical_only worst
   set standard 0
   set slvt 0
   set other 0
@@ -194,14 +191,50 @@ foreach path [check::setting files] {
     }
   }
   if {$standard == 0} {
-    error "no standard cells in $path"
+    error "no standard cells in $label"
   }
   set share [expr {100.0 * $slvt / $standard}]
   check::note [format "%-58s %7d SLVT of %7d cells  %6.2f%%  (%d physical, %d other)" \
-    $path $slvt $standard $share $physical $other]
+    $label $slvt $standard $share $physical $other]
   if {$share > $worst} {
     set worst $share
   }
+}
+
+check::begin slvt_share [check::setting limit 28]
+set limit [check::setting limit 28]
+set worst -1.0
+set missing {}
+foreach path [check::setting files] {
+  if {![file isfile $path]} {
+    lappend missing $path
+    continue
+  }
+  array unset counts
+  array set counts {}
+  if {[string match *.def $path]} {
+    def_counts $path counts
+  } else {
+    netlist_counts [list $path] counts
+  }
+  judge_share $path counts
+}
+
+# The flat block: netlists of both levels read as one design
+set flat [check::setting flat_netlists ""]
+foreach path $flat {
+  if {[string match *.def $path]} {
+    error "the flat count reads netlists only, not $path"
+  }
+  if {![file isfile $path]} {
+    lappend missing $path
+  }
+}
+if {[llength $flat] > 0 && [llength $missing] == 0} {
+  array unset counts
+  array set counts {}
+  set tops [netlist_counts $flat counts]
+  judge_share "flat [join $tops] of [join [lmap path $flat {file tail $path}] { + }]" counts
 }
 if {[llength $missing] > 0} {
   error "missing input [join $missing {, }]"
