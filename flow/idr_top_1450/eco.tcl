@@ -163,9 +163,12 @@ proc slow_hold_launchers {target} {
 
 # The tree step clocks the reset register about 60 ps ahead of the mean, for
 # its paths across the die. The flat block's skew then read 120.9 ps at SS,
-# from the reset register at 319.8 ps to tile 7 at 440.7 ps, so one BUFx2
-# in front of the register's clock pin takes back about 13 ps of that lead.
-# The setup repair below mends any reset path that this costs.
+# from the reset register at 319.8 ps to tile 7 at 440.7 ps, and with one
+# BUFx2 in front of its clock pin the sign-off clocks check still read the
+# register, a port register of rst_n, 34.7 ps before the mean at SS, over the
+# 5% of the period (34.5 ps) that port registers may stand from it. Two
+# BUFx2 take back about 36 ps of the lead. The setup repair below mends any
+# reset path that this costs.
 proc delay_reset_clock {} {
   set block [ord::get_db_block]
   set registers [lsort -unique [lmap pin [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
@@ -177,12 +180,14 @@ proc delay_reset_clock {} {
   set register [lindex $registers 0]
   lassign [[$block findInst $register] getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer \
-    -buffer_cell BUFx2_ASAP7_75t_SL \
-    -load_pins   [get_pins $register/CLK] \
-    -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name reset_clock_delay \
-    -net_name    reset_clock_delay
+  foreach stage {1 2} {
+    insert_buffer \
+      -buffer_cell BUFx2_ASAP7_75t_SL \
+      -load_pins   [get_pins $register/CLK] \
+      -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name reset_clock_delay$stage \
+      -net_name    reset_clock_delay$stage
+  }
 }
 
 if {$eco_step eq "setup"} {
