@@ -9,7 +9,8 @@ The architecture of Indigobird-DR was reviewed against the block requirements
 before design work began. Every finding was shown with a concrete failing
 case, and the architecture was then fixed. Findings DR-01 to DR-13 come from
 that review, DR-14 to DR-17 from the review of release 1.1, DR-18 to DR-20
-from the error flag clear of release 1.2, and PW-1 from the power record of
+from the error flag clear of release 1.2, DR-21 to DR-25 from the review of
+the 1.45 GHz speed grade of release 1.3, and PW-1 from the power record of
 release 1.0.1. A second reading of the revised architecture found R2-1 to
 R2-3, whose fixes changed the event spacing, the handling of dropped events
 and the restart rules. The fixes are part of *Indigobird-DR track-duplicate
@@ -20,6 +21,15 @@ word, because slow control must clear a sector's flags while the block runs,
 without the reset that drops every event in flight. The clear is a functional
 ECO on release 1.1's routed top. The frozen RTL stays, and the change is a
 patch that the build applies to a copy of it.
+
+Release 1.3 adds a speed grade at 1.45 GHz, so that the processor can raise
+its trigger clock without a new block design. The grade implements the
+function of release 1.2 again from synthesis at 689.7 ps, as the levels
+``idr_tile_1450`` and ``idr_top_1450``, while release 1.2 keeps building with
+unchanged layouts (*Indigobird-DR track-duplicate merger*, section 12). Its
+review found the arithmetic of the period, the 70% stage fill, the SRAM power
+of 4.3 mW for IR analysis and the split of the static drop into 0.75% and
+2.25% sound.
 
 2. Findings
 ===========
@@ -281,6 +291,72 @@ that covers each finding, and results are recorded in runs/.
        model follows exactly those edges.
      - Clears one to three words after each cause in the patched bench,
        and the planted fault ``clear_wins``.
+   * - DR-21
+     - The grade's own files cannot leave release 1.2 unchanged as first
+       planned. Every stage script of a level reads its own folder's setup
+       (the floorplan also its power grid script), and the clock constraints
+       fix 740.7 ps. With files of its own only for setup, floorplan, clock
+       and ECO, the grade's scan, placement, routing and view stages would
+       run release 1.2's setup, and the placement groups, the routed repair
+       and the new period would land in files that release 1.2 reads, so its
+       final DEF and GDS would change.
+     - high
+     - The grade has a flow folder of its own per level with every stage
+       script, and its own clock and mode constraints. A file that release
+       1.2 reads changes only where its result stays the same (*Indigobird-DR
+       track-duplicate merger*, section 12.3).
+     - Sign-off ``lock`` of release 1.2's levels, and the rebuild of release
+       1.2 at the head compared with its recorded checksums
+       (``runs/release12_checksums.rst``, ``make release12-check``).
+   * - DR-22
+     - The clear's bench patch was called locked but was not. The grade's
+       function was to be judged by the locked testbench and a locked clear
+       patch, while the lock held only the limits and the testbench. An edit
+       of ``eco/bench.patch`` would pass ``lock``, and the documents would
+       state a lock that did not exist.
+     - medium
+     - ``eco/bench.patch`` of commit ``656838d`` is one of the locked files.
+     - The sign-off ``lock`` check of every level, which holds
+       ``eco/bench.patch``.
+   * - DR-23
+     - The timing estimate was wrong. The period is 51.0 ps shorter with the
+       same uncertainty, so release 1.2's layouts miss by 23.3 ps in the
+       tile, 20.0 ps in the top and 37.9 ps flat, not by 21, 18 and 36 ps.
+       The stage fill of 627.2 ps is the emptiest tile stage, which has room,
+       so no tile stage needs more than 23.3 ps. The SLVT share of 16.95% was
+       the placed top's alone, while the block's flat share is 9.0%.
+     - medium
+     - The estimate states these misses and names flat timing as the
+       hardest, with the crossing paths and their levers. A first trial names
+       the worst paths before any flow change. The SLVT share is counted flat
+       and for each level on the final netlists (*Indigobird-DR
+       track-duplicate merger*, sections 12.2 and 12.4).
+     - First trial of release 1.2's layouts at 689.7 ps, with the worst paths
+       of each level and of the flat block (``runs/first_trial_1450.rst``).
+   * - DR-24
+     - A larger tile fails the locked tile area. The tile is 5,212 um2 and the
+       grade's locked ``die_area_um2`` goal is 5,300 um2, so growth beyond
+       about 1.7% fails ``goals``. With the top's outline fixed at 204.66 x
+       412.56 um, a taller tile narrows the channels rather than reaching
+       their 12 um limit.
+     - medium
+     - The locked 5,300 um2 is stated as the cap on tile growth, and the top's
+       bound is the channel width that the feeder repeaters, the clock and the
+       routing need (*Indigobird-DR track-duplicate merger*, section 12.2).
+     - Sign-off ``goals`` (``die_area_um2``) of ``idr_tile_1450`` and
+       ``idr_top_1450``, and the project check check-floorplan.
+   * - DR-25
+     - No reference exists for the release 1.2 checksums. Release 1.2's build
+       no longer exists and no record holds a checksum of its final DEF or
+       GDS. A rebuild that is to be unchanged by checksum has nothing to be
+       compared with.
+     - medium
+     - Before the grade's first flow change, release 1.2 is rebuilt once from
+       commit ``656838d``, and the checksums of its final DEF and GDS at both
+       levels are recorded (*Indigobird-DR track-duplicate merger*, section
+       12.3).
+     - ``runs/release12_checksums.rst`` and the checksum comparison in
+       ``make signoff`` (``make release12-check``).
 
 3. Floorplan review
 ===================

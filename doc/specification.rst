@@ -14,7 +14,8 @@ overlap band of the next sector to a merger tile, and sends every candidate to
 the vertexing block with a flag that tells whether it survived duplicate
 removal.
 
-The block is built on ASAP7 at 1.35 GHz (period 740.7 ps). It contains eight
+The block is built on ASAP7 at 1.35 GHz (period 740.7 ps), and release 1.3
+adds a speed grade at 1.45 GHz (section 12). It contains eight
 identical hardened tiles (``idr_tile``, instances ``u_tile0`` to ``u_tile7``)
 under the top level ``idr_top``. The top holds sixteen 256x64 SRAMs, the link
 receivers, the bank writers, the readers, the feeder multiplexers and the output
@@ -603,3 +604,156 @@ the error flags by a configuration word (section 3.5), is the patch
 ``eco/rtl.patch``, which the build applies to a copy of the RTL and which is
 placed as a functional ECO on release 1.1's routed top. The patch adds no
 register. The reason for it is given in *Indigobird-DR design review*.
+
+12. Speed grade at 1.45 GHz
+===========================
+
+Release 1.3 is a speed grade of the block at 1.45 GHz (period 689.7 ps), so
+that the processor can raise its trigger clock without a new block design. It
+has the function of release 1.2, which is the frozen RTL with the error flag
+clear patch (section 11), implemented again from synthesis at the shorter
+period. The grade is a drop-in for release 1.2. Its top has the same outline of
+204.66 x 412.56 um (section 9), the same pins in the same order, the same ports
+and the same bump grid (*Indigobird-DR integration notes*, section 7.2).
+Release 1.2 remains the 1.35 GHz product.
+
+12.1 Levels
+-----------
+
+The grade is hardened and signed off as the two levels in the next table. Each
+level has its own sign-off configuration and locked limits under its level name
+in ``signoff/``.
+
+================== ============ ===============================================
+Level              Module       Use
+================== ============ ===============================================
+``idr_tile_1450``  ``idr_tile`` Merger tile, placed eight times (``u_tile0`` to
+                                ``u_tile7``)
+``idr_top_1450``   ``idr_top``  Top level, with the error flag clear patch
+================== ============ ===============================================
+
+The grade's top takes its tile macro from the grade's own tile views, and the
+macro's run report names the tile run of the grade. The sign-off check of the
+levels therefore reads the 1.45 GHz tile and not the tile of release 1.2.
+
+12.2 Targets
+------------
+
+The targets of the grade are given in the next table beside those of release
+1.2. Every other target of the block requirements is unchanged.
+
+=================================== ====================== ======================
+Item                                Release 1.2            1.45 GHz grade
+=================================== ====================== ======================
+Period in ``func``                  740.7 ps               689.7 ps
+Period in ``shift``                 5.0 ns                 5.0 ns
+Uncertainty, setup and hold         22 ps and 8 ps         22 ps and 8 ps
+Setup at SS, tile, top and flat     at least 0             at least 0
+Hold at FF, tile, top and flat      at least 0 (flow 6 ps) at least 0 (flow 6 ps)
+Link input delay                    330 ps                 330 ps
+Link output delay                   300 ps                 300 ps
+Static IR drop share of a tile      1.0%                   0.75%
+Static IR drop share of the top     2.0%                   2.25%
+Static IR drop, sum per rail        at most 3%             at most 3%
+SRAM power for IR analysis          4.0 mW                 4.3 mW
+Stage fill at SS, 70% of period     518.5 ps               482.8 ps
+Latency                             17 cycles, at most 21  17 cycles, at most 21
+Broadcast clone fan-out             at most 24             at most 24
+Flat skew at SS and FF              at most 120 ps         at most 120 ps
+Flat insertion at SS and FF         at most 650 ps         at most 650 ps
+SLVT share of cells                 at most 28%            at most 28%
+Tile outline                        57.456 x 90.72 um      57.456 x 90.72 um
+Tile die area                       at most 5,300 um2      at most 5,300 um2
+Top die area                        at most 88,000 um2     at most 84,500 um2
+Top outline, pins, pin order        section 9              section 9
+Function                            RTL with clear patch   RTL with clear patch
+=================================== ====================== ======================
+
+The link delays stay absolute, because the fitters and the vertexing block do
+not get faster with this block. Because an SRAM read costs the same energy at
+either clock, an SRAM read on every cycle draws 4 mW x 1450/1350 = 4.3 mW. The
+drop shares move by 0.25% towards the top because the grade's logic draws about
+8% more at the same activity, while release 1.2 already drops 1.969% of the
+top's 2.0% on ``VSS`` and only 0.345% of the tile's 1.0% (release run of
+commit ``656838d``). The sum through the hierarchy is held at 3% on each rail.
+
+The SLVT share is counted on the final routed netlists of both levels, flat and
+for each level alone. The tile keeps its outline of 5,212 um2 unless a run
+shows that the period needs area. The locked 5,300 um2 caps that growth at
+about 1.7%, and because the top's outline is fixed, a larger tile narrows the
+channels, which must keep the width that the feeder repeaters, the clock and
+the routing need.
+
+The function is that of release 1.2 and is not changed. It is fixed by the
+locked testbench and by the clear's bench patch (``eco/bench.patch``), which is
+locked as well. The latency stays 17 cycles, because the testbench's reference
+model fixes the timing of every stage. A path that cannot close without a new
+pipeline stage needs a new testbench and is left to a later release.
+
+12.3 Release 1.2 at the head
+----------------------------
+
+Release 1.2 keeps building at the head of the project with the same final DEF
+and GDS at both levels. Every stage script of a level reads the setup of its
+own folder, and release 1.2's clock constraints fix 740.7 ps. The grade
+therefore has a flow folder of its own per level with every stage script
+(``flow/idr_tile_1450/``, ``flow/idr_top_1450/``) and its own clock and mode
+constraints. A file that release 1.2's stages read, in ``flow/lib/``,
+``flow/idr_tile/``, ``flow/idr_top/``, ``flow/idr_top_eco/``,
+``constraints/``, ``tools/`` or the make includes, changes only where release
+1.2's result stays the same.
+
+Before the first flow change of the grade, release 1.2 is rebuilt once from
+commit ``656838d``, and the checksums of its final DEF and GDS are recorded for
+the tile and for the top after the clear ECO (``runs/release12_checksums.rst``).
+Every release run (``make signoff``) rebuilds release 1.2 at the head and
+compares its final DEF and GDS with these checksums, which must match.
+
+12.4 Timing closure
+-------------------
+
+The period is 51.0 ps shorter with the same uncertainty. Taken from release
+1.2's setup slacks at SS in its release run, the layouts of release 1.2 would
+miss 689.7 ps by about 23.3 ps in the tile, 20.0 ps in the top and 37.9 ps
+flat. In the same run the emptiest tile stage fills 627.2 ps, above the
+482.8 ps of the stage fill rule. Every tile stage therefore needs between 0 and
+23 ps, which a push of threshold flavour and sizing can give.
+
+Flat timing is the hardest. The likely paths are those that cross the levels:
+the feeder bus from an SRAM read across the die on M6 into a tile, and a tile's
+results into the top's output registers. The clocks of tiles 3 and 7 already
+spend 45 ps of their 50 ps skew share at SS, so skew alone cannot pay for
+either. The levers on a crossing path are the SRAM clock arrival (which moves
+the hold of the logic-free link input chain at the SRAM pins with it), the SRAM
+clock edge, the repeaters and layer of the crossing, and the placement of the
+tile's port registers at its edge. A first trial times release 1.2's layouts
+at 689.7 ps and names the worst paths of each level and of the flat block
+before any flow change.
+
+The implementation changes in the following order of expected gain.
+
+1. Synthesis at the new period, within the SLVT share.
+2. Timing-driven placement. The tile keeps its sort lanes and the broadcast
+   bounds into the match registers compact, and the top places its feeder
+   repeaters for the shorter cycle.
+3. Useful skew within the flat skew and insertion budgets, split between the
+   top tree, the tiles, the delayed tile clocks and the SRAM gates in
+   writing, as for release 1.1. The SRAM clock gates are sized for edge as
+   well as arrival, because the clock tree of release 1.1, which release 1.2
+   keeps, leaves clock edges of 118 to 120 ps at SS on the SRAM pins behind
+   ICGx2.
+4. Repair after routing, then a scripted ECO stage on the routed database.
+
+12.5 Acceptance
+---------------
+
+The grade is accepted on SIGNOFF PASS of ``idr_tile_1450`` and
+``idr_top_1450`` with their locked limits, which includes equivalence with
+the patched RTL, with every project check at the targets of section 12.2 and
+every flip-flop shifted in the scan simulation. The planted faults of release
+1.1 and of the clear must still fail the testbench on the grade's sources.
+Power at TT on the workload and at idle is reported beside release 1.2's, with
+the energy per candidate. The grade has no power target, and the SLVT ceiling
+holds leakage. If 1.45 GHz is missed after three different, well-founded
+attempts, the grade stays open with its best period, the paths that limit it
+and what each attempt changed, and release 1.3 is not declared.

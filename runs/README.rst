@@ -65,4 +65,29 @@ signoff-8 eco (trial)   sign-off  +31.0     0          +8.2      0          0   
 signoff-9 tile (PASS)   sign-off  +27.7     0          +7.5      0          0     3,627        release.rst
 signoff-10 eco (PASS)   sign-off  +31.0     0          +8.2      0          0     16,174       release.rst
 flat-6 (release 1.2)    flat      +13.1     0          +7.2      n/a        n/a   n/a          release.rst
+rebuild-1 (656838d)     rebuild   n/a       n/a        n/a       n/a        n/a   n/a          release12_checksums.rst
+trial-1 tile (689.7)    route     -37.9     -9,349.7   +8.3      n/a        n/a   n/a          first_trial_1450.rst
+trial-1 top (689.7)     eco       -16.7     -369.7     +8.1      n/a        n/a   n/a          first_trial_1450.rst
+trial-1 flat (689.7)    flat      -37.9     -76,337.9  +7.2      n/a        n/a   n/a          first_trial_1450.rst
+synth-1450 tile         synthesis -15.1     n/a        n/a       n/a        n/a   3,017        first_trial_1450.rst
+synth-1450 top          synthesis -65.9     n/a        n/a       n/a        n/a   n/a          first_trial_1450.rst
+route-1450-1 tile       route     +23.8     0          +9.6      0          0     3,675        grade_1450_closure.rst
+eco-1450-1 top          eco       -5.4      -5.4       +7.2      0          0     n/a          grade_1450_closure.rst
+flat-1450-1             flat      -20.1     -330.5     +6.0      n/a        n/a   n/a          grade_1450_closure.rst
+eco-1450-2 top          eco       -72.8     -5,931.8   +8.3      0          0     n/a          grade_1450_closure.rst
+flat-1450-2             flat      -66.5     -17,145.6  n/a       n/a        n/a   n/a          grade_1450_closure.rst
+eco-1450-3 top          eco       +16.6     0          +8.1      0          0     n/a          grade_1450_closure.rst
+flat-1450-3             flat      +7.0      0          +5.2      n/a        n/a   n/a          grade_1450_closure.rst
+route-1450-4 tile       route     +15.4     0          +11.2     0          0     3,671        grade_1450_closure.rst
+eco-1450-4 top          eco       +7.7      0          +11.1     0          0     n/a          grade_1450_closure.rst
+flat-1450-4             flat      -8.8      -11.5      +8.9      n/a        n/a   n/a          grade_1450_closure.rst
+cts-1450-5 top          cts       -56.6     -6,164.3   -44.8     n/a        n/a   n/a          grade_1450_closure.rst
+route-1450-6 top        route     +15.6     0          -36.6     0          0     n/a          grade_1450_closure.rst
+eco-1450-7 top          eco       -0.5      -0.5       +13.0     0          0     n/a          grade_1450_closure.rst
+flat-1450-7             flat      -11.3     -141.1     n/a       n/a        n/a   n/a          grade_1450_closure.rst
+route-1450-8 top        route     +29.4     0          -60.8     0          0     n/a          grade_1450_closure.rst
+eco-1450-9 top          eco       +7.7      0          +11.1     0          0     n/a          grade_1450_closure.rst
+flat-1450-9             flat      +1.4      0          +8.9      n/a        n/a   n/a          grade_1450_closure.rst
+eco-1450-10 top         eco       +7.7      0          +11.1     0          0     n/a          grade_1450_closure.rst
+flat-1450-10            flat      +1.4      0          +10.7     n/a        n/a   n/a          grade_1450_closure.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

@@ -1,0 +1,183 @@
+=======================================
+1.45 GHz grade, closure of the top
+=======================================
+
+1. Start
+========
+
+The grade's tile and top were synthesized at 689.7 ps from release 1.2's
+sources and laid out with copies of release 1.2's stage scripts
+(``flow/idr_tile_1450/``, ``flow/idr_top_1450/``) and the grade's
+constraints. Synthesis gave the next figures, beside release 1.2's own
+synthesis at 740.7 ps. Slack is the synthesis tool's estimate of the layout.
+
+=========== ========================= ========================= ==============
+Level       Release 1.2 (740.7 ps)    Grade (689.7 ps)          SLVT, grade
+=========== ========================= ========================= ==============
+Tile        19,302 cells, -21.9 ps    19,614 cells, -15.1 ps    10.4%
+Top         72,432 cells, -78.8 ps    72,727 cells, -65.9 ps    4.6%
+=========== ========================= ========================= ==============
+
+The tile closed at its own level in every run below without a change to its
+stage scripts (run 1: setup +23.8 ps at SS and hold +9.6 ps at FF after
+routing). The work was at the top and flat, where the first trial
+(``runs/first_trial_1450.rst``) had put the misses.
+
+Each run was judged on the flow's own summaries and then on flat timing
+through the hierarchy (``make check-flat-timing-1450``) and a listing of the
+failing flat endpoints by path group (``scripts/period_trial.tcl`` on the
+grade's views).
+
+2. Runs
+=======
+
+The next table gives each run of the top, what it changed and its result.
+Setup is at SS and hold at FF. Runs 1 to 3 were made with a tile of
+58.32 um and a top 206.39 um wide, which the tile's floorplan script sized
+from the grade's larger synthesis at 68% utilization. That outline is not
+release 1.2's, so from run 4 on the grade's tile keeps 57.456 x 90.72 um
+(69% at the start) and the grade's top floorplan stops on any outline but
+204.66 x 412.56 um.
+
+==== ================================================ ============= ============= ============ ============
+Run  Change                                           Top setup     Flat setup    Flat hold    Flat skew
+==== ================================================ ============= ============= ============ ============
+1    none (release 1.2's scripts at 689.7 ps)         -5.4          -20.1 (44)    +6.0         68.7
+2    one delay buffer at every tile's clock pin,      -72.8         -66.5 (1018)  n/a          n/a
+     three at tiles 3 and 7
+3    as 2, reset register fed early, SRAM clock       +16.6         +7.0          +5.2         142.8 FAIL
+     targets 10 ps earlier at SS (6 ps at FF)
+4    as 3, tile outline of release 1.2, reset feed    +7.7          -8.8 (2)      +8.9         120.9 FAIL
+     chosen by driver arrival, ECO hold target
+     9 ps, slew repair after the tile's timing repair
+5    as 4, SRAM targets 30 ps earlier, tiles other    stopped       n/a           n/a          n/a
+     than 3 and 7 not delayed                         after cts
+6    as 4, budgets read on global routes              stopped       n/a           n/a          n/a
+                                                      after route
+7    as 4, reset feed target 345 ps, link inputs      -0.5          -11.3 (28)    n/a          100.5
+     swapped to LVT in the ECO stage
+8    as 7, 18 ps more setup uncertainty at the tiles' stopped       n/a           n/a          n/a
+     clock pins                                       after route
+9    as 4, with the ECO stage of 7 and one BUFx2      +7.7          +1.4          +8.9         103.0
+     before the reset register's clock pin
+10   as 9, two BUFx2 before the reset register's      +7.7          +1.4          +10.7        88.2
+     clock pin
+==== ================================================ ============= ============= ============ ============
+
+Run 1. Flat setup failed on 42 feeder endpoints (SRAM read into a tile's
+slot register, worst -20.1 ps from the SRAM of ``g_sector[4].g_bank[1]`` to
+``u_tile3``) and two paths inside the top. The feeder word left the SRAM at
+637 ps (clock 397.5 ps behind an ICGx2, read 239.8 ps), crossed the die in
+six BUFx12f repeaters (137 ps) and the feeder multiplexer (62 ps), and took
+185 ps inside the tile to the slot register, where a 117 ps edge into eight
+loads asked for 52.9 ps of setup. The tile's registers were clocked 15 to
+30 ps before the top's latest, so a later tile clock was within reach of
+the flat skew (68.7 ps against 120).
+
+Run 2. The top's routing repair, which starts from about -180 ps on
+placement wires at the enables of clock gates across the die, ended at
+-90 ps and reported that a miss over 4% of the period is not closed at
+higher cost. The reset register's paths across the die to every sector
+(about 25 buffers from the southwest corner) missed by 66 ps, and the
+feeder paths, repaired less, by 44 ps. The reset register was clocked at
+397 ps, 10 ps after the mean, while its far loads were clocked at 334 ps.
+
+Run 3. The reset register was fed from a net higher up its tree path, which
+the clock-tree step chose by the arrival at the register after each move.
+Flat setup and hold passed, but the flat skew was 142.8 ps: the register
+was clocked at 286 ps on the routed top, while the step had read 345.9 ps.
+The arrival at the register read stale right after its pin was moved (the
+values read one move behind), so from run 4 on the feed is chosen by the
+arrival at each net's driver, which the move leaves as it is. The flat hold
+at FF was 5.2 ps at ``vtx6_last``, below the flow's 6 ps target, because
+flat timing counts the port budgets from the mean of every register, the
+delayed tiles' included, while the top alone counts from its own.
+
+Run 4. The tile kept release 1.2's outline. Its route stage now repairs
+slew again after the timing repair, because sign-off had read 332 ps
+against the 320 ps limit on one net that the setup repair's new inverters
+drove (``rebuffer218``, ten pins). Sign-off's slack and electrical checks
+of the tile then passed (setup +25.2 ps, hold +10.9 ps). At the top, the ECO
+stage's hold target went to 9 ps to keep 6 ps flat. Flat setup failed on
+two link inputs (-8.8 ps, ``fit4_last`` to ``g_sector[4].u_stage1``), which
+passed the input buffer, an AND2 and five hold buffers. On the top alone
+the same path had +8.9 ps of setup and 55.3 ps of hold at FF, and flat
+timing counts its budget from a reference 17.7 ps later. The flat skew was
+120.9 ps, with the reset register at 319.8 ps and tile 7 at 440.7 ps.
+
+Run 5. With every tile but 3 and 7 back on the mean and the SRAM targets
+30 ps earlier, the link input registers of links 0 and 7 were clocked 59 to
+62 ps after the port budgets' reference pin at FF behind the tree step (the
+cause was not traced). Hold repair then ran out of room in the rows (3,069
+buffers, -44.8 ps left at FF), and the run was stopped.
+
+Run 6. The route stage read the constraints once the global routes were in,
+so that the port budgets would count from the routed tree's arrivals. The
+reference pin then sat 47 ps before the link input registers at FF, 573
+endpoints missed hold, and hold repair ran out of room in the rows (2,465
+buffers, -36.6 ps left at FF and -34.3 ps at SS). The run was stopped and
+the change taken back.
+
+Run 7. The reset feed moved one net down the tree (driver at 343 ps), which
+kept the flat skew at 100.5 ps, and the ECO stage swapped the RVT cells of
+every link input path with less than 25 ps of setup on the top alone to
+LVT, which share footprint and pins, so no wire moved (15 cells). The link
+inputs then kept +7.6 ps flat. With the reset register later, the tree step
+started the routing repair from -77.6 ps instead of -56.7 ps, and the
+routed top came out with 103,441 cells instead of 96,126 and a worse
+feeder: flat setup missed by 11.3 ps on 28 feeder words into tile 3 from the
+SRAMs of sector 4.
+
+Run 8. The top alone reads a feeder word 18 ps more optimistic than flat
+timing, because the tile's model carries no on-chip variation. With that
+much more setup uncertainty at the tiles' clock pins in the grade's top
+constraints, the top alone read the flat misses of run 7 (-13.8 ps on the
+same bit in OpenSTA). The new constraints changed synthesis (72,263 cells)
+and placement, the clock tree came out about 20 ps later with the SRAM pins
+spread over 128 ps, and the link input registers of link 7 were clocked
+98 ps after the reference, so the routed top missed hold by 60.8 ps at SS.
+The run was stopped and the constraint taken back.
+
+Run 9. Run 4's scripts up to routing, which repeat run 4 exactly (88,545
+placed cells and -42.3 ps after placement, 96,126 cells and +1.4 ps after
+routing), and an ECO stage that adds two steps before its setup repair on
+the routed database: one BUFx2 between the reset register's clock pin and
+its net, which clocks the register 18 ps later (flat skew 103.0 ps against
+120.9 ps), and the LVT swap of run 7 (25 cells). One round of setup repair
+followed. Every check of the flat block passed::
+
+  func   ss     setup         1.4         0  ok   g_sector[0].u_reader.own_lag$_SDFF_PP0_/D
+  func   ff     hold          8.9         0  ok   vtx0_data[14]
+  CHECK flat_timing PASS 1.4 0
+  func   ss       61761     337.7     440.7    103.0  ok
+  CHECK clock_flat PASS 103.0/440.7 120/650
+
+The top alone reads +7.7 ps of setup at SS and +11.1 ps of hold at FF, and
+the routed tile +15.4 ps and +11.2 ps.
+The slack gate of the flow lists five stage misses of run 9's top, after
+placement and behind the tree with ideal or estimated wires and of hold at
+SS after routing, which the ECO stage meets; they stand in
+``signoff/pending``.
+
+Run 10. The first release run's whole sign-off of the top (``make signoff``
+of commit ``4d2ea21``) failed one item of ``clocks``::
+
+  fail port_skew/func/SS/clk: 0.034676 ns (at most 0.034485), u_reset.reset_n$_DFF_P_/CLK at 0.3482, mean 0.3828; 1 of 1248 port registers over
+
+The reset register takes ``rst_n`` and is a port register, which may stand
+at most 5% of the period from the mean arrival. A second BUFx2 before its
+clock pin moves it about 15 ps later. The ECO stage gave the same setup and
+hold as run 9, flat hold at FF rose to +10.7 ps and the flat skew fell to
+88.2 ps, with the top's earliest sink at 352.5 ps. Run 10 is the layout of
+release 1.3.
+
+3. Not run
+==========
+
+The runs were judged with the router's timer and the project's flat checks.
+Sign-off's timing was run on run 4's tile (slack and electrical) before the
+release run. Flat hold and skew were not measured on runs 2, 5, 6 and 8.
+Each run's top started from the same synthesis except run 8's, so the
+differences between runs 4, 7 and 9 after the tree step come from the tree
+step's changes alone, but the routing repair turns small differences there
+into large ones (runs 4 and 7).
