@@ -16,6 +16,11 @@ Release 1.2 is release 1.1's routed top with the error flag clear (section
 the placement, clock tree, pins and outline of release 1.1. The ECO'd top is
 signed off as the level ``idr_top_eco``, beside release 1.1's tile.
 
+Release 1.3 adds a speed grade of the same block at 1.45 GHz (689.7 ps),
+signed off as the levels ``idr_tile_1450`` and ``idr_top_1450``. Sections 2
+to 9 describe release 1.2, and section 10 gives what differs for the chip in
+the grade.
+
 Figures in these notes name the run that made them, as a make target and
 the report it writes under ``build/``. Every figure was measured in the one
 ``make signoff`` of release 1.2 (*Indigobird-DR releases*), on the layout
@@ -251,8 +256,14 @@ The figures come from the whole sign-off runs ``build/signoff/idr_tile`` and
 ``build/signoff/idr_top_eco`` of ``make signoff`` (``make check-ir-sum``,
 ``build/checks/ir_sum.log``). Both rails are within the block's 3% and each
 level within its share, the top's ``VSS`` with 0.031% of margin. The worst point of each rail is the node where
-the check draws a tile's whole current, while the top's own cells beside the
-tiles see at most 0.9%.
+the check draws a tile's whole current (``u_tile1`` on ``VDD``, ``u_tile3`` on
+``VSS``). The top's own standard cells, which are all instances but the tiles
+and SRAMs, see at most 1.22% (8.6 mV) on ``VDD`` and 1.01% (7.0 mV) on
+``VSS``. Both are clock buffers, the first beside tile 0 and the second
+beside an SRAM of sector 2. These are the largest drops of those cells in the
+per-instance voltages of ``build/signoff/idr_top_eco`` (``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv``), with the tiles and SRAMs told apart by their
+masters in the run's ``layout/final.def``.
 
 7.3 Power
 ---------
@@ -348,9 +359,162 @@ Target                         Judges                                       Resu
 ============================== ============================================ ========
 
 The tile's models, and the top's shift models, are judged with the timer
-that wrote them. OpenSTA times one AO32x1_ASAP7_75t_R cell on the
-``fd_end`` and ``fd_header`` paths 3.6 ps faster, so with OpenSTA the tile's
-models read up to 3.7 ps pessimistic on those two ports. With ``scan_en``
+that wrote them. Run with OpenSTA on release 1.2's build
+(``make views-liberty-tile VIEWS_TIMER=sta`` with its own ``VIEWS_OUT``,
+``views_sta/liberty_tile.log``), the check fails on the setup arcs of
+``fd_end`` and ``fd_header``. Their models read 3.73 ps pessimistic at SS and
+1.92 ps at FF, and the other 652 arcs agree within 0.45 ps. Path reports of
+both ports in both timers (``report_checks -from`` the port, on the same
+netlist, parasitics and constraints) put 3.63 ps of the SS difference and
+1.91 ps of the FF one in the rising B1 to Y delay of one AO32x1_ASAP7_75t_R
+cell (``_29011_``), which both paths end through. With ``scan_en``
 held high, OpenSTA leaves the scan inputs of the kit's scan flip-flops
 unconstrained and finds no path to ``scan_out``, so it cannot judge the
 shift models.
+
+10. Speed grade at 1.45 GHz
+===========================
+
+10.1 What the chip sees
+-----------------------
+
+The grade has release 1.2's function, outline of 204.66 x 412.56 um, pins,
+pin order, ports, supply pins and bump assumption, so the chip can take
+either grade without a change of its floorplan or wiring. It differs in the
+clock, in the timing models and in the figures below. ``make handoff``
+builds the grade's views into ``build/idr_top_1450/views/`` (LEF, Liberty of
+the functional mode at SS, TT and FF and of the shift mode at SS and FF,
+netlist, SPEF per corner and SDC per mode, the SDC with a period of
+689.7 ps) and its GDS into ``build/idr_top_1450/final/idr_top.gds``, and the
+grade's tile views into ``build/idr_tile_1450/views/``. Figures in this
+section come from the ``make signoff`` of release 1.3 (*Indigobird-DR
+releases*), whose checks write under ``build/checks_1450/`` and
+``build/views_checks_1450/``.
+
+10.2 Clock
+----------
+
+Insertion delay and skew measured flat through the hierarchy are given in
+the next table (``make check-clock-flat-1450``,
+``build/checks_1450/clock_flat.log``). The shift mode gives the same
+figures.
+
+======= ============ ============ ============
+Corner  Least (ps)   Most (ps)    Skew (ps)
+======= ============ ============ ============
+SS      352.5        440.7        88.2
+TT      279.2        336.9        57.7
+FF      236.7        283.1        46.4
+======= ============ ============ ============
+
+The grade spends skew on purpose in three places. Every tile's clock pin
+carries one more buffer than the top's tree gives it, so that the feeder
+words that leave the SRAMs have about 25 ps more to reach the tiles, and
+tiles 3 and 7 carry three, for their band reads across the die. The reset
+register is fed from its tree path ahead of the mean, because its paths
+cross the die to every sector. The 120 ps are shared out as the next table
+gives, from the same run. The earliest sink is the reset register and the
+latest a register of tile 3 or 7.
+
+=============================================== ======== ========== ==========
+Part                                            Budget   SS         FF
+=============================================== ======== ========== ==========
+Six other tiles' registers (top tree at their   25 ps    19.6 ps    18.6 ps
+pins and their own trees)
+Delayed clocks of tiles 3 and 7 beyond them     50 ps    42.3 ps    26.8 ps
+Reset register ahead of the six tiles           45 ps    26.3 ps    1.0 ps
+SRAM gates, beyond the registers' range         0 ps     0 ps       0 ps
+Flat skew                                       120 ps   88.2 ps    46.4 ps
+=============================================== ======== ========== ==========
+
+The top's registers lie between 352.5 and 392.9 ps at SS and the SRAM clock
+pins between 360.8 and 382.4 ps, inside the range. Each SRAM's clock gate is
+chosen by size, flavour and feed for an arrival 10 ps before release 1.0.1's
+at SS (6 ps at FF). The choice goes by arrival. The clock edges at the SRAM
+pins that result are given in the next table, at SS. They are 44.5 to
+80.7 ps, against 118 to 120 ps behind the ICGx2 gates of release 1.1.
+
+========== ========================== ============= ============
+SRAM       Gate                       Arrival (ps)  Edge (ps)
+========== ========================== ============= ============
+0, bank 0  ICGx5_ASAP7_75t_SL         360.8         44.5
+0, bank 1  ICGx3_ASAP7_75t_L          371.1         80.2
+1, bank 0  ICGx3_ASAP7_75t_L          382.4         80.7
+1, bank 1  ICGx4_ASAP7_75t_SL         365.0         53.2
+2, bank 0  ICGx5_ASAP7_75t_SL         374.5         45.6
+2, bank 1  ICGx5_ASAP7_75t_SL         370.8         44.8
+3, bank 0  ICGx4_ASAP7_75t_L          373.2         62.4
+3, bank 1  ICGx4_ASAP7_75t_L          372.5         61.9
+4, bank 0  ICGx3_ASAP7_75t_SL         375.4         70.8
+4, bank 1  ICGx4_ASAP7_75t_SL         367.2         53.3
+5, bank 0  ICGx4_ASAP7_75t_L          381.4         63.4
+5, bank 1  ICGx4_ASAP7_75t_L          368.2         61.5
+6, bank 0  ICGx5_ASAP7_75t_SL         373.4         46.3
+6, bank 1  ICGx5_ASAP7_75t_SL         372.3         44.7
+7, bank 0  ICGx3_ASAP7_75t_SL         368.6         71.9
+7, bank 1  ICGx5_ASAP7_75t_L          369.6         52.5
+========== ========================== ============= ============
+
+The gates come from the grade's clock tree step
+(``build/idr_top_1450/cts/idr_top.srams.rpt``).
+
+10.3 Port timing
+----------------
+
+The link budgets are absolute and the same as release 1.2's (section 4),
+because the fitters and the vertexing block do not get faster with this
+block. The scan budgets follow the period of the mode. The margin left inside
+the grade against the budgets is given in the next table, as in section 4
+(``make views-checks-1450``,
+``build/views_checks_1450/liberty_top.log``, column flat slack).
+
+================== =============== ===============
+Ports              Setup at SS     Hold at FF
+================== =============== ===============
+``fit*`` in        +68.2 ps        +40.3 ps
+``rst_n`` in       +120.5 ps       +62.4 ps
+``vtx*`` out       +141.5 ps       +38.0 ps
+``err_*`` out      +158.7 ps       +61.6 ps
+``scan_in`` in     +127.1 ps       +47.9 ps
+``scan_out`` out   +105.7 ps       +57.9 ps
+================== =============== ===============
+
+Flat timing counts the link budgets from the mean arrival of every register,
+the delayed tiles' included, which lies later than the mean of the top's own
+registers. The link inputs whose setup fell within 25 ps on the top alone
+therefore carry LVT cells, which the grade's ECO stage swapped in.
+
+The tile's port budgets are derived again at 689.7 ps in the next table
+(``constraints/idr_tile_1450.sdc``). The feeder word's and the results'
+delays at the top do not scale with the period, so the budgets keep their
+absolute values and the tile's own share shrinks by 51 ps.
+
+================== ================== ================== ===================
+Ports              Max                Min                Left in the tile
+================== ================== ================== ===================
+``fd_*`` in        280 ps             20 ps              388 ps to the slot
+                                                         register
+``res_*`` out      180 ps             0 ps               488 ps
+``rst_n`` in       400 ps             0 ps               268 ps
+``scan_in`` in     60% of period      0 ps               40% of period
+``scan_out`` out   60% of period      0 ps               40% of period
+================== ================== ================== ===================
+
+10.4 Supply and IR drop
+-----------------------
+
+The grade shares the 3% static drop limit as 0.75% inside a tile and 2.25%
+at the top, with each SRAM taken at 4.3 mW. The measured drops are given in
+the next table (``make check-ir-sum-1450``, ``build/checks_1450/ir_sum.log``,
+from the whole sign-off runs ``build/signoff/idr_tile_1450`` and
+``build/signoff/idr_top_1450``).
+
+======= =========== =========== ===========
+Rail    Tile        Top         Sum
+======= =========== =========== ===========
+VDD     0.388%      1.969%      2.358%
+VSS     0.304%      2.184%      2.487%
+======= =========== =========== ===========
+
+Each level is within its share, the top's ``VSS`` with 0.066% of margin.
+

@@ -2,7 +2,92 @@
 Release sign-off
 =================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+``make signoff`` was run on a clean checkout of commit ``c9bebb4`` (release
+1.3), with an empty home folder and the installed tools, as ``make -j2
+signoff``. It built both levels of the 1.45 GHz grade from RTL to GDS, with
+their ECO stages, ran the sign-off command whole on ``idr_tile_1450`` and
+``idr_top_1450`` with ``--record``, checked the grade's hand-off views and
+computed its idle power beside them, and then ran the grade's project
+checks, its power on the workload at TT and release 1.2's rebuild. The
+project checks failed on the floorplan check of the grade's tile, so make
+stopped the rest of ``signoff-checks-1450``; the route check, reset check,
+scan shift simulation, equivalence and planted faults were run right after
+in the same build with ``make -k``, and ``make release12-check`` too.
+The layouts of both grade levels equal those of the working build of run 10
+(runs record *1.45 GHz grade, closure of the top*): the tile's route at
++15.4 ps of setup, the top's ECO stage at +7.7 ps of setup at SS and
++11.1 ps of hold at FF.
+
+Tile::
+
+  PASS  slack        30 of 30 items passed, 267 s
+  PASS  equiv        5 of 5 items passed, 568 s
+  PASS  clocks       10 of 10 items passed, 758 s
+  PASS  ir           2 of 2 items passed, 817 s
+  PASS  drc          3 of 3 items passed, 867 s
+  PASS  mutants      2 of 2 items passed, 898 s
+  SIGNOFF PASS idr_tile_1450: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 320 s
+  PASS  slack        36 of 36 items passed, 923 s
+  PASS  ir           2 of 2 items passed, 1561 s
+  PASS  clocks       10 of 10 items passed, 2381 s
+  PASS  mutants      2 of 2 items passed, 3353 s
+  PASS  drc          3 of 3 items passed, 3428 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       24 of 24 items passed, 526 s
+  SIGNOFF PASS idr_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Project checks of the grade (``build/checks_1450/``)::
+
+  CHECK floorplan_tile FAIL 1 0
+  CHECK floorplan_top PASS 0 0
+  CHECK stage_fill PASS 583.6 482.8
+  CHECK latency PASS 17 21
+  CHECK slvt_share PASS 17.34 28
+  CHECK clone_fanout PASS 24 24
+  CHECK flat_timing PASS 1.4 0
+  CHECK clock_flat PASS 88.2/440.7 120/650
+  CHECK ir_sum PASS 2.487 3
+  CHECK bumps PASS 0 0
+  CHECK untimed_arcs PASS 0 0
+
+The floorplan check's failing rule::
+
+  ok    placed utilization 72.2% of 4897 um2 core (65% to 74%)
+  FAIL  utilization settings found: 0
+
+Views and idle power (``build/views_checks_1450/``)::
+
+  CHECK lef_tile PASS 0 0
+  CHECK lef_top PASS 0 0
+  CHECK liberty_tile PASS 0.44 1.5
+  CHECK liberty_tile_shift PASS 0.44 1.5
+  CHECK liberty_top PASS 1.25 3.0
+  CHECK liberty_top_shift PASS 1.39 3.0
+  CHECK power_idle PASS 0.084435 none
+  tt  total          internal    24.124  switching     7.993  leakage   3.027  total    35.144 mW     416 mW/mm2
+
+After the run, in the same build::
+
+  CHECK route_check PASS 0 0
+  CHECK route_check PASS 0 0
+  RESET CHECK PASS
+  SCAN PASS 4 chains, 4973 flip-flops, 1372 shift cycles
+  SCAN PASS 40 chains, 61745 flip-flops, 2874 shift cycles
+  release12: 6 files equal to the checksums of commit 656838d
+
+``make equiv-1450`` proved both final netlists equal to their RTL (verdict
+equivalent, exit 0, at both levels).
+
+2. Release 1.2
 ==============
 
 ``make signoff`` was run once on a clean checkout of commit ``656838d``
@@ -99,7 +184,7 @@ sign-off run, found a level's run by the report's top module, which the
 ECO's level shares with release 1.1's top. Both scripts were mended and the
 run started again from a clean checkout.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 ``make signoff`` was run once on a clean checkout of commit ``15edb48``
@@ -176,10 +261,10 @@ the flat clock check on the release 1.0.1 build. They gave the SRAM clock
 arrivals of the runs record *SRAM clock gates* and the cell counts of the
 runs record *Top cells added beyond synthesis*.
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
-3.1 Run
+4.1 Run
 -------
 
 ``make signoff`` was run once on a clean checkout of commit ``ec6ea07``
@@ -193,7 +278,7 @@ The layout is identical to that of the run on commit ``709dc37`` before it
 (the same DEF and netlist of each level, by checksum), which differed only
 in the testbench and the make targets.
 
-3.2 Tile
+4.2 Tile
 --------
 
 ::
@@ -207,7 +292,7 @@ in the testbench and the make targets.
   PASS  mutants      2 of 2 items passed, 878 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-3.3 Top
+4.3 Top
 -------
 
 ::
@@ -222,7 +307,7 @@ in the testbench and the make targets.
   PASS  faults       12 of 12 items passed, 294 s
   SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-3.4 Views, power and project checks
+4.4 Views, power and project checks
 -----------------------------------
 
 ::
@@ -256,7 +341,7 @@ in the testbench and the make targets.
     tt  level sram        16 internal    58.117  switching     0.000  leakage   2.062  total    60.179 mW
     tt  level tiles   177904 internal    54.450  switching    32.275  leakage   0.171  total    86.895 mW
 
-3.5 Afterwards on the same build
+4.5 Afterwards on the same build
 --------------------------------
 
 The power at SS and FF was computed after the run from its build, by
@@ -266,10 +351,10 @@ planted bad views of this layout (5 passed, 0 failed, each planted view
 failing its check). The power figures are in the runs record *Block power*
 and in the integration notes.
 
-4. Release 1.0 run
+5. Release 1.0 run
 ==================
 
-4.1 Run
+5.1 Run
 -------
 
 ``make signoff`` was run once on a clean checkout of commit
@@ -278,7 +363,7 @@ both levels from RTL to GDS, ran the sign-off command whole on each level
 with ``--record``, and then the project's checks. The tile's run took
 837 s and the top's 3346 s at four threads.
 
-4.2 Tile
+5.2 Tile
 --------
 
 ::
@@ -292,7 +377,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        1 of 1 items passed, 0 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-4.3 Top
+5.3 Top
 -------
 
 ::
@@ -307,7 +392,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS idr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-4.4 Project checks
+5.4 Project checks
 ------------------
 
 ::
@@ -328,7 +413,7 @@ with ``--record``, and then the project's checks. The tile's run took
   CHECK untimed_arcs PASS 0 0
   checks: 12 passed, 0 failed
 
-4.5 Earlier run
+5.5 Earlier run
 ---------------
 
 The run before it, on commit ``5b411c5`` with five rows of cuts in the top's

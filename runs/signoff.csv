@@ -13,6 +13,20 @@ idr_tile,setup_slack_ns,0.027726
 idr_tile,synth_cells,19302
 idr_tile,timed_endpoints,20110
 idr_tile,wire_length_um,120607
+idr_tile_1450,bench_cycles,1518
+idr_tile_1450,bench_stream_slot_rate,1
+idr_tile_1450,cell_area_um2,3671
+idr_tile_1450,core_area_um2,4897.01
+idr_tile_1450,die_area_um2,5212.41
+idr_tile_1450,excepted_endpoints,0
+idr_tile_1450,exceptions,2
+idr_tile_1450,hold_slack_ns,0.010893
+idr_tile_1450,period_ns,0.6897
+idr_tile_1450,power_mw,11.9832
+idr_tile_1450,setup_slack_ns,0.025167
+idr_tile_1450,synth_cells,19614
+idr_tile_1450,timed_endpoints,20106
+idr_tile_1450,wire_length_um,121527
 idr_top,bench_cycles,1518
 idr_top,bench_stream_slot_rate,1
 idr_top,cell_area_um2,16165.1
@@ -27,6 +41,20 @@ idr_top,setup_slack_ns,0.032387
 idr_top,synth_cells,72355
 idr_top,timed_endpoints,93076
 idr_top,wire_length_um,1.10264e+06
+idr_top_1450,bench_cycles,1518
+idr_top_1450,bench_stream_slot_rate,1
+idr_top_1450,cell_area_um2,16337.3
+idr_top_1450,core_area_um2,83106
+idr_top_1450,die_area_um2,84434.5
+idr_top_1450,excepted_endpoints,0
+idr_top_1450,exceptions,2
+idr_top_1450,hold_slack_ns,0.011064
+idr_top_1450,period_ns,0.6897
+idr_top_1450,power_mw,253.422
+idr_top_1450,setup_slack_ns,0.009586
+idr_top_1450,synth_cells,72703
+idr_top_1450,timed_endpoints,93076
+idr_top_1450,wire_length_um,1.12588e+06
 idr_top_eco,bench_cycles,1518
 idr_top_eco,bench_stream_slot_rate,1
 idr_top_eco,cell_area_um2,16173.7
