@@ -1,8 +1,152 @@
-==============================================
-Indigobird-DR releases 1.2, 1.1, 1.0.1 and 1.0
-==============================================
+===================================================
+Indigobird-DR releases 1.3, 1.2, 1.1, 1.0.1 and 1.0
+===================================================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of Indigobird-DR is a speed grade of release 1.2 at 1.45 GHz
+(period 689.7 ps). It has release 1.2's function, outline, pins, pin order,
+ports and bump assumption, so that the chip can take either grade, and it is
+implemented again from synthesis at the shorter period (*Indigobird-DR
+track-duplicate merger*, section 12).
+
+- The grade's levels are ``idr_tile_1450`` (module ``idr_tile``, from
+  ``rtl/``) and ``idr_top_1450`` (module ``idr_top``, from the patched copy
+  that make builds for release 1.2), with their own constraints, stage
+  scripts and sign-off configurations. The grade's top names the grade's
+  tile views and its whole run.
+- The levers, each from a report of an earlier run (runs records *1.45 GHz
+  grade, closure of the top* and *Release 1.2 at 689.7 ps, first trial*):
+  synthesis at the period, the tile's slew repair after its timing repair,
+  one delay buffer at every tile's clock pin and three at tiles 3 and 7,
+  SRAM clock targets 10 ps earlier, the reset register fed early from its
+  tree path, and an ECO stage on the routed top that holds 9 ps of hold,
+  sets the reset register's clock two buffers later and swaps the RVT cells
+  of the link inputs short of 25 ps to LVT.
+- Release 1.2 keeps building at the head. ``make signoff`` rebuilds it and
+  compares its final DEF, netlist and GDS at both levels with the checksums
+  of a rebuild of commit ``656838d`` (runs record *Release 1.2 rebuild
+  checksums*). ``make signoff-release12`` signs it off again.
+
+Every figure of this release comes from one ``make signoff`` on a clean
+checkout of commit ``c9bebb4``, with the sign-off command 1.6d, unless it
+says otherwise. The run built both grade levels from RTL to GDS, ran the
+sign-off command whole on ``idr_tile_1450`` and ``idr_top_1450`` with
+``--record``, checked the grade's views, computed its power on the workload
+and at idle, ran the project's checks on the grade, and rebuilt release 1.2
+and compared it with its checksums. It took 97 minutes at
+``make -j2``. Its results per level are given in the next table.
+
+============== ============================================================
+Level          Result of the sign-off command
+============== ============================================================
+idr_tile_1450  ``SIGNOFF PASS idr_tile_1450: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+idr_top_1450   ``SIGNOFF PASS idr_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, record``
+============== ============================================================
+
+The same run gave the results in the next table for the project's own
+checks. Excerpts of both sign-off reports are in the runs record *Release
+sign-off*, and the figures in the README's target table and in
+``runs/signoff.csv``.
+
+================================= =============================================
+Check                             Result
+================================= =============================================
+Project checks of the grade       10 passed, 1 failed: ``floorplan_tile``
+                                  finds no starting utilization in the
+                                  grade's tile script, which sets release
+                                  1.2's outline (listed in ``signoff/pending``)
+View checks (LEF, Liberty of      six of six PASS (Liberty worst 0.44 ps tile,
+both modes, both levels)          1.25 ps top, 1.39 ps top shift)
+Block power at TT, workload       180.98 mW, all activity names found
+Block power at TT, idle           35.14 mW, all activity names found
+Route check, both levels          PASS at both levels (after the run)
+Reset check (four-state, patched  pass (after the run)
+RTL)
+Scan shift simulation             pass, 4,973 and 61,745 flip-flops shifted
+                                  (after the run)
+Equivalence of the final          proved at both levels (``make equiv-1450``,
+netlists with the (patched) RTL   after the run)
+Release 1.1's planted faults on    16 of 16 caught (``make faults-1450``, after
+the patched copy                  the run); the sign-off ``faults`` check of
+                                  the top caught all 24 with the clear's 8
+Release 1.2 at the head           six of six files equal to the checksums of
+                                  ``656838d`` (``make release12-check``)
+================================= =============================================
+
+The floorplan check failed because the grade's tile keeps release 1.2's
+outline of 57.456 x 90.72 um, as the grade must, and its script therefore
+sets the outline and no starting utilization. The grade's synthesis fills
+68.9% of that core at the start against the specification's 68%, and 72.2%
+once placed (the check's range is 65% to 74%). ``make`` stopped at that
+target (``make checks-1450``, ``build/checks_1450/``), so the route check,
+the reset check, the scan shift simulation, equivalence and the grade's
+planted faults, which follow it in ``signoff-checks-1450``, were run right
+after with ``make -k`` in the same build of the same checkout, and
+``make release12-check`` too. Their results are marked "after the run" in
+the table. Release 1.3 is not declared signed off while the floorplan row
+stands in ``signoff/pending``.
+
+An earlier ``make signoff`` of commit ``4d2ea21`` gave SIGNOFF PASS for
+``idr_tile_1450`` and failed ``idr_top_1450`` on one item of ``clocks``: the
+reset register, a port register of ``rst_n``, stood 34.7 ps before the mean
+clock arrival at SS, against 5% of the period (34.5 ps), with one buffer
+before its clock pin. Its other 29 checks passed. Commit ``c9bebb4`` put a
+second buffer there, and the release run above was made on a new clean
+checkout.
+
+1.1 Power and energy against release 1.2
+----------------------------------------
+
+The grade's power at TT on the workload, with the activity of both whole
+sign-off runs, and at idle is given in the next table beside release 1.2's
+(``make views-power-1450`` and ``views-power-idle-1450``,
+``build/views_checks_1450/power.rpt`` and ``power_idle.rpt``). The energy per
+candidate is the workload power over eight candidates a cycle. The grade
+has no power target; the SLVT ceiling holds its leakage.
+
+=================== ================= =================
+Figure at TT        Release 1.2       Release 1.3
+=================== ================= =================
+Workload, block     165.05 mW         180.98 mW
+Workload, top       37.92 mW          41.56 mW
+Workload, SRAMs     40.20 mW          42.97 mW
+Workload, tiles     86.94 mW          96.47 mW
+Leakage             2.57 mW           2.83 mW
+Energy per          15.3 pJ           15.6 pJ
+candidate
+Idle, block         30.87 mW          35.14 mW
+=================== ================= =================
+
+The idle run of the grade clocks at 688 ps, the nearest period that its
+testbench takes (a multiple of 4 ps), so its figure reads about 0.25% high.
+
+
+1.2 Hand-off views
+------------------
+
+``make handoff`` builds the views of both grades. Those of the 1.45 GHz grade
+are in ``build/idr_top_1450/views/`` and ``build/idr_top_1450/final/``, with
+the grade's tile views in ``build/idr_tile_1450/views/``. The chip sees the
+grade as described in *Indigobird-DR integration notes*, section 10.
+
+1.3 Open items
+--------------
+
+The README lists the open items of both grades. ``signoff/pending`` holds
+five rows of the grade's top, all of the flow's own slack gate after
+placement, behind the tree and at SS after routing, which the ECO stage
+meets.
+
+1.4 Building an earlier release
+-------------------------------
+
+Release 1.2 builds at the head with ``make signoff-release12`` (the same
+layouts, checked by checksum in ``make signoff``), and from its commit with
+``git checkout 656838d`` and ``make signoff``.
+
+2. Release 1.2
 ==============
 
 Release 1.2 of Indigobird-DR is release 1.1's hardened block with one change
@@ -65,7 +209,7 @@ Block power at TT, workload       165.05 mW, all activity names found
 Block power at TT, idle           30.87 mW, all activity names found
 ================================= =============================================
 
-1.1 The ECO
+2.1 The ECO
 -----------
 
 The sign-off command's ``frozen`` check compared the ECO'd top with release
@@ -105,7 +249,7 @@ clear's logic, which the planted faults cover. Line and branch coverage are
 clear that ``signoff/idr_top_eco.toml`` lists and saw each fail the
 patched bench.
 
-1.2 Power and cells against release 1.1
+2.2 Power and cells against release 1.1
 ---------------------------------------
 
 The block's power at TT and its placed cells are given in the next table,
@@ -120,14 +264,14 @@ Top placed cells                95,209          95,281
 Block placed cells              273,113         273,185
 =============================== =============== ===============
 
-1.3 Hand-off views
+2.3 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views of the ECO'd top into
 ``build/idr_top_eco/views/`` and its GDS into ``build/idr_top_eco/final/``,
 with the same files as in release 1.1. The tile's views are release 1.1's.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The pending list holds release 1.1's four rows, which the ECO keeps: the
@@ -148,7 +292,7 @@ release 1.0.1's. The items in the next list are open without a pending row.
 - The tile's mutant 5 survives, as in release 1.1 (design review MU-3).
 - The power at SS and FF was not computed for release 1.2.
 
-1.5 Building an earlier release
+2.5 Building an earlier release
 -------------------------------
 
 Release 1.1 stays buildable from its commit: ``git checkout 15edb48`` and
@@ -157,7 +301,7 @@ On the current commit, ``make signoff-top`` still signs off release 1.1's
 top, which is also the start of the ECO. Releases 1.0.1 and 1.0 are built
 the same way from ``ec6ea07`` and ``fdfd82d``.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -234,7 +378,7 @@ MU-3), and 30 of 30 and 20 of 20 in the top. Line and branch coverage are
 the bench. ``make gates`` shows every tile clock gate closed in each cycle
 without a word.
 
-2.1 Power and cells against release 1.0.1
+3.1 Power and cells against release 1.0.1
 -----------------------------------------
 
 The block's power at TT and its placed cells are given in the next table,
@@ -258,14 +402,14 @@ Block placed cells              280,602         273,113
 SRAM clock pins within 10 ps    (reference)     13 of 16        16 of 16
 =============================== =============== =============== ============
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases, with the same
 files as in release 1.0.1 (section 3.1). The top's netlist now holds the
 SRAM clock gates.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The pending list holds four rows. Two are of the flow's own slack gate: the
@@ -289,7 +433,7 @@ open without a pending row.
 - Twelve counters in each tile are never reset and run at idle.
 - The DRC deck samples windows of the die in each run.
 
-2.4 Building an earlier release
+3.4 Building an earlier release
 -------------------------------
 
 Release 1.0.1 stays buildable from its commit: ``git checkout ec6ea07``
@@ -298,7 +442,7 @@ thread count, and repeated runs of one commit gave identical layouts (runs
 record *Release sign-off*). Release 1.0 is built the same way from
 ``fdfd82d``.
 
-3. Release 1.0.1
+4. Release 1.0.1
 ================
 
 Release 1.0.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -366,7 +510,7 @@ survivor changes no output under any input that the specification allows
 both levels, and the sign-off command planted the twelve RTL faults of
 ``tests/faults/`` and saw each fail the bench.
 
-3.1 Hand-off views
+4.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -389,7 +533,7 @@ Tile views                  ``build/idr_tile/views/``
 The integration notes (*Indigobird-DR integration*) give the figures that
 the chip needs, all from this run.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the
@@ -413,7 +557,7 @@ The items in the next list are open without a pending row.
   1,244 in the tiles, so the shift length is set by the top.
 - The DRC deck samples windows of the die in each run.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -439,7 +583,7 @@ and ``make reset-check``) gave: 12 passed, 0 failed among the project checks, th
 the README's target table and in ``runs/signoff.csv``, and excerpts of both
 reports in the runs record *Release sign-off*.
 
-4.1 Hand-off views
+5.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -466,7 +610,7 @@ compares each abstract with its routed DEF and each model with flat timing of
 the same paths. The integration notes (*Indigobird-DR integration*) give the
 figures that the chip needs.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the

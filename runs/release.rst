@@ -75,6 +75,12 @@ Views and idle power (``build/views_checks_1450/``)::
   CHECK power_idle PASS 0.084435 none
   tt  total          internal    24.124  switching     7.993  leakage   3.027  total    35.144 mW     416 mW/mm2
 
+Power at TT on the workload, which was running when make stopped and ended
+11 minutes later in the same run::
+
+  CHECK power PASS 0.084435 none
+  tt  total          internal   127.990  switching    50.156  leakage   2.834  total   180.980 mW    2143 mW/mm2
+
 After the run, in the same build::
 
   CHECK route_check PASS 0 0
@@ -83,6 +89,9 @@ After the run, in the same build::
   SCAN PASS 4 chains, 4973 flip-flops, 1372 shift cycles
   SCAN PASS 40 chains, 61745 flip-flops, 2874 shift cycles
   release12: 6 files equal to the checksums of commit 656838d
+
+``make faults-1450`` caught all 16 of release 1.1's planted faults on the
+patched copy, each by its named run.
 
 ``make equiv-1450`` proved both final netlists equal to their RTL (verdict
 equivalent, exit 0, at both levels).

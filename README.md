@@ -5,134 +5,152 @@ processor. One block serves the eight azimuthal sectors of one detector half:
 it stores each sector's candidates in ping-pong SRAMs, streams every sector
 with its neighbour's overlap band to one of eight merger tiles, and sends each
 candidate to the vertexing block with a flag that tells whether it survived
-duplicate removal. It is built on ASAP7 at 1.35 GHz as eight hardened tiles
-(`idr_tile`, 57.456 x 90.72 um, window depth 18) under a top level
-(`idr_top`, 204.66 x 412.56 um, 2.02:1) with sixteen 256x64 SRAMs.
+duplicate removal. It is built on ASAP7 as eight hardened tiles (`idr_tile`,
+57.456 x 90.72 um, window depth 18) under a top level (`idr_top`, 204.66 x
+412.56 um, 2.02:1) with sixteen 256x64 SRAMs, in two speed grades with the
+same function, outline and pins: 1.35 GHz (release 1.2) and 1.45 GHz
+(release 1.3).
 
-<img src="doc/images/idr_top.png" alt="Routed top level: tiles in ring order, SRAM strips at both edges, signal routing on M6 and M7 over the tiles" width="220"> <img src="doc/images/idr_top_eco_cells.png" alt="The error flag clear's cells and wires on the top: decode beside each receiver, enables across the die on M6 and M7 to the flags at the east edge" width="220">
+<img src="doc/images/idr_top_1450.png" alt="Routed top level of the 1.45 GHz grade: tiles in ring order, SRAM strips at both edges, signal routing on M6 and M7 over the tiles" width="220"> <img src="doc/images/idr_tile_1450.png" alt="Routed merger tile of the 1.45 GHz grade" width="220">
 
 ## Targets
 
-Release 1.2 adds a clear of the error flags by a configuration word
-(address 0x07, `doc/interface.rst`, section 6) as a functional ECO on
-release 1.1's routed top. The RTL, testbench, constraints and flow scripts
-of release 1.1 stay as they are, so that `make` rebuilds release 1.1's final
-top; the change is the patch `eco/rtl.patch` with its bench patch
-`eco/bench.patch`, which make applies to copies under
-`build/idr_top_eco/src`, and the script `flow/idr_top_eco/eco.tcl` on that
-database. The ECO'd top is signed off as the level `idr_top_eco`
-(`signoff/idr_top_eco.toml`), with the top's limits, a `[frozen]` start of
-release 1.1's final top and its own goals. The tile is release 1.1's.
+Release 1.3 is a 1.45 GHz speed grade of release 1.2 (period 689.7 ps): the
+same function (release 1.1's RTL with `eco/rtl.patch`, the locked testbench
+with `eco/bench.patch`), implemented again from synthesis at the shorter
+period as the levels `idr_tile_1450` and `idr_top_1450`
+(`signoff/idr_tile_1450.toml`, `signoff/idr_top_1450.toml`), with release
+1.2's outline, pins and pin order, so that the chip can take either grade.
+The grade has its own constraints (`constraints/*_1450*.sdc`) and stage
+scripts (`flow/idr_tile_1450/`, `flow/idr_top_1450/`), so release 1.2 keeps
+building at the head with the final DEF, netlist and GDS checksums of its
+commit `656838d` (`runs/release12_checksums.rst`, `make release12-check`).
 
-The next table holds each target of the block specification and of the ECO
-against its measured figure for release 1.2 (`doc/release.rst`), with
-release 1.1's figure beside it. All release 1.2 figures come from one
-`make signoff` on a clean checkout of commit `656838d`, which rebuilt both
-levels of release 1.1 from RTL to GDS, ran the ECO stage, ran the sign-off
-command whole on `idr_tile` and `idr_top_eco` (`build/signoff/idr_tile`
-and `build/signoff/idr_top_eco`, recorded in `runs/signoff.csv`), and then
-checked the hand-off views, computed the block's power on the workload and
-at idle and ran the project's checks, all on the same layout. The run and
-its excerpts are in `runs/release.rst`. Release 1.1's figures come from the
-`make signoff` of commit `15edb48`. The commits after `656838d` change
-documents and run records only.
+The next table holds each target of the grade (*Indigobird-DR
+track-duplicate merger*, section 12) against its measured figure, with
+release 1.2's figure beside it. All release 1.3 figures come from one `make
+signoff` on a clean checkout of commit `c9bebb4`, which built both grade
+levels from RTL to GDS, ran the sign-off command whole on `idr_tile_1450` and
+`idr_top_1450` (`build/signoff/idr_tile_1450`, `build/signoff/idr_top_1450`,
+recorded in `runs/signoff.csv`), checked the grade's hand-off views, computed
+its power on the workload and at idle, ran the project's checks on the grade,
+and rebuilt release 1.2 and compared it with its checksums (`runs/release.rst`,
+`doc/release.rst`). Release 1.2's figures come from the `make signoff` of
+commit `656838d`.
 
-| Target | Limit | Tile | Top (ECO) | Flat or block | Release 1.1 (tile, top, flat) | Source |
+| Target | Limit | Tile | Top | Flat or block | Release 1.2 (tile, top, flat) | Source |
 |---|---|---|---|---|---|---|
-| Cells added by the ECO | <= 250 (estimate 100 to 200) | | 72 (48 decode, 8 buffers, 16 OR2) | | | sign-off `goals`, `frozen` |
-| Start cells moved, removed | moved 0, removed only in the flags' D cone and listed | | 0 moved, 0 removed (0 resized) | | | sign-off `frozen`, `goals` |
-| Clock tree, pins, pin order, outline | unchanged | | unchanged | | | sign-off `frozen` |
-| Setup at SS, func, extracted | >= 0 ps | +27.7 ps | +31.0 ps | +13.1 ps | +27.7, +32.4, +13.1 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold at FF, func, extracted | >= 0 ps (6 ps flow target) | +7.5 ps | +8.2 ps | +7.2 ps | +7.5, +8.2, +7.7 ps | sign-off `slack`, `make check-flat-timing` |
-| Setup and hold, shift, extracted | >= 0 ps | +1,779 / +7.5 ps | +3,075 / +8.2 ps | | +1,779 / +7.5, +3,075 / +8.2 ps | sign-off `slack` |
-| Clock skew | <= 120 ps | 16.7 ps | 43.6 ps | 70.8 ps | 16.7, 43.6, 70.8 ps | sign-off `clocks`, `make check-clock-flat` |
-| Clock insertion | <= 650 ps | 191.7 ps | 384.6 ps | 429.3 ps | 191.7, 384.5, 429.3 ps | sign-off `clocks`, `make check-clock-flat` |
-| Die area | tile <= 5,300 um2, top <= 88,000 um2 | 5,212 um2 | 84,435 um2 (2.02:1) | | same | sign-off `goals` |
-| SLVT share of cells | <= 28% | | | 16.95% (placed top before the ECO, which adds RVT cells only) | 16.95% | `make check-slvt-share` |
-| Static IR drop | 1% tile, 2% top, 3% summed | 0.345% | 1.969% | 2.314% | 0.345%, 1.969%, 2.314% | sign-off `ir`, `make check-ir-sum` |
+| Period in `func` | 689.7 ps (1.45 GHz) | 689.7 ps | 689.7 ps | | 740.7 ps | `signoff/*_1450.limits.toml` |
+| Setup at SS, func, extracted | >= 0 ps | +25.2 ps | +9.6 ps | +1.4 ps | +27.7, +31.0, +13.1 ps | sign-off `slack`, `make check-flat-timing-1450` |
+| Hold at FF, func, extracted | >= 0 ps (6 ps flow target) | +10.9 ps | +11.1 ps | +10.7 ps | +7.5, +8.2, +7.2 ps | sign-off `slack`, `make check-flat-timing-1450` |
+| Setup and hold, shift, extracted | >= 0 ps | +1,800 / +10.9 ps | +3,080 / +11.1 ps | | +1,779 / +7.5, +3,075 / +8.2 ps | sign-off `slack` |
+| Clock skew | <= 120 ps | 15.0 ps | 39.8 ps | 88.2 ps | 16.7, 43.6, 70.8 ps | sign-off `clocks`, `make check-clock-flat-1450` |
+| Clock insertion | <= 650 ps | 198.3 ps | 382.8 ps | 440.7 ps | 191.7, 384.6, 429.3 ps | sign-off `clocks`, `make check-clock-flat-1450` |
+| Port registers from the mean arrival | <= 5% of the period (34.5 ps) | 7.2 ps | 20.8 ps | | | sign-off `clocks` |
+| Die area | tile <= 5,300 um2, top <= 84,500 um2 | 5,212 um2 (57.456 x 90.72 um) | 84,435 um2 (204.66 x 412.56 um) | | 5,212, 84,435 um2 | sign-off `goals` |
+| Outline, pins, pin order | release 1.2's | same | same | | | `make check-floorplan-1450`, `doc/integration.rst` section 10.1 |
+| SLVT share of cells, final netlists | <= 28% | 13.31% | 17.34% | 14.71% | 16.95% (placed top before the ECO) | `make check-slvt-share-1450` |
+| Static IR drop | 0.75% tile, 2.25% top, 3% summed | 0.388% | 2.184% | 2.487 (VSS; VDD 2.358)% | 0.345%, 1.969%, 2.314% (1%, 2%, 3%) | sign-off `ir`, `make check-ir-sum-1450` |
 | DRC beyond stock markers | 0 | 0 | 0 | | 0, 0 | sign-off `drc` |
 | LVS, routing, antennas | clean | clean | clean | | clean | sign-off |
-| SRAM read to output slot | <= 21 cycles | | | 17 cycles | 17 cycles | `make check-latency` |
-| Stage fill at SS, survivor stage exempt | >= 518 ps | 627.2 ps | | | 627.2 ps | `make check-stage-fill` |
-| Sinks per broadcast clone, scan successor included | <= 24 | 24 | | | 24 | `make check-clone-fanout` |
-| Flip-flops shifted through the scan chains | all | 4,974 of 4,974 | 61,753 of 61,753 | | 4,974, 61,753 | `make scan-sim` |
-| Hand-off views against the layout | within 1.5 ps tile, 3 ps top | 0.45 ps, shift 0.45 ps | 1.69 ps, shift 1.82 ps | | 0.45, 1.69 and 1.82 ps | `make views-checks` |
-| Equivalence with the (patched) RTL | proved | proved | proved against the patched RTL | | proved | sign-off `equiv`, `make eco-equiv` |
+| SRAM read to output slot | <= 21 cycles | | | 17 cycles | 17 cycles | `make check-latency-1450` |
+| Stage fill at SS, survivor stage exempt | >= 482.8 ps (70%) | 583.6 ps | | | 627.2 ps (>= 518 ps) | `make check-stage-fill-1450` |
+| Sinks per broadcast clone, scan successor included | <= 24 | 24 | | | 24 | `make check-clone-fanout-1450` |
+| Flip-flops shifted through the scan chains | all | 4,973 of 4,973 | 61,745 of 61,745 | | 4,974, 61,753 | `make scan-sim-1450` |
+| Hand-off views against the layout | within 1.5 ps tile, 3 ps top | 0.44 ps, shift 0.44 ps | 1.25 ps, shift 1.39 ps | | 0.45 ps; 1.69 and 1.82 ps | `make views-checks-1450` |
+| Equivalence with the (patched) RTL | proved | proved | proved | | proved | sign-off `equiv`, `make equiv-1450` |
 | Stream slot rate | 1.0 | | | 1.0 | 1.0 | bench run `test=workload` |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% | 100%, 100% | | 96.7% and 100%, 100% and 100% | sign-off `mutants` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | | 100% | sign-off `coverage` |
-| Planted faults of the clear caught by the patched bench | all | | 8 of 8 listed; 8 of 9 planted (one listed miss) | | (16 of 16 of release 1.1) | sign-off `faults`, `make eco-faults` |
-| Block power at TT, workload | reported | | | 165.05 mW (1,955 mW/mm2) | 165.03 mW | `make views-power` |
-| Block power at TT, idle | reported | | | 30.87 mW | 30.87 mW | `make views-power-idle` |
-| Placed cells | tile <= 22,238, top <= 92,000 (release 1.1) | 22,238 | 95,281 (release 1.1 plus 72) | 273,185 block | 22,238, 95,209, 273,113 | sign-off `placement` |
+| Planted faults caught by the patched bench | all | | 24 of 24 (release 1.1's 16 moved onto the patched copy, and the clear's 8) | | 8 of 8 of the clear | sign-off `faults`, `make faults-1450` |
+| Block power at TT, workload | reported | | | 180.98 mW (2,143 mW/mm2), 15.6 pJ per candidate | 165.05 mW, 15.3 pJ per candidate | `make views-power-1450` |
+| Block power at TT, idle | reported | | | 35.14 mW | 30.87 mW | `make views-power-idle-1450` |
+| Placed cells | reported | 22,420 | 96,104 | 275,464 block | 22,238, 95,281, 273,185 | sign-off `placement` |
+| Release 1.2 at the head | checksums of `656838d` | | | 6 of 6 files equal | | `make release12-check` |
 
-**Both levels of release 1.2 are signed off.** The sign-off command gave
-SIGNOFF PASS for `idr_tile` (27 passed) and for `idr_top_eco` (31 passed,
-among them `frozen`, `equiv`, `goals` and `faults`) in that run, and every
-view check and project check passed, as did the scan shift simulation, the
-reset check on the patched RTL, `make eco-equiv` and `make eco-faults` (eight
-faults caught, one listed miss below) (`doc/release.rst`). The release 1.1
-targets for the top's placed cells and three SRAM clock arrivals stay
-missed, as listed below. `make signoff` took 101 minutes at `make -j2`.
+**Both levels of the 1.45 GHz grade pass the sign-off command.** It gave
+SIGNOFF PASS for `idr_tile_1450` (27 passed) and for `idr_top_1450` (30
+passed, among them `levels`, `equiv`, `clocks`, `goals` and `faults`) in that
+run, and the grade's view checks, flat timing, flat clock, IR sum, SLVT
+share, stage fill, latency, clone fan-out, bump and untimed-arc checks
+passed. One project check failed: the floorplan check of the grade's tile
+finds no starting utilization in its floorplan script, which sets release
+1.2's outline instead, so that the grade stays a drop-in; the tile starts at
+68.9% there against the specification's 68% (listed in `signoff/pending`).
+Make stopped at that check, so the route check, reset check, scan shift
+simulation, equivalence and the grade's planted faults were run right after
+in the same build, where they passed, as did `make release12-check`
+(`doc/release.rst`). Release 1.3 is therefore not declared signed off while
+that row stands. `make signoff` reached the failed check in 97 minutes at
+`make -j2`, and its power at TT, already running, ended 11 minutes later.
 
 ## Open items
 
-`signoff/pending` holds four rows, all of release 1.1's top, which the ECO
-keeps. Two are of the flow's own slack gate, which judges every stage: the
-top misses by 5.0 ps of hold after placement with ideal clocks, and by
-56.6 ps of setup behind the clock tree on estimated wires, at the enables of
-clock gates across the die. The routed top meets both. The other two are
-release 1.1 targets:
+`signoff/pending` holds nine rows. Five are of the grade's top and four of
+release 1.1's top, which release 1.2 keeps. All five of the grade and two of
+release 1.1 are of the flow's own slack gate, which judges every stage: the
+grade's top misses by 42.3 ps of setup and 7.1 ps of hold after placement
+with ideal clocks, by 56.7 ps of setup behind the clock tree on estimated
+wires (release 1.1: 5.0 ps of hold and 56.6 ps of setup), and by 1.9 ps of
+hold at SS after routing, which its ECO stage repairs. The other two are
+release 1.1 targets: 95,209 placed cells at its top against 92,000, and three
+of sixteen SRAM clock pins more than 10 ps from their release 1.0.1 arrival
+(`runs/top_cells.rst`, `runs/sram_clock.rst`).
 
-- The top has 95,209 placed cells against 92,000 before the ECO, which adds
-  72. Thirteen runs cut the cells added beyond synthesis from 30,437 to
-  22,854; the rest is slew and long-wire repair across the array and hold of
-  the logic-free link input chain (`runs/top_cells.rst`).
-- Three of the sixteen SRAM clock pins arrive more than 10 ps from their
-  release 1.0.1 arrival (+15.6 and +13.9 ps at SS, -12.4 ps at FF), because
-  the tree step tunes each gate's feed and size on placement wires
-  (`runs/sram_clock.rst`). The ECO does not touch the clock tree.
+Items of the grade noted and left open:
 
-Further items noted and left open:
+- Flat setup at SS keeps only +1.4 ps, on a receiver to reader path of
+  sector 0. The top alone keeps +7.7 ps in the flow and +9.6 ps in
+  sign-off.
+- The top's routing repair turns small changes behind the clock tree into
+  large ones: runs 4, 7 and 9 of `runs/grade_1450_closure.rst` share their
+  synthesis and placement, and came out of routing with 96,126 and 103,441
+  cells. The release layout is run 9's, which repeats exactly from the
+  committed scripts.
+- The top alone reads a feeder word about 18 ps more optimistic than flat
+  timing, because the tile's model carries no on-chip variation, and it
+  counts the link budgets from a reference earlier than flat timing's. The
+  grade meets both in flat timing (`make check-flat-timing-1450`), which is
+  the project's own check, not the sign-off command's.
+- The SRAM clock gates are chosen for arrival, not for edge. Their edges at
+  SS are 44.5 to 80.7 ps (`doc/integration.rst`, section 10.2).
+- The top's static drop is 2.184% on its worst rail against its 2.25% share.
+- Power at SS and FF was not computed for the grade.
+- The tile's feeder budget of 280 ps stays release 1.2's. On the grade's top
+  a feeder word reaches a far tile later than that budget assumes, which the
+  tile's timing model and flat timing account for (`runs/first_trial_1450.rst`).
+
+Items of release 1.2, which the grade shares:
 
 - The planted fault `clear_before_restart` (a clear honoured before the
   link's restart marker) is not caught: both flags that a clear acts on are
   still low from the reset until the link has restarted, so no run can show
   it at the ports, and the bench may not look inside the design. It stays
   in `tests/faults/eco/` and `make eco-faults` runs it as a listed miss; the
-  sign-off `faults` check lists the eight faults that the bench can catch.
-  The netlist's restart qualifier is proved by `equiv` against the patched
-  RTL.
+  sign-off `faults` checks list the eight faults of the clear that the bench
+  can catch. The netlist's restart qualifier is proved by `equiv` against the
+  patched RTL.
 - The clears after the wait stalls in run `test=stall` show nothing, since a
   wait that has reached its limit sets `err_stall` again in every cycle; the
   second-marker case in the same run is the one that catches a cleared
   `err_stall`. No run clears after a stall from a wrapped lag count.
 - No mutant of the sign-off draw falls in the clear's logic; the planted
   faults stand for it.
-- The ECO's repair of new paths cannot buffer a start net: a hold miss on a
-  flag's own feedback through its new OR gate would stop the stage with an
-  error (`runs/error_clear_eco.rst`).
-- The tile's mutant 5 (`u_azimuth.local_reset` stuck at 0) survives. It
-  leaves four control flags of the azimuth stage without reset, which the
-  product stage drops because the shortest allowed reset lasts three cycles,
-  so no allowed input shows it (`doc/design_review.rst`, MU-3).
-- The top's tree stays SLVT: an LVT tree met its insertion budget but
-  clocked the registers 47 ps later at SS, and the routed top then missed
-  hold by 74.1 ps at SS (55.7 ps at FF), worst from the link 1 ports into
-  their first input stage, which repair could not pad (`runs/sram_clock.rst`).
-  The run's FF paths were not read again.
+- Release 1.2's ECO repair of new paths cannot buffer a start net
+  (`runs/error_clear_eco.rst`).
+- The tile's mutant 5 (`u_azimuth.local_reset` stuck at 0) survives at both
+  grades. It leaves four control flags of the azimuth stage without reset,
+  which the product stage drops because the shortest allowed reset lasts
+  three cycles, so no allowed input shows it (`doc/design_review.rst`, MU-3).
+- Release 1.2's top tree stays SLVT: an LVT tree missed hold by 74.1 ps at SS
+  (`runs/sram_clock.rst`).
 - The bank protocol models run on a ring of two sectors, because three did
   not finish in five minutes (`doc/protocol_model.rst`).
-- The sign-off power of the top (232.2 mW) is the load of its IR
-  analysis, not a workload figure: it adds 4 mW to each SRAM on top of the
-  SRAM's own view (`runs/power.rst`).
+- The sign-off power of a top is the load of its IR analysis, not a workload
+  figure (`runs/power.rst`).
 - The DRC deck samples windows (a share of the die each run).
 - Twelve counters in each tile are never reset and run at idle, which the
   idle run starts from a random state (`runs/power_parts.rst`).
-
-The RTL of release 1.2 is release 1.1's with `eco/rtl.patch`. The tile's RTL
-is that of commit `9c38022`, and the testbench is the locked copy of release
-1.0.1's with `eco/bench.patch`.
 
 ## Use
 
@@ -142,7 +160,13 @@ is that of commit `9c38022`, and the testbench is the locked copy of release
 | `make` | the hand-off views of the block (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make place` | tile and top through placement, with scan and cloning |
 | `make route` | tile and top through detailed routing |
-| `make signoff` | every level from RTL to GDS with ECOs and the error flag clear, the sign-off command on `idr_tile` and `idr_top_eco` with `--record`, the view checks, the block power at TT, the scan shift simulation and the project checks, all on one layout (`make signoff-top` still signs off release 1.1's top) |
+| `make signoff` | release 1.3: both levels of the 1.45 GHz grade from RTL to GDS, the sign-off command on `idr_tile_1450` and `idr_top_1450` with `--record`, the grade's view checks, its block power at TT, its scan shift simulation, equivalence and project checks, and release 1.2 rebuilt and compared with its checksums (`make release12-check`) |
+| `make signoff-release12` | release 1.2 signed off again at the head, as its release run did (`idr_tile` and `idr_top_eco`) |
+| `make tile-1450-views`, `make top-1450-eco`, `make top-1450-views` | the grade's tile and top through their ECO stages and views, in `build/idr_tile_1450/` and `build/idr_top_1450/` |
+| `make checks-1450`, `make views-checks-1450`, `make views-power-1450`, `make scan-sim-1450`, `make equiv-1450` | the project's checks, view checks, power, scan simulation and equivalence on the grade (`flow/checks_1450.mk`) |
+| `make faults-1450` | release 1.1's sixteen planted faults moved onto the patched copy, each of which one run of the patched bench must fail |
+| `make period-trial` | final views timed at `TRIAL_PERIOD` (689.7 ps) by path group, release 1.2's by default |
+| `make early-1450` | the sign-off command's early checks on both grade levels |
 | `make equiv` | equivalence of release 1.1's tile and top netlists against the RTL |
 | `make eco` | the error flag clear ECO on release 1.1's routed top: stage, GDS, views and pictures in `build/idr_top_eco/` |
 | `make eco-src` | copies of `rtl/`, `tb/` and `model/` with the `eco/` patches, in `build/idr_top_eco/src` |
@@ -166,11 +190,20 @@ is that of commit `9c38022`, and the testbench is the locked copy of release
 
 CI (`make ci`, `scripts/ci.sh`) runs the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks on the tile, on release
-1.1's top and on the ECO level with the patched copies, both sets of planted
-faults, the flow of both levels through routing and their ECO stages, the
-error flag clear's ECO stage and views, equivalence of the three final
-netlists, the early checks of all three levels and the project's checks. The
-whole sign-off runs, power and the view checks stay in `make signoff`.
+1.1's top and on the ECO level with the patched copies, and `lock`, `design`
+and `bench` on both grade levels. The grade's bench runs again, although its
+sources equal the ECO level's, because the sign-off command times each run
+at its level's period. CI also runs both sets of planted faults and the
+grade's moved copies of release 1.1's, the flow of release 1.2's levels and
+of both grade levels through routing and their ECO stages, the error flag
+clear's ECO stage and views, equivalence of the final netlists of both
+grades, the early checks of all five levels, the route check and slack gate
+of both grades and the project's checks on release 1.2. A trial on a clean
+clone of commit `4d2ea21` (`.ci/run`, empty home, `CI_JOBS=4` beside the
+release run) passed 38 of 38 steps in 76 minutes. The later commits change
+the grade top's ECO stage (a second buffer before the reset register's
+clock pin) and documents. The whole sign-off runs,
+power, the view checks and the grade's project checks stay in `make signoff`.
 
 The sign-off command `signoff` (version 1.6d) is required; every sign-off
 configuration stands in `signoff/`, and only its SIGNOFF PASS signs a level
@@ -187,12 +220,12 @@ and the Murphi model checker `rumur` as installed, and the ASAP7 platform in
 | `eco/` | release 1.2's change as patches of `rtl/` and `tb/` |
 | `model/` | simulation models of the SRAM macro and the clock gate cell, and the bank protocol models (`model/protocol/`) |
 | `tb/` | reference model, self-checking testbench, scan shift simulation, tile clock gate check, idle run |
-| `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow library and per-level stages, driven by make |
+| `constraints/` | SDC by level and mode, the grade's with `_1450` |
+| `flow/` | Tcl flow library and per-level stages, driven by make; `idr_tile_1450/` and `idr_top_1450/` hold the 1.45 GHz grade's |
 | `tools/` | tool commands, synthesis script and equivalence job |
 | `scripts/` | project checks and the integration run |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models, release |
 | `runs/` | run table and run records |
 | `tests/cases/` | test inputs that the project writes |
-| `tests/faults/` | planted RTL faults, each of which a bench run must fail (`make faults`, and the sign-off `faults` check), and in `tests/faults/eco/` those of the clear |
+| `tests/faults/` | planted RTL faults, each of which a bench run must fail (`make faults`, and the sign-off `faults` check), in `tests/faults/eco/` those of the clear, and in `tests/faults/grade/` the make rules that move release 1.1's onto the patched copy for the grade |
