@@ -86,7 +86,14 @@ planted faults, which follow it in ``signoff-checks-1450``, were run right
 after with ``make -k`` in the same build of the same checkout, and
 ``make release12-check`` too. Their results are marked "after the run" in
 the table. Release 1.3 is not declared signed off while the floorplan row
-stands in ``signoff/pending``.
+stands in ``signoff/pending``. A tile sized at 68% (58.32 x 90.72 um,
+5,290.8 um2) inside the top's fixed outline, with the centre channel
+narrowed to 9.29 um, was laid out in six further runs after the release run
+(runs 11 to 16 of ``runs/grade_1450_closure.rst``). The tile closed, but
+none of them met every flat target: flat hold at FF stayed under the flow's
+6 ps in runs 11 and 12, the flat clock check failed in run 13, and flat
+setup missed by 12.9 and 19.1 ps in runs 15 and 16. Release 1.3 keeps the
+layout above.
 
 An earlier ``make signoff`` of commit ``4d2ea21`` gave SIGNOFF PASS for
 ``idr_tile_1450`` and failed ``idr_top_1450`` on one item of ``clocks``: the

@@ -90,4 +90,16 @@ eco-1450-9 top          eco       +7.7      0          +11.1     0          0   
 flat-1450-9             flat      +1.4      0          +8.9      n/a        n/a   n/a          grade_1450_closure.rst
 eco-1450-10 top         eco       +7.7      0          +11.1     0          0     n/a          grade_1450_closure.rst
 flat-1450-10            flat      +1.4      0          +10.7     n/a        n/a   n/a          grade_1450_closure.rst
+route-1450-11 tile      route     +23.8     0          +9.6      0          0     3,675        grade_1450_closure.rst
+eco-1450-11 top         eco       +12.7     0          +1.8      0          0     n/a          grade_1450_closure.rst
+flat-1450-11            flat      +4.1      0          +2.1      n/a        n/a   n/a          grade_1450_closure.rst
+eco-1450-12 top         eco       +3.5      0          +3.9      0          0     n/a          grade_1450_closure.rst
+flat-1450-12            flat      +2.5      0          +2.0      n/a        n/a   n/a          grade_1450_closure.rst
+eco-1450-13 top         eco       +3.4      0          +8.2      0          0     n/a          grade_1450_closure.rst
+flat-1450-13            flat      +2.4      0          +8.3      n/a        n/a   n/a          grade_1450_closure.rst
+cts-1450-14 top         cts       -78.0     -7,250.6   +3.0      n/a        n/a   n/a          grade_1450_closure.rst
+eco-1450-15 top         eco       -7.8      n/a        +5.9      0          0     n/a          grade_1450_closure.rst
+flat-1450-15            flat      -12.9     n/a        +6.6      n/a        n/a   n/a          grade_1450_closure.rst
+eco-1450-16 top         eco       -12.9     -112.6     +7.1      0          0     n/a          grade_1450_closure.rst
+flat-1450-16            flat      -19.1     n/a        +8.3      n/a        n/a   n/a          grade_1450_closure.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

@@ -62,6 +62,17 @@ Run  Change                                           Top setup     Flat setup  
      before the reset register's clock pin
 10   as 9, two BUFx2 before the reset register's      +7.7          +1.4          +10.7        88.2
      clock pin
+11   as 10, tile of 58.32 um (68% at the start),      +12.7         +4.1          +2.1         n/a
+     top's centre channel 9.29 um
+12   as 11, route hold margin 14 ps, reset register   +3.5          +2.5          +2.0         n/a
+     clock delayed ahead of the ECO's hold repair
+13   as 12, ECO buffers at the load pins of short     +3.4          +2.4          +8.3         167.7 FAIL
+     hold ends
+14   as 13, SRAM gates measured after each round,     stopped       n/a           n/a          n/a
+     edges over 80 ps ranked last                     after cts
+15   as 14, a gate that the second round moves        -7.8          -12.9 (19)    +6.6         n/a
+     further from its targets keeps its first choice
+16   as 15, edges over 100 ps ranked last             -12.9         -19.1 (310)   +8.3         86.6
 ==== ================================================ ============= ============= ============ ============
 
 Run 1. Flat setup failed on 42 feeder endpoints (SRAM read into a tile's
@@ -170,6 +181,76 @@ clock pin moves it about 15 ps later. The ECO stage gave the same setup and
 hold as run 9, flat hold at FF rose to +10.7 ps and the flat skew fell to
 88.2 ps, with the top's earliest sink at 352.5 ps. Run 10 is the layout of
 release 1.3.
+
+Runs 11 to 16 tried the tile of the specification's starting utilization.
+Release 1.3's tile keeps release 1.2's outline of 57.456 x 90.72 um, where
+the grade's synthesis (3,371.8 um2 of cells, flip-flops at their scan twins)
+starts at 68.9% against the tiles' 68%, which the project's floorplan check
+of the grade fails (``signoff/pending``, floorplan_tile_1450). Sized at 68%
+as release 1.2's tile is, the tile is 58.32 x 90.72 um (5,290.8 um2, under
+the locked 5,300 um2) and starts at 67.8%, and inside the fixed outline of
+the top the centre channel narrows from 11.02 to 9.29 um. The scripts of
+run 16 are in ``runs/grade_1450_tile68.patch`` (against commit
+``bec2c62``); runs 11 to 15 had the parts that the table names. None of
+these runs closed, and release 1.3 keeps run 10's layout.
+
+Run 11. The tile at 58.32 um placed at 71.2% (72.2% at 57.456 um) and
+routed with +23.8 ps of setup at SS and +9.6 ps of hold at FF, and the
+project floorplan check of the grade passed on it (utilization setting 68%,
+channels of 10.80 and 9.29 um). The top's placement read -32.4 ps (run 10:
+-42.3 ps) and its tree -77.0 ps (-56.7 ps). After the ECO stage the top
+alone read +12.7 ps of setup and +1.8 ps of hold at FF, flat timing +4.1 ps
+and +2.1 ps. Two ends stood under the flow's 6 ps: the reset register's
+``rst_n`` input, which lost 26 ps of hold at FF to the ECO's two clock
+buffers after the hold repair had run, and a scan hop from
+``g_sector[1].u_reader.band_map_copy[250]`` to
+``g_sector[2].g_bank[0].u_bank.band_map[254]``, between two gated branches
+36 ps apart, for which the hold repair found no free rows.
+
+Run 12. The route stage's hold margin went from 8 to 14 ps and the reset
+register's clock buffers ahead of the ECO's hold repair. The reset input
+then met, but the route stage ended at +0.1 ps of hold at FF (run 11:
+-0.3 ps): its repair also reported no free rows, and the scan hop stayed at
++3.9 ps at the top and +2.0 ps flat. Link inputs of sector 1 stood at +5.2
+to +5.9 ps at the top alone (``out_data[14]`` behind two hold buffers where
+run 10 had three), with 126 to 131 ps of setup to spare at SS.
+
+Run 13. The ECO stage put one RVT BUFx2 at the load pin of each of the 16
+ends still short of 9 ps and let legalization find their sites. Hold at FF
+rose to +8.2 ps at the top and +8.3 ps flat, with setup at +3.4 and
++2.4 ps. The flat clock check then failed: 167.7 ps of skew at SS, from the
+SRAM of ``g_sector[2].g_bank[0]`` at 269.9 ps, about 100 ps ahead of the
+other SRAMs, and eight SRAM pins had edges of 117.9 to 120.2 ps behind
+ICGx2 gates. The tree step's report gave that SRAM 379.6 ps; a new session on the
+same database read 284.7 ps.
+
+Run 14 (tree step only). The gate search tries all 16 gates at once on the
+same level of their tree paths. Measured again with every gate in place,
+the second round had moved the gate of ``g_sector[6].g_bank[0]`` to a net
+four levels from the root, which read on target with all gates hung high
+and 94.8 ps early on its own. The first round's choice of that gate was
+within 21.1 ps.
+
+Run 15. A gate that the second round left further from its targets kept
+its first round's choice (four gates), and choices with an SRAM edge over
+80 ps ranked last. The worst measured error was 21.1 ps and every edge
+under 64 ps, but 11 of the 16 gates were ICGx5 on nets six and seven levels
+down, up to 21 ps after their targets. The route stage ended with 104,579
+cells (run 12: 94,556) and -3.1 ps, the ECO stage at -7.8 ps, and flat setup
+failed by 12.9 ps on 19 endpoints, the worst a feeder word into tile 7.
+
+Run 16. With the bound at 100 ps, ICGx3 gates took four SRAMs (edges 80.7
+to 82.3 ps), and the rest stayed as in run 15. The route stage ended at
+-25.6 ps and the ECO stage at -12.9 ps; flat setup failed by 19.1 ps on 310
+endpoints, the worst a feeder word into tile 3, while the flat clock check passed (86.6 ps
+of skew, 435.7 ps of insertion).
+
+The larger tile itself closed, and so did the top's hold once the ECO
+buffered the short ends; what the runs did not reach was the top's SRAM
+clock arrivals of run 10 inside the narrower channel, on which the feeder
+words into the far tiles depend. The search's fault (all gates at once)
+stands in release 1.3's flow as well, where it happened to give every SRAM
+within 7.6 ps of its target.
 
 3. Not run
 ==========

@@ -77,7 +77,11 @@ passed. One project check failed: the floorplan check of the grade's tile
 finds no starting utilization in its floorplan script, which sets release
 1.2's outline instead, so that the grade stays a drop-in; the tile starts at
 68.9% there against the specification's 68% (listed in `signoff/pending`).
-Make stopped at that check, so the route check, reset check, scan shift
+A tile sized at 68% (58.32 x 90.72 um, within the locked 5,300 um2) inside
+the fixed top outline was laid out in six further runs (runs 11 to 16 of
+`runs/grade_1450_closure.rst`, scripts in `runs/grade_1450_tile68.patch`);
+none met every target of the top and of flat timing, so the release keeps
+run 10's layout and the row stays. Make stopped at that check, so the route check, reset check, scan shift
 simulation, equivalence and the grade's planted faults were run right after
 in the same build, where they passed, as did `make release12-check`
 (`doc/release.rst`). Release 1.3 is therefore not declared signed off while
@@ -99,14 +103,30 @@ of sixteen SRAM clock pins more than 10 ps from their release 1.0.1 arrival
 
 Items of the grade noted and left open:
 
+- The grade's tile starts at 68.9% of its core against the specification's
+  68% (`signoff/pending`, floorplan_tile_1450). Runs 11 to 16 with the tile
+  at 68% closed the tile and, once the ECO stage buffered the short ends at
+  their load pins, the top's hold, but not the top's and flat setup: the
+  SRAM clock gates' search then placed several SRAMs up to 21 ps after their
+  targets, and the feeder words into tiles 3 and 7 missed by up to 19.1 ps
+  in flat timing. Whether the specification's 68% or the drop-in outline
+  governs is open.
+- The SRAM clock gate search tries all gates at once on the same level of
+  their tree paths, so a gate's reading there carries the load of the
+  others: in run 13 one SRAM was clocked 100 ps before the rest although the
+  search had read it on target. Release 1.3's search gave every SRAM within
+  7.6 ps of its target at the tree step, and the flat clock check passes on
+  it.
+
 - Flat setup at SS keeps only +1.4 ps, on a receiver to reader path of
   sector 0. The top alone keeps +7.7 ps in the flow and +9.6 ps in
   sign-off.
 - The top's routing repair turns small changes behind the clock tree into
   large ones: runs 4, 7 and 9 of `runs/grade_1450_closure.rst` share their
   synthesis and placement, and came out of routing with 96,126 and 103,441
-  cells. The release layout is run 9's, which repeats exactly from the
-  committed scripts.
+  cells. The release layout is run 10's (run 9's routing, with a second
+  buffer in the ECO stage), which repeats exactly from the committed
+  scripts.
 - The top alone reads a feeder word about 18 ps more optimistic than flat
   timing, because the tile's model carries no on-chip variation, and it
   counts the link budgets from a reference earlier than flat timing's. The
