@@ -129,6 +129,24 @@ Idle, block         30.87 mW          35.14 mW
 The idle run of the grade clocks at 688 ps, the nearest period that its
 testbench takes (a multiple of 4 ps), so its figure reads about 0.25% high.
 
+The grade's power on the same workload at SS and FF was computed after the
+release run in the same build (``make views-power-1450 POWER_CORNERS='ss
+ff'``, ``build/views_power_corners_1450/power.rpt``). The SRAM macro's model
+has one set of tables, so its 42.97 mW is the same at every corner and is an
+estimate at SS and FF. Release 1.2's power at SS and FF was not computed.
+
+=================== ================= ================= =================
+Figure, workload    SS                TT                FF
+=================== ================= ================= =================
+Block               160.59 mW         180.98 mW         221.96 mW
+Top                 36.44 mW          41.56 mW          53.59 mW
+SRAMs (estimate)    42.97 mW          42.97 mW          42.97 mW
+Tiles               81.19 mW          96.47 mW          125.41 mW
+Leakage             7.30 mW           2.83 mW           2.55 mW
+Energy per          13.8 pJ           15.6 pJ           19.1 pJ
+candidate
+=================== ================= ================= =================
+
 
 1.2 Hand-off views
 ------------------

@@ -96,6 +96,15 @@ patched copy, each by its named run.
 ``make equiv-1450`` proved both final netlists equal to their RTL (verdict
 equivalent, exit 0, at both levels).
 
+Power on the workload at SS and FF, computed later in the same build with
+``make views-power-1450 POWER_CORNERS='ss ff'
+VIEWS_1450_OUT=build/views_power_corners_1450`` (30 minutes), from the same
+activity as the TT run::
+
+  ss  total          internal   114.435  switching    38.854  leakage   7.301  total   160.590 mW    1902 mW/mm2
+  ff  total          internal   154.572  switching    64.840  leakage   2.552  total   221.964 mW    2629 mW/mm2
+  CHECK power PASS 0.084435 none
+
 2. Release 1.2
 ==============
 

@@ -64,6 +64,7 @@ commit `656838d`.
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | | 100% | sign-off `coverage` |
 | Planted faults caught by the patched bench | all | | 24 of 24 (release 1.1's 16 moved onto the patched copy, and the clear's 8) | | 8 of 8 of the clear | sign-off `faults`, `make faults-1450` |
 | Block power at TT, workload | reported | | | 180.98 mW (2,143 mW/mm2), 15.6 pJ per candidate | 165.05 mW, 15.3 pJ per candidate | `make views-power-1450` |
+| Block power at SS and FF, workload | reported | | | 160.59 mW (13.8 pJ), 221.96 mW (19.1 pJ); SRAMs at their one model (42.97 mW) | not computed | `make views-power-1450 POWER_CORNERS='ss ff'`, after the run in its build |
 | Block power at TT, idle | reported | | | 35.14 mW | 30.87 mW | `make views-power-idle-1450` |
 | Placed cells | reported | 22,420 | 96,104 | 275,464 block | 22,238, 95,281, 273,185 | sign-off `placement` |
 | Release 1.2 at the head | checksums of `656838d` | | | 6 of 6 files equal | | `make release12-check` |
@@ -135,7 +136,6 @@ Items of the grade noted and left open:
 - The SRAM clock gates are chosen for arrival, not for edge. Their edges at
   SS are 44.5 to 80.7 ps (`doc/integration.rst`, section 10.2).
 - The top's static drop is 2.184% on its worst rail against its 2.25% share.
-- Power at SS and FF was not computed for the grade.
 - The tile's feeder budget of 280 ps stays release 1.2's. On the grade's top
   a feeder word reaches a far tile later than that budget assumes, which the
   tile's timing model and flat timing account for (`runs/first_trial_1450.rst`).
