@@ -471,13 +471,18 @@ the grade against the budgets is given in the next table, as in section 4
 ================== =============== ===============
 Ports              Setup at SS     Hold at FF
 ================== =============== ===============
-``fit*`` in        +68.2 ps        +40.3 ps
-``rst_n`` in       +120.5 ps       +62.4 ps
-``vtx*`` out       +141.5 ps       +38.0 ps
-``err_*`` out      +158.7 ps       +61.6 ps
-``scan_in`` in     +127.1 ps       +47.9 ps
-``scan_out`` out   +105.7 ps       +57.9 ps
+``fit*`` in        +69.4 ps        +40.3 ps
+``rst_n`` in       +136.0 ps       +53.5 ps
+``vtx*`` out       +140.3 ps       +38.0 ps
+``err_*`` out      +157.5 ps       +61.6 ps
+``scan_in`` in     +128.2 ps       +47.9 ps
+``scan_out`` out   +104.5 ps       +57.9 ps
 ================== =============== ===============
+
+These are the least flat slacks of each group in the release run's view
+check at SS (setup) and FF (hold). The first issue of this section gave
+figures that do not match that run's log (``rst_n`` +120.5 and +62.4 ps,
+the others up to 1.2 ps off), and they are replaced.
 
 Flat timing counts the link budgets from the mean arrival of every register,
 the delayed tiles' included, which lies later than the mean of the top's own

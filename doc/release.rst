@@ -88,12 +88,15 @@ after with ``make -k`` in the same build of the same checkout, and
 the table. Release 1.3 is not declared signed off while the floorplan row
 stands in ``signoff/pending``. A tile sized at 68% (58.32 x 90.72 um,
 5,290.8 um2) inside the top's fixed outline, with the centre channel
-narrowed to 9.29 um, was laid out in six further runs after the release run
-(runs 11 to 16 of ``runs/grade_1450_closure.rst``). The tile closed, but
-none of them met every flat target: flat hold at FF stayed under the flow's
-6 ps in runs 11 and 12, the flat clock check failed in run 13, and flat
-setup missed by 12.9 and 19.1 ps in runs 15 and 16. Release 1.3 keeps the
-layout above.
+narrowed to 9.29 um, was laid out in seven further runs after the release
+run (runs 11 to 17 of ``runs/grade_1450_closure.rst``). In runs 11 to 16
+flat hold at FF stayed under the flow's 6 ps, the flat clock check failed or
+flat setup missed by up to 19.1 ps. Run 17 (commit ``59e2dac``) met the
+top's and the flat timing targets (flat setup +6.2 ps, hold +9.6 ps, skew
+87.6 ps), but a ``make -j2 signoff`` of that commit failed the whole
+sign-off of ``idr_tile_1450`` on its electrical check (ten pins at 332 ps
+of slew at SS against 320 ps; 26 checks passed), and the commit was taken
+back. Release 1.3 keeps the layout above.
 
 An earlier ``make signoff`` of commit ``4d2ea21`` gave SIGNOFF PASS for
 ``idr_tile_1450`` and failed ``idr_top_1450`` on one item of ``clocks``: the

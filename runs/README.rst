@@ -102,4 +102,8 @@ eco-1450-15 top         eco       -7.8      n/a        +5.9      0          0   
 flat-1450-15            flat      -12.9     n/a        +6.6      n/a        n/a   n/a          grade_1450_closure.rst
 eco-1450-16 top         eco       -12.9     -112.6     +7.1      0          0     n/a          grade_1450_closure.rst
 flat-1450-16            flat      -19.1     n/a        +8.3      n/a        n/a   n/a          grade_1450_closure.rst
+route-1450-17 top       route     +13.7     0          +9.1      0          0     n/a          grade_1450_closure.rst
+eco-1450-17 top         eco       +13.1     0          +10.1     0          0     n/a          grade_1450_closure.rst
+flat-1450-17            flat      +6.2      0          +9.6      n/a        n/a   n/a          grade_1450_closure.rst
+signoff-1450-17 tile    sign-off  +29.0     0          +9.4      0          0     3,675        grade_1450_closure.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

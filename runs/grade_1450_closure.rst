@@ -73,6 +73,7 @@ Run  Change                                           Top setup     Flat setup  
 15   as 14, a gate that the second round moves        -7.8          -12.9 (19)    +6.6         n/a
      further from its targets keeps its first choice
 16   as 15, edges over 100 ps ranked last             -12.9         -19.1 (310)   +8.3         86.6
+17   as 15, gates chosen by arrival alone             +13.1         +6.2          +9.6         87.6
 ==== ================================================ ============= ============= ============ ============
 
 Run 1. Flat setup failed on 42 feeder endpoints (SRAM read into a tile's
@@ -180,7 +181,8 @@ at most 5% of the period from the mean arrival. A second BUFx2 before its
 clock pin moves it about 15 ps later. The ECO stage gave the same setup and
 hold as run 9, flat hold at FF rose to +10.7 ps and the flat skew fell to
 88.2 ps, with the top's earliest sink at 352.5 ps. Run 10 is the layout of
-release 1.3.
+the release run of commit ``c9bebb4``, whose floorplan check of the grade's
+tile failed (runs 11 to 17 below).
 
 Runs 11 to 16 tried the tile of the specification's starting utilization.
 Release 1.3's tile keeps release 1.2's outline of 57.456 x 90.72 um, where
@@ -191,8 +193,11 @@ as release 1.2's tile is, the tile is 58.32 x 90.72 um (5,290.8 um2, under
 the locked 5,300 um2) and starts at 67.8%, and inside the fixed outline of
 the top the centre channel narrows from 11.02 to 9.29 um. The scripts of
 run 16 are in ``runs/grade_1450_tile68.patch`` (against commit
-``bec2c62``); runs 11 to 15 had the parts that the table names. None of
-these runs closed, and release 1.3 keeps run 10's layout.
+``bec2c62``); runs 11 to 15 had the parts that the table names. Run 17's
+scripts are commit ``59e2dac``, which the next commit takes back. Run 17
+met every flow target of the top and of flat timing, but the release run of
+its commit failed the sign-off of the grade's tile, so release 1.3 keeps
+run 10's layout.
 
 Run 11. The tile at 58.32 um placed at 71.2% (72.2% at 57.456 um) and
 routed with +23.8 ps of setup at SS and +9.6 ps of hold at FF, and the
@@ -245,12 +250,45 @@ to 82.3 ps), and the rest stayed as in run 15. The route stage ended at
 endpoints, the worst a feeder word into tile 3, while the flat clock check passed (86.6 ps
 of skew, 435.7 ps of insertion).
 
-The larger tile itself closed, and so did the top's hold once the ECO
-buffered the short ends; what the runs did not reach was the top's SRAM
-clock arrivals of run 10 inside the narrower channel, on which the feeder
-words into the far tiles depend. The search's fault (all gates at once)
-stands in release 1.3's flow as well, where it happened to give every SRAM
-within 7.6 ps of its target.
+Run 17. The gates were chosen by arrival alone, as in run 10, with the
+measurement after each round and the first round's choice kept where the
+second moved a gate further off (six gates). Every SRAM came within 20.0 ps
+of its targets at the tree step; eight gates are ICGx2 on leaf nets, with
+edges of 101.9 to 120.0 ps at the SRAM pins at SS on placement wires. The
+route stage ended at +13.7 ps of setup with 105,254 cells (run 10: 96,126):
+its setup repair on global routes put in 8,152 buffers and its hold repair
+3,511. The ECO stage's hold repair found no room for one end (the reset register's input, +1.3 ps
+after its clock buffers), which the buffer at its load pin mended, and no
+setup round was needed. The top alone reads +13.1 ps of setup at SS and
++10.1 ps of hold at FF, flat timing +6.2 ps (a link input of sector 1) and
++9.6 ps, and the flat clock 87.6 ps of skew and 436.3 ps of insertion at SS.
+The project's checks of the grade passed on it in the working build:
+floorplan (tile 67.8% at the start, 71.2% placed; channels 10.80 and
+9.29 um), stage fill 580.8 ps, latency 17, SLVT 14.06% tile, 21.11% top and
+16.67% flat, clone fan-out 24, bumps, untimed arcs, the slack gate (place,
+tree and route misses of -32.4, -6.4 and -77.2 ps, as listed), and the view
+checks (tile 0.43 ps, top 1.37 ps, top shift 1.50 ps).
+
+A ``make -j2 signoff`` on a clean checkout of commit ``59e2dac`` then
+failed the whole sign-off of ``idr_tile_1450`` on one check, after
+26 passed::
+
+  fail slew/func/SS: 10 pins over; worst rebuffer170/A 0.3322 ns (at most 0.32), rebuffer2091/A 0.3322 ns (at most 0.32)
+  SIGNOFF FAIL idr_tile_1450 (not signed off): 26 passed; failed: electrical
+
+Ten input pins of rebuffer cells that the tile's timing repair put in stand
+at 332.2 ps at SS, 12 ps over the limit; the 57.456 um tile of release 1.3
+passes the same check. The tile's setup was +29.0 ps and hold
++9.4 ps in that run. Mending it changes the tile's views and so the top's
+run, and there was no room in the session for that and a new release run,
+so commit ``59e2dac`` was taken back and release 1.3 keeps run 10's layout
+and the pending floorplan row.
+
+The search's fault (all gates at once on one level) stays in the flows of
+release 1.2 and of release 1.3, where it gave every SRAM within 12.3 and
+7.6 ps of its target at the tree step. Commit ``59e2dac`` has the mend (the
+measurement after each round, and the fallback to the first round's
+choice).
 
 3. Not run
 ==========

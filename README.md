@@ -79,10 +79,12 @@ finds no starting utilization in its floorplan script, which sets release
 1.2's outline instead, so that the grade stays a drop-in; the tile starts at
 68.9% there against the specification's 68% (listed in `signoff/pending`).
 A tile sized at 68% (58.32 x 90.72 um, within the locked 5,300 um2) inside
-the fixed top outline was laid out in six further runs (runs 11 to 16 of
-`runs/grade_1450_closure.rst`, scripts in `runs/grade_1450_tile68.patch`);
-none met every target of the top and of flat timing, so the release keeps
-run 10's layout and the row stays. Make stopped at that check, so the route check, reset check, scan shift
+the fixed top outline was laid out in seven further runs (runs 11 to 17 of
+`runs/grade_1450_closure.rst`). Runs 11 to 16 missed targets of the top or
+of flat timing; run 17 (commit `59e2dac`) met them, with flat setup at
++6.2 ps, but the release run of that commit failed the sign-off of the
+grade's tile on ten pins 12 ps over the slew limit at SS, and the commit was
+taken back. The release keeps run 10's layout and the row stays. Make stopped at that check, so the route check, reset check, scan shift
 simulation, equivalence and the grade's planted faults were run right after
 in the same build, where they passed, as did `make release12-check`
 (`doc/release.rst`). Release 1.3 is therefore not declared signed off while
@@ -105,19 +107,23 @@ of sixteen SRAM clock pins more than 10 ps from their release 1.0.1 arrival
 Items of the grade noted and left open:
 
 - The grade's tile starts at 68.9% of its core against the specification's
-  68% (`signoff/pending`, floorplan_tile_1450). Runs 11 to 16 with the tile
-  at 68% closed the tile and, once the ECO stage buffered the short ends at
-  their load pins, the top's hold, but not the top's and flat setup: the
-  SRAM clock gates' search then placed several SRAMs up to 21 ps after their
-  targets, and the feeder words into tiles 3 and 7 missed by up to 19.1 ps
-  in flat timing. Whether the specification's 68% or the drop-in outline
-  governs is open.
+  68% (`signoff/pending`, floorplan_tile_1450). With the tile at 68%, run 17
+  (commit `59e2dac`, taken back) met the top's and the flat timing targets
+  once the ECO stage buffered hold ends at their load pins, the reset
+  register's clock buffers went in ahead of the hold repair and the SRAM
+  gate search was mended (below); its tile then failed the sign-off
+  electrical check (ten rebuffer inputs at 332 ps against 320 ps at SS).
+  Mending the tile's slew and running the top and the release again is the
+  next step; the specification's 68% and the drop-in outline are then both
+  met.
 - The SRAM clock gate search tries all gates at once on the same level of
   their tree paths, so a gate's reading there carries the load of the
   others: in run 13 one SRAM was clocked 100 ps before the rest although the
   search had read it on target. Release 1.3's search gave every SRAM within
   7.6 ps of its target at the tree step, and the flat clock check passes on
-  it.
+  it. Commit `59e2dac` has the mend (each gate measured again after each
+  round, and its first round's choice kept where the second moved it
+  further off).
 
 - Flat setup at SS keeps only +1.4 ps, on a receiver to reader path of
   sector 0. The top alone keeps +7.7 ps in the flow and +9.6 ps in
