@@ -278,7 +278,14 @@ failed the whole sign-off of ``idr_tile_1450`` on one check, after
 
 Ten input pins of rebuffer cells that the tile's timing repair put in stand
 at 332.2 ps at SS, 12 ps over the limit; the 57.456 um tile of release 1.3
-passes the same check. The tile's setup was +29.0 ps and hold
+passes the same check. They are on the scan enable's buffer tree: ``net218``
+feeds ``rebuffer170`` and ``rebuffer2091``, which drive the SE pins of the
+sort's second lane registers. The flow holds ``scan_en`` by case analysis
+in both modes, and its timer then gives those pins no slew at all (0 ps on
+the routed tile), so neither slew repair of the route stage sees them; with
+the case analysis taken off, the same session reads 167.7 ps there on
+placement wires. A slew repair of the scan enable's tree with its case
+analysis lifted is the next step for the 68% tile. The tile's setup was +29.0 ps and hold
 +9.4 ps in that run. Mending it changes the tile's views and so the top's
 run, and there was no room in the session for that and a new release run,
 so commit ``59e2dac`` was taken back and release 1.3 keeps run 10's layout

@@ -112,9 +112,11 @@ Items of the grade noted and left open:
   once the ECO stage buffered hold ends at their load pins, the reset
   register's clock buffers went in ahead of the hold repair and the SRAM
   gate search was mended (below); its tile then failed the sign-off
-  electrical check (ten rebuffer inputs at 332 ps against 320 ps at SS).
-  Mending the tile's slew and running the top and the release again is the
-  next step; the specification's 68% and the drop-in outline are then both
+  electrical check (ten rebuffer inputs at 332 ps against 320 ps at SS, on
+  the scan enable's buffer tree, which the flow's timer gives no slew while
+  `scan_en` is held by case analysis). A slew repair of that tree with the
+  case analysis lifted, then the top and a release run again, is the next
+  step; the specification's 68% and the drop-in outline would then both be
   met.
 - The SRAM clock gate search tries all gates at once on the same level of
   their tree paths, so a gate's reading there carries the load of the
