@@ -106,4 +106,6 @@ route-1450-17 top       route     +13.7     0          +9.1      0          0   
 eco-1450-17 top         eco       +13.1     0          +10.1     0          0     n/a          grade_1450_closure.rst
 flat-1450-17            flat      +6.2      0          +9.6      n/a        n/a   n/a          grade_1450_closure.rst
 signoff-1450-17 tile    sign-off  +29.0     0          +9.4      0          0     3,675        grade_1450_closure.rst
+eco-1450-18 top         eco       +2.9      0          +12.1     0          0     n/a          grade_1450_closure.rst
+flat-1450-18            flat      +2.7      0          +9.7      n/a        n/a   n/a          grade_1450_closure.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

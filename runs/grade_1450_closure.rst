@@ -74,6 +74,7 @@ Run  Change                                           Top setup     Flat setup  
      further from its targets keeps its first choice
 16   as 15, edges over 100 ps ranked last             -12.9         -19.1 (310)   +8.3         86.6
 17   as 15, gates chosen by arrival alone             +13.1         +6.2          +9.6         87.6
+18   as 17, tile's scan enable tree slew repaired     +2.9          +2.7          +9.7         102.1
 ==== ================================================ ============= ============= ============ ============
 
 Run 1. Flat setup failed on 42 feeder endpoints (SRAM read into a tile's
@@ -191,13 +192,14 @@ starts at 68.9% against the tiles' 68%, which the project's floorplan check
 of the grade fails (``signoff/pending``, floorplan_tile_1450). Sized at 68%
 as release 1.2's tile is, the tile is 58.32 x 90.72 um (5,290.8 um2, under
 the locked 5,300 um2) and starts at 67.8%, and inside the fixed outline of
-the top the centre channel narrows from 11.02 to 9.29 um. The scripts of
-run 16 are in ``runs/grade_1450_tile68.patch`` (against commit
-``bec2c62``); runs 11 to 15 had the parts that the table names. Run 17's
-scripts are commit ``59e2dac``, which the next commit takes back. Run 17
+the top the centre channel narrows from 11.02 to 9.29 um. Runs 11 to 16
+had the parts of run 17's scripts that the table names (run 16's stand in
+``runs/grade_1450_tile68.patch`` as of commit ``3474f26``). Run 17's
+scripts are commit ``59e2dac``, which the next commit takes back: run 17
 met every flow target of the top and of flat timing, but the release run of
-its commit failed the sign-off of the grade's tile, so release 1.3 keeps
-run 10's layout.
+its commit failed the sign-off of the grade's tile. Run 18's scripts are
+``runs/grade_1450_tile68.patch`` (against commit ``85ce1df``). Release 1.3
+keeps run 10's layout.
 
 Run 11. The tile at 58.32 um placed at 71.2% (72.2% at 57.456 um) and
 routed with +23.8 ps of setup at SS and +9.6 ps of hold at FF, and the
@@ -284,18 +286,33 @@ sort's second lane registers. The flow holds ``scan_en`` by case analysis
 in both modes, and its timer then gives those pins no slew at all (0 ps on
 the routed tile), so neither slew repair of the route stage sees them; with
 the case analysis taken off, the same session reads 167.7 ps there on
-placement wires. A slew repair of the scan enable's tree with its case
-analysis lifted is the next step for the 68% tile. The tile's setup was +29.0 ps and hold
-+9.4 ps in that run. Mending it changes the tile's views and so the top's
-run, and there was no room in the session for that and a new release run,
-so commit ``59e2dac`` was taken back and release 1.3 keeps run 10's layout
-and the pending floorplan row.
+placement wires. The tile's setup was +29.0 ps and hold +9.4 ps in that
+run. Mending it changes the tile's views and so the top's run, and there was
+no room in the session for that and a new release run, so commit
+``59e2dac`` was taken back and release 1.3 keeps run 10's layout and the
+pending floorplan row.
+
+Run 18 (working build, not a release run). Run 17's scripts with one more
+slew repair in the tile's route stage, on the scan enable's tree with its
+case analysis lifted and then set again. That repair found one net over
+its bound and put in one buffer; the sign-off command's ``electrical``
+check of ``idr_tile_1450`` alone then passed (13 of 13 items), with the
+tile at +23.8 ps of setup and +9.7 ps of hold at FF in the flow. The tile's
+views changed by that buffer, and the top's run came out different again
+(eight SRAM gates kept their first round's choice, the worst 16.0 ps from
+its targets; 95,802 cells after routing): the top alone reads +2.9 ps of
+setup at SS and +12.1 ps of hold at FF after the ECO stage, flat timing
++2.7 ps (a link input of sector 2) and +9.7 ps, and the flat clock
+102.1 ps of skew and 455.5 ps of insertion at SS. The slack gate lists
+-45.3 ps after placement, -6.4 ps of hold there and -57.7 ps behind the
+tree, as in ``signoff/pending`` of the patch. The whole sign-off and a
+release run of run 18 were not made.
 
 The search's fault (all gates at once on one level) stays in the flows of
 release 1.2 and of release 1.3, where it gave every SRAM within 12.3 and
-7.6 ps of its target at the tree step. Commit ``59e2dac`` has the mend (the
-measurement after each round, and the fallback to the first round's
-choice).
+7.6 ps of its target at the tree step. Commit ``59e2dac`` and run 18's
+patch have the mend (the measurement after each round, and the fallback to
+the first round's choice).
 
 3. Not run
 ==========

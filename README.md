@@ -84,7 +84,11 @@ the fixed top outline was laid out in seven further runs (runs 11 to 17 of
 of flat timing; run 17 (commit `59e2dac`) met them, with flat setup at
 +6.2 ps, but the release run of that commit failed the sign-off of the
 grade's tile on ten pins 12 ps over the slew limit at SS, and the commit was
-taken back. The release keeps run 10's layout and the row stays. Make stopped at that check, so the route check, reset check, scan shift
+taken back. Run 18 (`runs/grade_1450_tile68.patch`) adds the missing slew
+repair; its tile passes the sign-off electrical check and its top and flat
+timing meet the flow's targets (flat +2.7 ps setup, +9.7 ps hold), but no
+release run of it was made. The release keeps run 10's layout and the row
+stays. Make stopped at that check, so the route check, reset check, scan shift
 simulation, equivalence and the grade's planted faults were run right after
 in the same build, where they passed, as did `make release12-check`
 (`doc/release.rst`). Release 1.3 is therefore not declared signed off while
@@ -114,18 +118,21 @@ Items of the grade noted and left open:
   gate search was mended (below); its tile then failed the sign-off
   electrical check (ten rebuffer inputs at 332 ps against 320 ps at SS, on
   the scan enable's buffer tree, which the flow's timer gives no slew while
-  `scan_en` is held by case analysis). A slew repair of that tree with the
-  case analysis lifted, then the top and a release run again, is the next
-  step; the specification's 68% and the drop-in outline would then both be
-  met.
+  `scan_en` is held by case analysis). Run 18 repairs that tree's slew with
+  the case analysis lifted (`runs/grade_1450_tile68.patch`, against commit
+  `85ce1df`); its tile passes the sign-off electrical check and its top
+  (+2.9 ps setup, +12.1 ps hold) and flat timing (+2.7 ps, +9.7 ps, skew
+  102.1 ps) meet the flow's targets in the working build. A whole sign-off
+  and a release run of run 18 are the next step; the specification's 68%
+  and the drop-in outline would then both be met.
 - The SRAM clock gate search tries all gates at once on the same level of
   their tree paths, so a gate's reading there carries the load of the
   others: in run 13 one SRAM was clocked 100 ps before the rest although the
   search had read it on target. Release 1.3's search gave every SRAM within
   7.6 ps of its target at the tree step, and the flat clock check passes on
-  it. Commit `59e2dac` has the mend (each gate measured again after each
-  round, and its first round's choice kept where the second moved it
-  further off).
+  it. Commit `59e2dac` and run 18's patch have the mend (each gate
+  measured again after each round, and its first round's choice kept where
+  the second moved it further off).
 
 - Flat setup at SS keeps only +1.4 ps, on a receiver to reader path of
   sector 0. The top alone keeps +7.7 ps in the flow and +9.6 ps in
