@@ -96,10 +96,12 @@ top's and the flat timing targets (flat setup +6.2 ps, hold +9.6 ps, skew
 87.6 ps), but a ``make -j2 signoff`` of that commit failed the whole
 sign-off of ``idr_tile_1450`` on its electrical check (ten pins at 332 ps
 of slew at SS against 320 ps; 26 checks passed), and the commit was taken
-back. Run 18 adds a slew repair of the tile's scan enable tree, after which
-the tile's electrical check passes and the top and flat timing meet the
-flow's targets (``runs/grade_1450_tile68.patch``); no release run of it was
-made. Release 1.3 keeps the layout above.
+back. Run 18 adds a slew repair of the tile's scan enable tree
+(``runs/grade_1450_tile68.patch``), and its top and flat timing meet the
+flow's targets; a ``make -j2 signoff`` of it gave SIGNOFF PASS for
+``idr_tile_1450`` and failed ``idr_top_1450`` on its electrical check (one
+SRAM data pin at 321.9 ps of slew at SS against 320 ps). Release 1.3 keeps
+the layout above.
 
 An earlier ``make signoff`` of commit ``4d2ea21`` gave SIGNOFF PASS for
 ``idr_tile_1450`` and failed ``idr_top_1450`` on one item of ``clocks``: the

@@ -305,8 +305,21 @@ setup at SS and +12.1 ps of hold at FF after the ECO stage, flat timing
 +2.7 ps (a link input of sector 2) and +9.7 ps, and the flat clock
 102.1 ps of skew and 455.5 ps of insertion at SS. The slack gate lists
 -45.3 ps after placement, -6.4 ps of hold there and -57.7 ps behind the
-tree, as in ``signoff/pending`` of the patch. The whole sign-off and a
-release run of run 18 were not made.
+tree, as in ``signoff/pending`` of the patch.
+
+A ``make -j2 signoff`` of run 18 on a clean checkout (commit ``78db783`` on
+a side branch, that is ``85ce1df`` with the patch applied) gave SIGNOFF
+PASS for ``idr_tile_1450`` (27 passed) and failed the whole sign-off of
+``idr_top_1450`` on its electrical check::
+
+  fail slew/func/SS: 1 pins over; worst _073986_/Y 0.3219 ns (at most 0.32)
+
+``_073986_`` is an INVx1 that drives ``wd_in[21]`` of both SRAMs of
+sector 5 across the band. The top's route stage runs no design repair (on
+global routes it buffered some 10,000 nets), nor does its ECO stage, and
+release 1.3's top has no such net. A slew repair of the nets over the limit
+in the ECO stage is the next step for run 18; release 1.3 keeps run 10's
+layout.
 
 The search's fault (all gates at once on one level) stays in the flows of
 release 1.2 and of release 1.3, where it gave every SRAM within 12.3 and

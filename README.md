@@ -85,10 +85,10 @@ of flat timing; run 17 (commit `59e2dac`) met them, with flat setup at
 +6.2 ps, but the release run of that commit failed the sign-off of the
 grade's tile on ten pins 12 ps over the slew limit at SS, and the commit was
 taken back. Run 18 (`runs/grade_1450_tile68.patch`) adds the missing slew
-repair; its tile passes the sign-off electrical check and its top and flat
-timing meet the flow's targets (flat +2.7 ps setup, +9.7 ps hold), but no
-release run of it was made. The release keeps run 10's layout and the row
-stays. Make stopped at that check, so the route check, reset check, scan shift
+repair, and its top and flat timing meet the flow's targets (flat +2.7 ps
+setup, +9.7 ps hold); its release run gave SIGNOFF PASS for the tile but
+failed the top's electrical check on one SRAM data pin 1.9 ps over the slew
+limit at SS. The release keeps run 10's layout and the row stays. Make stopped at that check, so the route check, reset check, scan shift
 simulation, equivalence and the grade's planted faults were run right after
 in the same build, where they passed, as did `make release12-check`
 (`doc/release.rst`). Release 1.3 is therefore not declared signed off while
@@ -120,11 +120,14 @@ Items of the grade noted and left open:
   the scan enable's buffer tree, which the flow's timer gives no slew while
   `scan_en` is held by case analysis). Run 18 repairs that tree's slew with
   the case analysis lifted (`runs/grade_1450_tile68.patch`, against commit
-  `85ce1df`); its tile passes the sign-off electrical check and its top
-  (+2.9 ps setup, +12.1 ps hold) and flat timing (+2.7 ps, +9.7 ps, skew
-  102.1 ps) meet the flow's targets in the working build. A whole sign-off
-  and a release run of run 18 are the next step; the specification's 68%
-  and the drop-in outline would then both be met.
+  `85ce1df`); its top (+2.9 ps setup, +12.1 ps hold) and flat timing
+  (+2.7 ps, +9.7 ps, skew 102.1 ps) meet the flow's targets. Its release
+  run gave SIGNOFF PASS for `idr_tile_1450` and failed `idr_top_1450` on
+  one pin: an INVx1 driving `wd_in[21]` of both SRAMs of sector 5 at
+  321.9 ps of slew at SS against 320 ps, which neither the top's route
+  stage nor its ECO stage repairs. A slew repair in the top's ECO stage,
+  then a release run, is the next step; the specification's 68% and the
+  drop-in outline would then both be met.
 - The SRAM clock gate search tries all gates at once on the same level of
   their tree paths, so a gate's reading there carries the load of the
   others: in run 13 one SRAM was clocked 100 ps before the rest although the
@@ -234,10 +237,10 @@ of both grade levels through routing and their ECO stages, the error flag
 clear's ECO stage and views, equivalence of the final netlists of both
 grades, the early checks of all five levels, the route check and slack gate
 of both grades and the project's checks on release 1.2. A trial on a clean
-clone of commit `4d2ea21` (`.ci/run`, empty home, `CI_JOBS=4` beside the
-release run) passed 38 of 38 steps in 76 minutes. The later commits change
-the grade top's ECO stage (a second buffer before the reset register's
-clock pin) and documents. The whole sign-off runs,
+clone of commit `0118720` (`.ci/run`, empty home, the default `CI_JOBS=8`,
+beside a release run) passed 38 of 38 steps in about 80 minutes, and its
+build took up to 19 GB of disk; the later commits change records and
+documents only. The whole sign-off runs,
 power, the view checks and the grade's project checks stay in `make signoff`.
 
 The sign-off command `signoff` (version 1.6d) is required; every sign-off
