@@ -108,4 +108,6 @@ flat-1450-17            flat      +6.2      0          +9.6      n/a        n/a 
 signoff-1450-17 tile    sign-off  +29.0     0          +9.4      0          0     3,675        grade_1450_closure.rst
 eco-1450-18 top         eco       +2.9      0          +12.1     0          0     n/a          grade_1450_closure.rst
 flat-1450-18            flat      +2.7      0          +9.7      n/a        n/a   n/a          grade_1450_closure.rst
+signoff-1450-18 tile    sign-off  +29.1     0          +9.6      0          0     3,675        grade_1450_closure.rst
+signoff-1450-18 top     sign-off  +3.2      0          +12.0     0          0     n/a          grade_1450_closure.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

@@ -314,8 +314,13 @@ PASS for ``idr_tile_1450`` (27 passed) and failed the whole sign-off of
 
   fail slew/func/SS: 1 pins over; worst _073986_/Y 0.3219 ns (at most 0.32)
 
-``_073986_`` is an INVx1 that drives ``wd_in[21]`` of both SRAMs of
-sector 5 across the band. The top's route stage runs no design repair (on
+The top's run ended with ``SIGNOFF FAIL idr_top_1450 (not signed off): 29
+passed; failed: electrical``; among the 29 are ``slack`` (+3.2 ps of setup
+at SS, +12.0 ps of hold at FF), ``clocks`` (59.1 ps of skew, 392.0 ps of
+insertion, port registers 32.6 ps from the mean against 34.5 ps), ``ir``
+(2.198% against 2.25%), ``drc``, ``lvs``, ``mutants``, ``levels``, ``goals``
+and ``faults`` (24 of 24). ``_073986_`` is an INVx1 that drives
+``wd_in[21]`` of both SRAMs of sector 5 across the band. The top's route stage runs no design repair (on
 global routes it buffered some 10,000 nets), nor does its ECO stage, and
 release 1.3's top has no such net. A slew repair of the nets over the limit
 in the ECO stage is the next step for run 18; release 1.3 keeps run 10's

@@ -123,9 +123,10 @@ Items of the grade noted and left open:
   `85ce1df`); its top (+2.9 ps setup, +12.1 ps hold) and flat timing
   (+2.7 ps, +9.7 ps, skew 102.1 ps) meet the flow's targets. Its release
   run gave SIGNOFF PASS for `idr_tile_1450` and failed `idr_top_1450` on
-  one pin: an INVx1 driving `wd_in[21]` of both SRAMs of sector 5 at
-  321.9 ps of slew at SS against 320 ps, which neither the top's route
-  stage nor its ECO stage repairs. A slew repair in the top's ECO stage,
+  its electrical check alone (29 passed, among them slack, clocks, ir at
+  2.198%, drc, lvs and faults): one INVx1 driving `wd_in[21]` of both SRAMs
+  of sector 5 at 321.9 ps of slew at SS against 320 ps, which neither the
+  top's route stage nor its ECO stage repairs. A slew repair in the top's ECO stage,
   then a release run, is the next step; the specification's 68% and the
   drop-in outline would then both be met.
 - The SRAM clock gate search tries all gates at once on the same level of
@@ -238,8 +239,8 @@ clear's ECO stage and views, equivalence of the final netlists of both
 grades, the early checks of all five levels, the route check and slack gate
 of both grades and the project's checks on release 1.2. A trial on a clean
 clone of commit `0118720` (`.ci/run`, empty home, the default `CI_JOBS=8`,
-beside a release run) passed 38 of 38 steps in about 80 minutes, and its
-build took up to 19 GB of disk; the later commits change records and
+beside a release run) passed 38 of 38 steps in about 80 minutes; a trial of
+commit `bec2c62` took up to 19 GB of disk. The later commits change records and
 documents only. The whole sign-off runs,
 power, the view checks and the grade's project checks stay in `make signoff`.
 
