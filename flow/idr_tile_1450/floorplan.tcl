@@ -12,17 +12,21 @@ set dbu   [[$block getTech] getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# The grade is a drop-in for release 1.2, so the tile keeps release 1.2's
-# outline of 57.456 x 90.72 um and the top its outline around it. Sized
-# from the cell area at 68% as release 1.2 was, the grade's synthesis (1.6%
-# more area) would ask for a tile of 58.32 um and a top 1.7 um wider. The
-# grade's tile therefore starts at about 69% instead, which its first runs
-# placed and routed without overflow. The core keeps 1.08 um clear of each
-# edge for pins and the top's wires to them.
-set die_width    57.456
+# The tile starts at 68% utilization, sized as release 1.2's tile is: the
+# height stays 90.72 um (a multiple of the row height and the M4 pitch, so
+# that rows and tracks repeat across the array), and the width follows from
+# the cell area at 68%, with every flip-flop counted at the area of its scan
+# twin, in steps of 0.432 um (sites and M5 tracks alike). The grade's
+# synthesis at 689.7 ps has 1.4% more cell area than release 1.2's, which in
+# release 1.2's 57.456 um would start at 68.9%; at 68% it asks for 58.32 um,
+# or 5,290.8 um2 against the locked 5,300 um2. The top keeps its outline and
+# its centre channel gives up the difference. The core keeps 1.08 um clear
+# of each edge for pins and the top's wires to them.
+set utilization  0.68
 set die_height   90.72
+set width_step   0.432
 set core_margin  1.08
-set utilization_limit 0.72
+set area_limit   5300.0
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -34,14 +38,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set core_area   [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
-set utilization [expr {$cell_area / $core_area}]
-if {$utilization > $utilization_limit} {
-  error [format "floorplan: %.1f um2 of cells fill %.1f%% of the core, over the %.0f%% that the outline allows" \
-    $cell_area [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width  [expr {$cell_area / $utilization / $core_height}]
+set die_width   [expr {ceil(($core_width + 2 * $core_margin) / $width_step) * $width_step}]
+if {$die_width * $die_height > $area_limit} {
+  error [format "floorplan: %.1f um2 of cells need a tile of %.3f x %.3f um, over the %.0f um2 that the top allows" \
+    $cell_area $die_width $die_height $area_limit]
 }
 puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $die_width $die_height [expr {100 * $utilization}]]
+  $cell_area $die_width $die_height \
+  [expr {100 * $cell_area / (($die_width - 2 * $core_margin) * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \

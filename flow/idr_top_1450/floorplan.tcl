@@ -29,14 +29,18 @@ proc to_dbu {value} {
 #   width  = 2 (margin + sram_width + halo + band) + 2 tile_width + channel
 #   height = 2 (margin + edge_band) + 4 tile_height + 3 channel
 #
-# The tile and SRAM sizes are read from their LEFs. With the 57.456 x 90.72 um
-# tile and the 16.72 x 42.0 um SRAM:
+# The tile and SRAM sizes are read from their LEFs. With release 1.2's
+# 57.456 x 90.72 um tile and the 16.72 x 42.0 um SRAM:
 #
 #   width  = 2 (1.08 + 16.72 + 1.08 + 20.52) + 2 x 57.456 + 11.02 = 204.7 um
 #   height = 2 (1.08 + 7.56) + 4 x 90.72 + 3 x 10.8              = 412.6 um
 #
 # which is 2.02:1. The centre channel grows from 10.8 to 11.02 um to put both
-# tile columns on track (below). A sector's two banks (84 um and a gap of
+# tile columns on track (below). The grade keeps this outline. Its tile is
+# 58.32 um wide (68% of its larger synthesis), and the centre channel gives
+# up twice the 0.864 um of extra width, so that the east column, the east
+# band and the SRAM strips stand where release 1.2 has them, and the centre
+# channel is 9.29 um wide. A sector's two banks (84 um and a gap of
 # 2.16 um) stack beside its 90.72 um tile row. Each logic band holds the link
 # stages, receivers, bank maps, readers and feeder multiplexers of four
 # sectors. The east band also takes the port registers. The south band
@@ -57,6 +61,7 @@ set halo        1.08
 set band        20.52
 set channel     10.80
 set edge_band   7.56
+set centre_channel [expr {$channel - 2 * ($tile_width - 57.456)}]
 
 # Tile origins sit on the top's M4 and M5 tracks, so that every tile pin is
 # on track: x on a 0.432 um grid (8 sites, 9 M5 pitches), shifted by half an
@@ -68,7 +73,7 @@ set tile_y_grid 2.16
 set sram_west_x [expr {$margin}]
 set band_west_x [snap [expr {$sram_west_x + $sram_width + $halo}] $site_width]
 set tile_west_x [snap [expr {$band_west_x + $band}] $tile_x_grid]
-set tile_east_x [expr {[snap [expr {$tile_west_x + $tile_width + $channel}] $tile_x_grid] + $tile_x_grid / 2}]
+set tile_east_x [expr {[snap [expr {$tile_west_x + $tile_width + $centre_channel}] $tile_x_grid] + $tile_x_grid / 2}]
 set band_east_x [snap [expr {$tile_east_x + $tile_width}] $site_width]
 set sram_east_x [expr {$band_east_x + $band + $halo}]
 set die_width   [snap [expr {$sram_east_x + $sram_width + $margin}] $site_width]
