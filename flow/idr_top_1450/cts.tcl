@@ -150,10 +150,43 @@ foreach flavour {SL L} {
   }
 }
 
-# A second round settles the gates that share a net with another.
-foreach round {1 2} {
-  set tuned [tune_macro_gates $sram_gates clk $targets $gate_masters 6]
+# A second round settles the gates that share a net with another. Each round
+# tries all gates at once on the same level of their tree paths, so a gate's
+# arrival there carries the load of every other gate on that level. With
+# the grade's 58.32 um tile, the second round moved one gate to a net four
+# levels from the root that read on target with all 16 gates hung high, and
+# 95 ps early once the others were back on their own nets: the routed SRAM
+# was clocked 100 ps before the rest. Each gate's choice is therefore
+# measured again with all gates in place after each round, and a gate that
+# the second round leaves further from its targets goes back to its first
+# round's choice. The choice goes by arrival alone: ranking choices with
+# SRAM edges over 80 or 100 ps last moved most gates to ICGx5 on nets up to
+# 21 ps after their targets, and the feeder words from those SRAMs missed
+# by 12.9 and 19.1 ps in flat timing. The report lists the chosen gates as
+# measured at the end, with their edges.
+set tune_options {fresh 1}
+set first [tune_macro_gates $sram_gates clk $targets $gate_masters 6 $tune_options]
+set second [tune_macro_gates $sram_gates clk $targets $gate_masters 6 $tune_options]
+set kept 0
+set chosen {}
+foreach one $first two $second entry $sram_gates {
+  lassign $entry macro_name gate_name
+  if {[lindex $two 4] > [lindex $one 4]} {
+    lassign $one - net_name master_name
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [$block findNet $net_name]
+    $gate swapMaster [[ord::get_db] findMaster $master_name]
+    lappend chosen $one
+    incr kept
+  } else {
+    lappend chosen $two
+  }
 }
+sta::network_changed
+estimate_parasitics -placement
+set tuned [measure_macro_gates $chosen clk $targets]
+puts "clock: $kept SRAM gates kept their first round's choice"
 set report [open $build_dir/cts/$design.srams.rpt w]
 puts $report [format "%-48s %-24s %-22s %-22s %s" sram feed gate "arrival ps" "worst error ps"]
 foreach entry $tuned {

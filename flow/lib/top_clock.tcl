@@ -188,7 +188,18 @@ proc tree_path_nets {leaf_net} {
 # choice whose arrivals at the macro's clock pin come nearest the targets,
 # {scene time ...} by macro key, in the worst scene. Returns the chosen
 # feed, size and arrivals by macro.
-proc tune_macro_gates {attached clock_pin targets gate_masters levels} {
+#
+# Options, none by default:
+#   fresh 1       the timer rebuilds its view of the network after each
+#                 choice is connected, and the chosen gates' arrivals and
+#                 edges are measured again once all are in place. Without
+#                 it, a gate moved to a net high in the tree could read an
+#                 arrival 95 ps later than a new session read.
+#   max_slew PS   choices whose edge at the macro's clock pin is slower than
+#                 PS (the slowest scene) rank after every choice within it.
+proc tune_macro_gates {attached clock_pin targets gate_masters levels {options {}}} {
+  set fresh [expr {[dict exists $options fresh] && [dict get $options fresh]}]
+  set max_slew [expr {[dict exists $options max_slew] ? [dict get $options max_slew] : ""}]
   set db [ord::get_db]
   set block [ord::get_db_block]
 
@@ -230,6 +241,9 @@ proc tune_macro_gates {attached clock_pin targets gate_masters levels} {
         [$gate findITerm CLK] connect $net
         $gate swapMaster $master
       }
+      if {$fresh} {
+        sta::network_changed
+      }
       estimate_parasitics -placement
       foreach entry $attached {
         lassign $entry macro_name gate_name
@@ -249,8 +263,18 @@ proc tune_macro_gates {attached clock_pin targets gate_masters levels} {
         }
         set path [dict get $paths $gate_name]
         set net [lindex $path [expr {min($level, [llength $path] - 1)}]]
-        if {![dict exists $best $gate_name] || $error < [lindex [dict get $best $gate_name] 0]} {
-          dict set best $gate_name [list $error $net $master_name $arrivals $macro_name]
+        set slow 0
+        if {$max_slew ne ""} {
+          set slow [expr {[get_property [get_pins "$macro_name/$clock_pin"] slew_max] > $max_slew}]
+        }
+        if {![dict exists $best $gate_name]} {
+          set better 1
+        } else {
+          lassign [dict get $best $gate_name] best_error - - - - best_slow
+          set better [expr {$slow < $best_slow || ($slow == $best_slow && $error < $best_error)}]
+        }
+        if {$better} {
+          dict set best $gate_name [list $error $net $master_name $arrivals $macro_name $slow]
         }
       }
     }
@@ -267,8 +291,39 @@ proc tune_macro_gates {attached clock_pin targets gate_masters levels} {
     $gate swapMaster [$db findMaster $master_name]
     lappend results [list $macro_name [$net getName] $master_name $arrivals [format %.1f $error]]
   }
+  if {$fresh} {
+    sta::network_changed
+  }
   estimate_parasitics -placement
-  return $results
+  if {!$fresh} {
+    return $results
+  }
+
+  return [measure_macro_gates $results $clock_pin $targets]
+}
+
+# The gates of tune_macro_gates's results measured as they stand: arrivals,
+# worst error and the edge at the macro's clock pin in the slowest scene, in
+# the results' form.
+proc measure_macro_gates {results clock_pin targets} {
+  set measured {}
+  foreach result $results {
+    lassign $result macro_name net_name master_name
+    set key [regsub {\.u_bank\..*} [string map {\\ {}} $macro_name] {}]
+    set error 0.0
+    set arrivals {}
+    foreach {scene target} [dict get $targets $key] {
+      set arrival [clock_arrival "$macro_name/$clock_pin" $scene]
+      if {$arrival eq ""} {
+        error "clock: no arrival at $macro_name/$clock_pin"
+      }
+      set error [expr {max($error, abs($arrival - $target))}]
+      lappend arrivals $scene [format %.1f $arrival]
+    }
+    lappend arrivals edge [format %.1f [get_property [get_pins "$macro_name/$clock_pin"] slew_max]]
+    lappend measured [list $macro_name $net_name $master_name $arrivals [format %.1f $error]]
+  }
+  return $measured
 }
 
 # ============================================================================
