@@ -90,6 +90,8 @@ proc repair_round {step} {
     repair_timing -setup -skip_pin_swap
   } elseif {$step eq "reset"} {
     delay_reset_clock
+  } elseif {$step eq "mend"} {
+    mend_hold_ends $::hold_target
   } else {
     repair_timing -hold -hold_margin [expr {$::hold_target + 2}]
   }
@@ -157,6 +159,40 @@ proc slow_hold_launchers {target} {
   return $swapped
 }
 
+# Where the repair finds no free rows beside a short path, one
+# RVT BUFx2 goes in at the load pin of each end still short of the target,
+# and legalization puts it on the nearest free site. On the routed top of
+# the grade's 58.32 um tile such ends were a scan hop between two gated
+# branches and link inputs of sector 1, whose setup at SS had more than
+# 120 ps to spare. The setup step that follows repairs any setup that a
+# buffer costs.
+proc mend_hold_ends {target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set done {}
+  set paths [find_timing_paths -path_delay min -slack_max $target \
+    -group_path_count 100 -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_full_name $pin] in $done} {
+      continue
+    }
+    lappend done [get_full_name $pin]
+    set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+    lassign [$inst getLocation] x y
+    incr count
+    insert_buffer \
+      -buffer_cell BUFx2_ASAP7_75t_R \
+      -load_pins   $pin \
+      -location    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_end$count \
+      -net_name    hold_end$count
+  }
+  puts "eco: $count hold ends buffered at their load pins"
+  return $count
+}
+
 # ============================================================================
 # Reset register clock
 # ============================================================================
@@ -167,8 +203,10 @@ proc slow_hold_launchers {target} {
 # BUFx2 in front of its clock pin the sign-off clocks check still read the
 # register, a port register of rst_n, 34.7 ps before the mean at SS, over the
 # 5% of the period (34.5 ps) that port registers may stand from it. Two
-# BUFx2 take back about 36 ps of the lead. The setup repair below mends any
-# reset path that this costs.
+# BUFx2 take back about 36 ps of the lead. They go in ahead of the hold
+# repair at FF, which then sees the register's final clock: put in after it,
+# they cost the rst_n input's hold path 26 ps at FF and left it +1.8 ps. The
+# setup repair mends any reset path that they cost at SS.
 proc delay_reset_clock {} {
   set block [ord::get_db_block]
   set registers [lsort -unique [lmap pin [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
@@ -190,7 +228,7 @@ proc delay_reset_clock {} {
   }
 }
 
-if {$eco_step eq "setup"} {
+if {$eco_step eq "hold"} {
   repair_round reset
   extract_for_timing
   lassign [worst_slacks] setup_before hold_before
@@ -263,6 +301,15 @@ while {$eco_step ne "check" && [needs_repair $eco_step $setup $hold] && $rounds 
   lassign [worst_slacks] setup hold
   puts [format "eco: %s round %d, setup %.1f ps, hold %.1f ps, router violations %d" \
     $eco_step $rounds $setup $hold $violations]
+}
+
+if {$eco_step eq "hold" && $hold < $hold_target} {
+  repair_round mend
+  set violations [detailed_route_num_drvs]
+  extract_for_timing
+  lassign [worst_slacks] setup hold
+  puts [format "eco: hold ends mended, setup %.1f ps, hold %.1f ps, router violations %d" \
+    $setup $hold $violations]
 }
 
 # ============================================================================

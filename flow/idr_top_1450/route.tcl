@@ -29,10 +29,16 @@ global_route \
 # sharper edges beside the tiles, which no limit asks for, and filled the
 # rows that hold repair needs. Slew and load were repaired at placement and
 # behind the tree.
+#
+# Hold is repaired with 14 ps of margin. With 8 ps, the worst end at FF read
+# -0.3 ps on the extracted wires after detailed routing, and the ECO stage
+# then found no free rows beside a scan hop between two gated branches
+# (band_map[254] of sector 2's bank 0, +3.3 ps against its 9 ps target). Here
+# the cells may still move to make room.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 14
 
 detailed_placement
 global_route -end_incremental \
