@@ -316,9 +316,18 @@ SELFTEST_CASES     := floorplan-tile-good floorplan-tile-pin-east floorplan-tile
   slvt-share-good slvt-share-40 slvt-share-unparsed latency-limit \
   flat-timing-good flat-timing-slow flat-timing-missing clock-flat-good clock-flat-late \
   clock-flat-slew ir-sum-good ir-sum-over ir-sum-missing \
-  route-unrouted bumps-good bumps-narrow untimed-arcs-good untimed-arcs-xor
+  route-unrouted bumps-good bumps-narrow untimed-arcs-good untimed-arcs-xor \
+  slack-gate-good slack-gate-slew
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTEST_CASES))
+
+# The flow's gate on a routed summary within the slew and load targets, and
+# on one whose worst slew is over the limit. No pending list excuses them.
+slack_gate_command = CHECK_SUMMARIES="$(1)" CHECK_PENDING=/dev/null $(TCLSH) scripts/slack_gate.tcl
+selftest-slack-gate-good:
+	$(call selftest_case,$@,PASS,,$(call slack_gate_command,$(CHECK_CASES)/slack_gate_good/eco/idr_top.summary))
+selftest-slack-gate-slew:
+	$(call selftest_case,$@,FAIL,eco_slew_idr_top .*FAIL,$(call slack_gate_command,$(CHECK_CASES)/slack_gate_slew/eco/idr_top.summary))
 
 # A placed DEF carries no wires, so every net counts as unrouted.
 selftest-route-unrouted:

@@ -8,6 +8,13 @@
 # names its levels with CHECK_LEVEL_SUFFIX (place_ss_setup_idr_tile_1450),
 # because its summaries carry the module's name, and a row of release 1.2
 # must not excuse the grade.
+#
+# A routed stage's summary may also hold the worst slew and load of its
+# level as percentages of their limits:
+#   "electrical slew 76.9 %  cap 31.3 %  of the limits, ..."
+# Either over CHECK_ELECTRICAL_LIMIT (95 by default, 5% inside the sign-off
+# limits) fails unless signoff/pending holds <stage>_slew_<level> or
+# <stage>_cap_<level>.
 
 source [file join [file dirname [info script]] check_lib.tcl]
 
@@ -29,6 +36,10 @@ if {[file isfile $pending_file]} {
 }
 
 set suffix [check::setting level_suffix ""]
+set electrical_limit [check::setting electrical_limit 95]
+if {![string is double -strict $electrical_limit]} {
+  error "unparsed electrical limit '$electrical_limit'"
+}
 
 set failures 0
 set least ""
@@ -50,6 +61,26 @@ foreach summary [check::input_files summaries] {
       } else {
         check::note [format "%-34s %9d     FAIL, not listed" $key $violations]
         incr failures
+      }
+      continue
+    }
+    if {[regexp {^electrical\s} $line]} {
+      if {![regexp {^electrical\s+slew\s+(\S+)\s*%\s+cap\s+(\S+)\s*%} $line -> slew cap]} {
+        error "unparsed electrical line '$line' in $summary"
+      }
+      foreach kind {slew cap} value [list $slew $cap] {
+        if {![string is double -strict $value]} {
+          error "unparsed $kind '$value' in $summary"
+        }
+        set key "${stage}_${kind}_${level}"
+        if {$value <= $electrical_limit} {
+          check::note [format "%-34s %9.1f %%   ok, limit %s %%" $key $value $electrical_limit]
+        } elseif {$key in $pending_keys} {
+          check::note [format "%-34s %9.1f %%   listed in pending" $key $value]
+        } else {
+          check::note [format "%-34s %9.1f %%   FAIL, over %s %%, not listed" $key $value $electrical_limit]
+          incr failures
+        }
       }
       continue
     }
