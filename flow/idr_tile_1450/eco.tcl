@@ -30,11 +30,21 @@ proc worst_slacks {} {
   list $setup $hold
 }
 
+# Slew and load on the routed wires: every net is repaired, scan_en free,
+# where its slew or load passes 90% of its limit. The sign-off limits are
+# the kit's, at SS, and the flow's gate fails past 95%, so that the
+# difference between this timer and the sign-off's does not decide a
+# release; at this margin a repair that finds nothing changes nothing.
+set electrical_margin 10.0
+set electrical_target [expr {100.0 - $electrical_margin}]
+
 lassign [worst_slacks] setup_slack hold_slack
+lassign [electrical_use] slew_use cap_use
+set electrical_over [expr {max($slew_use, $cap_use) > $electrical_target}]
 detailed_route -check_only -output_drc $build_dir/eco/$design.drc_before.rpt
 set router_violations [count_router_violations $build_dir/eco/$design.drc_before.rpt]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, router violations %d" \
-  $setup_slack $hold_slack $router_violations]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, router violations %d, slew %.1f%%, load %.1f%% of the limits" \
+  $setup_slack $hold_slack $router_violations $slew_use $cap_use]
 
 # ============================================================================
 # Repair and incremental route
@@ -42,9 +52,12 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps, router violations %d" \
 
 # Fillers make way for the new cells, and only nets whose pins were touched
 # are routed again.
-if {$setup_slack < $setup_target || $hold_slack < $hold_target || $router_violations > 0} {
+if {$setup_slack < $setup_target || $hold_slack < $hold_target || $router_violations > 0 || $electrical_over} {
   remove_fillers
   global_route -start_incremental
+  if {$electrical_over} {
+    repair_electrical $electrical_margin
+  }
   if {$setup_slack < $setup_target} {
     repair_timing -setup -setup_margin 3
   }
@@ -82,6 +95,7 @@ extract_parasitics -ext_model_file $rules_file -for_timing
 report_stage_timing $build_dir/eco $design
 report_clock_tree $build_dir/eco $design
 report_routing $build_dir/eco $design $router_violations
+report_electrical $build_dir/eco $design
 
 if {$router_violations > 0} {
   error "eco: $router_violations router violations are left"

@@ -142,6 +142,129 @@ proc report_clock_tree {directory design} {
 }
 
 # ============================================================================
+# Slew and load
+# ============================================================================
+
+# scan_en is held by case analysis in both modes (0 in func, 1 in shift), and
+# the timer then gives its buffer tree no slew at all. The routed levels'
+# slew and load are repaired and reported with that case analysis lifted,
+# and it is set again afterwards.
+set scan_enable_cases {func 0 shift 1}
+
+proc lift_scan_enable_case {} {
+  foreach {mode value} $::scan_enable_cases {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+}
+
+proc hold_scan_enable_case {} {
+  foreach {mode value} $::scan_enable_cases {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+  set_mode func
+}
+
+# The worst slew and the worst load of every scene loaded, both modes, as
+# percentages of their limits (the kit's and the macros' views), scan_en
+# free: {slew cap}.
+proc electrical_use {} {
+  lift_scan_enable_case
+  set slew [expr {100.0 * (1.0 - [sta::max_slew_check_slack_limit])}]
+  set cap  [expr {100.0 * (1.0 - [sta::max_capacitance_check_slack_limit])}]
+  hold_scan_enable_case
+  list $slew $cap
+}
+
+# The kit's cells allow 320 ps of slew (default_max_transition of every
+# Liberty file of the kit); the tiles' models allow 301 ps and up.
+set kit_slew_limit 320.0
+
+# Nets whose slew passes (100 - margin_pct)% of the kit's limit, or a
+# block's own limit where that is lower, at their driver or at a load, as
+# the timer stands (the caller lifts scan_en's case analysis).
+proc nets_over_slew_target {margin_pct} {
+  set target [expr {(100.0 - $margin_pct) / 100.0 * $::kit_slew_limit}]
+  set_max_transition $target [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+  set_max_transition $::kit_slew_limit [current_design]
+  set nets {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line in {"" "max slew"} || [string match "Pin *" $line] || [string match "---*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      error "electrical: unparsed line in the slew report: '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "electrical: no net at $name"
+    }
+    lappend nets [get_full_name $net]
+  }
+  lsort -unique $nets
+}
+
+# Slew and load repair of every net of a routed level, scan_en free, with
+# margin_pct of each limit kept in hand. On routed wires the repair also
+# buffers nets into and over the tiles for sharper edges than any limit asks
+# (some 500 buffers on the routed top, which cost 134 ps of setup), so only
+# the nets over the slew target are open to it and every other net is held
+# as it is. Where a load passes its target, every net is open to it.
+proc repair_electrical {margin_pct} {
+  lassign [electrical_use] slew cap
+  lift_scan_enable_case
+  if {$cap > 100.0 - $margin_pct} {
+    puts [format "electrical: load at %.1f%% of its limit, every net repaired" $cap]
+    repair_design -slew_margin $margin_pct -cap_margin $margin_pct
+  } else {
+    set nets [nets_over_slew_target $margin_pct]
+    puts "electrical: [llength $nets] nets over the slew target: [lrange $nets 0 19]"
+    if {[llength $nets] > 0} {
+      set all [get_nets *]
+      set_dont_touch $all
+      unset_dont_touch [get_nets $nets]
+      repair_design -slew_margin $margin_pct -cap_margin $margin_pct
+      unset_dont_touch $all
+    }
+  }
+  hold_scan_enable_case
+}
+
+# One summary line that the flow's gate reads:
+#   electrical slew 76.9 %  cap 31.3 %  of the limits, func and shift, scan_en free
+# and in the stage's timing report the pins at the worst slew and load, and
+# every pin within 10% of the kit's slew limit. That list tightens the design's
+# slew limit, so this is the last timing command of a session.
+proc report_electrical {directory design} {
+  lassign [electrical_use] slew cap
+  lift_scan_enable_case
+  set channel [open $directory/$design.timing.rpt a]
+  puts $channel "\nWorst slew and load, scan_en free"
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -digits 1}
+  puts $channel $text
+  set_max_transition [expr {0.9 * $::kit_slew_limit}] [current_design]
+  puts $channel [format "Pins within 10%% of the kit's slew limit of %.1f ps, scan_en free" $::kit_slew_limit]
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+  puts $channel $text
+  close $channel
+  set_max_transition $::kit_slew_limit [current_design]
+  hold_scan_enable_case
+  set line [format "electrical slew %5.1f %%  cap %5.1f %%  of the limits, func and shift, scan_en free" $slew $cap]
+  puts $line
+  set summary [open $directory/$design.summary a]
+  puts $summary $line
+  close $summary
+}
+
+# ============================================================================
 # Routing
 # ============================================================================
 
