@@ -96,13 +96,15 @@ $(TOP_1450_PD)/route/idr_top.odb: $(TOP_1450_PD)/route/inputs.sha1
 	@grep -h 'GRT-9010\|GRT-9011\|overflow' $(@D)/route.log | tail -3
 
 # The ECO stage takes the last repairs on the routed top, and may change
-# nothing. Its database is the final one. Hold is repaired at FF and setup
-# at SS, each corner in a session of its own, and FF is timed again last.
+# nothing. Its database is the final one. Slew and load are repaired at SS,
+# hold at FF and setup at SS, each corner in a session of its own, and FF is
+# timed again last.
 $(TOP_1450_PD)/eco/inputs.sha1: $(TOP_1450_PD)/route/idr_top.odb FORCE
 	$(call stamp,$< flow/idr_top_1450/eco.tcl $(TOP_1450_COMMON),$(TOP_1450_SETTINGS))
 
 $(TOP_1450_PD)/eco/idr_top.odb: $(TOP_1450_PD)/eco/inputs.sha1
 	@rm -f $(@D)/idr_top.summary
+	$(call top_run_1450,eco,$(@D)/eco_electrical.log,TOP_ECO_STEP=electrical)
 	$(call top_run_1450,eco,$(@D)/eco_hold.log,TOP_ECO_STEP=hold)
 	$(call top_run_1450,eco,$(@D)/eco_setup.log,TOP_ECO_STEP=setup)
 	$(call top_run_1450,eco,$(@D)/eco_check.log,TOP_ECO_STEP=check)

@@ -2,13 +2,15 @@
 # eco.tcl : last timing repairs on the routed top
 # ----------------------------------------------------------------------------
 
-# Three sessions, one corner each, as the sign-off timing runs: hold repair
-# at FF, setup repair at SS, and a last look at FF. With both corners in one
-# session the port budgets take one reference pin for both, which sat 5 ps
-# late at FF and hid that much of the hold miss on the input ports.
+# Four sessions, one corner each, as the sign-off timing runs: slew and load
+# repair at SS, hold repair at FF, setup repair at SS, and a last look at FF.
+# With both corners in one session the port budgets take one reference pin
+# for both, which sat 5 ps late at FF and hid that much of the hold miss on
+# the input ports.
 set eco_step $::env(TOP_ECO_STEP)
 set eco_steps {
-  hold  {previous route     corner ff output eco/hold}
+  electrical {previous route corner ss output eco/electrical}
+  hold  {previous eco/electrical corner ff output eco/hold}
   setup {previous eco/hold  corner ss output eco}
   check {previous eco       corner ff output ""}
 }
@@ -86,7 +88,9 @@ proc repair_round {step} {
   }
 
   global_route -start_incremental
-  if {$step eq "setup"} {
+  if {$step eq "electrical"} {
+    repair_electrical $::electrical_margin
+  } elseif {$step eq "setup"} {
     repair_timing -setup -skip_pin_swap
   } elseif {$step eq "reset"} {
     delay_reset_clock
@@ -123,9 +127,52 @@ proc repair_round {step} {
 
 # Hold is repaired at FF only and setup at SS only. Each round reroutes what
 # it changed, and the new wires can leave a few ends short again, so up to
-# three rounds are run.
+# three rounds are run, and no further round once one gains nothing.
 proc needs_repair {step setup hold} {
   expr {$step eq "hold" ? $hold < $::hold_target : $setup < 0}
+}
+
+proc repair_figure {step setup hold} {
+  expr {$step eq "hold" ? $hold : $setup}
+}
+
+# ============================================================================
+# Slew and load
+# ============================================================================
+
+# No stage of the top repaired slew or load after its repair on placement
+# wires and behind the tree, and one write-data net of both SRAMs of sector
+# 5 reached 321.9 ps at SS in sign-off against the kit's 320 ps. Every net
+# of the routed top is repaired here at SS, scan_en free, where its slew or
+# load passes 90% of its limit; the flow's gate fails past 95%. The setup
+# step looks again after its own repair. A round that finds nothing changes
+# nothing, so a clean route stays as it is.
+set electrical_margin 10.0
+set electrical_target [expr {100.0 - $electrical_margin}]
+
+proc electrical_over {} {
+  lassign [electrical_use] slew cap
+  puts [format "eco: slew %.1f%%, load %.1f%% of the limits" $slew $cap]
+  expr {max($slew, $cap) > $::electrical_target}
+}
+
+proc electrical_rounds {} {
+  set rounds 0
+  set before [lindex [electrical_use] 0]
+  while {[electrical_over] && $rounds < 3} {
+    repair_round electrical
+    incr rounds
+    set ::violations [detailed_route_num_drvs]
+    extract_for_timing
+    set after [lindex [electrical_use] 0]
+    puts [format "eco: electrical round %d, slew %.1f%% of the limit, router violations %d" \
+      $rounds $after $::violations]
+    if {$after >= $before} {
+      break
+    }
+    set before $after
+  }
+  return $rounds
 }
 
 # Where the rows beside a short path hold no room for a delay cell, the
@@ -288,12 +335,19 @@ if {$eco_step eq "setup"} {
 set rounds 0
 set violations 0
 lassign [list $setup_before $hold_before] setup hold
+if {$eco_step eq "electrical"} {
+  lassign [electrical_use] slew_before cap_before
+  set rounds [electrical_rounds]
+  lassign [worst_slacks] setup hold
+  lassign [electrical_use] slew_after cap_after
+}
 if {$eco_step eq "hold" && $hold < $hold_target} {
   set swapped [slow_hold_launchers [expr {$hold_target + 2}]]
   lassign [worst_slacks] setup hold
   puts [format "eco: %d launching flip-flops swapped to RVT, setup %.1f ps, hold %.1f ps" $swapped $setup $hold]
 }
-while {$eco_step ne "check" && [needs_repair $eco_step $setup $hold] && $rounds < 3} {
+while {$eco_step in {hold setup} && [needs_repair $eco_step $setup $hold] && $rounds < 3} {
+  set figure [repair_figure $eco_step $setup $hold]
   repair_round $eco_step
   incr rounds
   set violations [detailed_route_num_drvs]
@@ -301,6 +355,10 @@ while {$eco_step ne "check" && [needs_repair $eco_step $setup $hold] && $rounds 
   lassign [worst_slacks] setup hold
   puts [format "eco: %s round %d, setup %.1f ps, hold %.1f ps, router violations %d" \
     $eco_step $rounds $setup $hold $violations]
+  if {[repair_figure $eco_step $setup $hold] <= $figure} {
+    puts "eco: $eco_step round $rounds gained nothing, no further round"
+    break
+  }
 }
 
 if {$eco_step eq "hold" && $hold < $hold_target} {
@@ -310,6 +368,16 @@ if {$eco_step eq "hold" && $hold < $hold_target} {
   lassign [worst_slacks] setup hold
   puts [format "eco: hold ends mended, setup %.1f ps, hold %.1f ps, router violations %d" \
     $setup $hold $violations]
+}
+
+if {$eco_step eq "setup"} {
+  set setup_rounds $rounds
+  set rounds [electrical_rounds]
+  if {$rounds > 0} {
+    lassign [worst_slacks] setup hold
+    puts [format "eco: after slew and load, setup %.1f ps, hold %.1f ps" $setup $hold]
+  }
+  set rounds $setup_rounds
 }
 
 # ============================================================================
@@ -324,9 +392,10 @@ if {$output_stage ne ""} {
 if {$eco_step eq "setup"} {
   report_stage $build_dir/eco $design eco
 }
-if {$eco_step ne "hold"} {
+if {$eco_step in {setup check}} {
   set channel [open $build_dir/eco/$design.summary a]
   if {$eco_step eq "setup"} {
+    puts $channel [format "eco        slew and load at ss  %s" [string trim [exec cat $build_dir/eco/electrical/eco.line]]]
     puts $channel [format "eco        hold at ff  before %s" [string trim [exec cat $build_dir/eco/hold/eco.line]]]
   }
   puts $channel [format "eco        %-5s at %s before setup %.1f ps  hold %.1f ps, %d rounds" \
@@ -334,7 +403,15 @@ if {$eco_step ne "hold"} {
   puts $channel "router violations $violations"
   close $channel
   report_stage_timing $build_dir/eco $design
+  if {$eco_step eq "setup"} {
+    report_electrical $build_dir/eco $design
+  }
   file copy -force $build_dir/eco/$design.timing.rpt $build_dir/eco/$design.timing_$corners.rpt
+} elseif {$eco_step eq "electrical"} {
+  set channel [open $build_dir/eco/electrical/eco.line w]
+  puts $channel [format "before slew %.1f %%  load %.1f %%, after slew %.1f %%  load %.1f %%, %d rounds, router violations %d" \
+    $slew_before $cap_before $slew_after $cap_after $rounds $violations]
+  close $channel
 } else {
   set channel [open $build_dir/eco/hold/eco.line w]
   puts $channel [format "setup %.1f ps  hold %.1f ps, after setup %.1f ps  hold %.1f ps, %d rounds, router violations %d" \
