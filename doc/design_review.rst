@@ -343,8 +343,14 @@ that covers each finding, and results are recorded in runs/.
      - The locked 5,300 um2 is stated as the cap on tile growth, and the top's
        bound is the channel width that the feeder repeaters, the clock and the
        routing need (*Indigobird-DR track-duplicate merger*, section 12.2).
+       The grade's synthesis starts at 68.9% in release 1.2's tile, so the
+       grade's tile is sized at 68% as release 1.2's is, 58.32 x 90.72 um
+       (5,290.8 um2), and the top's centre channel narrows from 11.02 to
+       9.29 um inside the fixed outline.
      - Sign-off ``goals`` (``die_area_um2``) of ``idr_tile_1450`` and
-       ``idr_top_1450``, and the project check check-floorplan.
+       ``idr_top_1450``, the project floorplan check of the grade
+       (utilization setting, placed utilization, channels of at most 12 um),
+       and runs 11 to 13 of ``runs/grade_1450_closure.rst``.
    * - DR-25
      - No reference exists for the release 1.2 checksums. Release 1.2's build
        no longer exists and no record holds a checksum of its final DEF or

@@ -662,7 +662,9 @@ Broadcast clone fan-out             at most 24             at most 24
 Flat skew at SS and FF              at most 120 ps         at most 120 ps
 Flat insertion at SS and FF         at most 650 ps         at most 650 ps
 SLVT share of cells                 at most 28%            at most 28%
-Tile outline                        57.456 x 90.72 um      57.456 x 90.72 um
+Tile starting utilization           68%                    68%
+Tile outline                        57.456 x 90.72 um      58.32 x 90.72 um
+Centre channel of the top           11.02 um               9.29 um
 Tile die area                       at most 5,300 um2      at most 5,300 um2
 Top die area                        at most 88,000 um2     at most 84,500 um2
 Top outline, pins, pin order        section 9              section 9
@@ -682,7 +684,15 @@ for each level alone. The tile keeps its outline of 5,212 um2 unless a run
 shows that the period needs area. The locked 5,300 um2 caps that growth at
 about 1.7%, and because the top's outline is fixed, a larger tile narrows the
 channels, which must keep the width that the feeder repeaters, the clock and
-the routing need.
+the routing need. The grade's synthesis at 689.7 ps has 1.4% more cell area
+than release 1.2's (3,371.8 um2 against 3,324.8 um2, every flip-flop counted
+at its scan twin), which would start at 68.9% in release 1.2's outline
+against the tiles' 68% (section 9). The grade's tile is therefore sized as
+release 1.2's is, from the cell area at 68% in steps of 0.432 um at the same
+height: 58.32 x 90.72 um, or 5,290.8 um2, starting at 67.8%. The top keeps
+its outline, and its centre channel gives up twice the 0.864 um of extra
+width, from 11.02 to 9.29 um, so that the east tile column's east edge, the
+east band and both SRAM strips stand where release 1.2 has them.
 
 The function is that of release 1.2 and is not changed. It is fixed by the
 locked testbench and by the clear's bench patch (``eco/bench.patch``), which is

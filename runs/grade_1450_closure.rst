@@ -75,6 +75,12 @@ Run  Change                                           Top setup     Flat setup  
 16   as 15, edges over 100 ps ranked last             -12.9         -19.1 (310)   +8.3         86.6
 17   as 15, gates chosen by arrival alone             +13.1         +6.2          +9.6         87.6
 18   as 17, tile's scan enable tree slew repaired     +2.9          +2.7          +9.7         102.1
+19   as 18, ECO stage opens with a slew and load      +3.0          n/a           n/a          n/a
+     repair of every net at SS, scan_en free
+20   as 19, the top's placement and tree-step         stopped       n/a           n/a          n/a
+     repairs with 10% of each limit in hand           in ECO
+21   as 19, the ECO repair held to the nets past      +2.9          +2.7          +9.7         102.1
+     90% of their limit
 ==== ================================================ ============= ============= ============ ============
 
 Run 1. Flat setup failed on 42 feeder endpoints (SRAM read into a tile's
@@ -325,6 +331,83 @@ global routes it buffered some 10,000 nets), nor does its ECO stage, and
 release 1.3's top has no such net. A slew repair of the nets over the limit
 in the ECO stage is the next step for run 18; release 1.3 keeps run 10's
 layout.
+
+Why an INVx1 drove two SRAM pins. Synthesis maps each register of a
+sector's write-data word (``u_stage2.out_data``) to a DFFHQNx1 and puts
+the smallest inverter, an INVx1, on its QN output; the RTL gives both banks
+of a sector the same word, so that inverter drives ``wd_in`` of both SRAMs,
+which stand one above the other with the driver between them, about 45 um
+of wire and 10 fF of pins. In run 18's routed top 499 of the 512 write-data
+nets are driven so (279 RVT, 158 LVT and 62 SLVT INVx1); the rest were
+sized or buffered by the placement repair. That repair keeps no margin, and
+on routed wires five such nets read 288 to 304 ps at SS and one 321.7 ps
+in the flow (321.9 ps in sign-off), all six write-data nets of sectors 0,
+5 and 7. No stage of the top repaired slew after the tree, so the pattern
+is mended after routing, where the wires are known (runs 19 to 21).
+
+Run 19 (working build). The top's ECO stage opened with a session at SS
+that repaired slew and load of every net with 10% of each limit in hand
+and ``scan_en``'s case analysis lifted. On the routed wires the repair
+also buffered nets into and over the tiles for sharper edges than any
+limit asks: 14 slew misses, 106 long wires and 473 nets into or over the
+tiles, for 429 resized cells and 508 buffers in 441 nets. Worst slew fell
+from 100.5% to 44.9% of the limit, but setup at SS fell from +18.7 to
+-115.2 ps; the setup session's one round took it back to +3.0 ps, hold at
+FF ended at +12.1 ps. The result was not taken, because hundreds of cells
+changed on a routed top that was stable as it was.
+
+Run 20 (working build, beside run 19). The top's placement and tree-step
+repairs kept 10% of each limit in hand, to mend the write-data nets where
+they are made. The whole top came out different: placement -70.6 ps of
+setup at SS (run 18: -45.3), hold -63.0 ps at SS behind the tree, and
+-60.5 ps at SS and -40.4 ps at FF after routing (run 18: +19.9 and
++4.1 ps); the ECO stage's hold rounds stopped at -38.0 ps and legalization
+failed after 100 hold ends were buffered at their load pins. Stopped.
+
+Run 21 (working build, commit ``5c749a2``). Run 18's scripts with run 19's
+ECO session, whose repair is open only to the nets past 90% of their slew
+limit (every other net held as it is), and the stop of the ECO's repair
+rounds once a round gains nothing. The tile and the top's stages up to
+routing came out as run 18's (the tile's final DEF equal in both builds,
+95,802 cells after routing). The repair found the six write-data nets at
+288 to 322 ps, resized six inverters and put in six buffers: worst slew
+100.5% to 90.0% of the limit, and setup at SS (+2.9 ps) and hold at FF
+(+12.1 ps) as in run 18. The tile's ECO stage found nothing to repair
+(worst slew 76.9%, load 21.7%).
+
+=============== ================================ ================================
+Level           Worst slew at SS, before         After (run 21)
+=============== ================================ ================================
+``idr_tile_1450`` 246.2 ps, flow; 241.2 ps sign-off 246.2 ps flow, 241.2 ps sign-off
+``idr_top_1450``  321.7 ps flow; 321.9 ps sign-off  288.0 ps flow, 288.1 ps sign-off
+=============== ================================ ================================
+
+Before is run 18 (its sign-off from its release run, the tile's from this
+build, which is the same tile). Nets within 10% of the limit (288 ps and
+over) before, in the top, all INVx1 on write data: ``_073986_``
+(sector 5, bit 21, 321.7 ps), ``_082739_`` (sector 7, bit 33, 304.2 ps),
+``_073760_`` (sector 0, bit 9, 293.4 ps), ``_090595_`` (sector 5, bit 20,
+289.7 ps), ``_073762_`` (sector 0, bit 11, 289.5 ps) and ``_076778_``
+(sector 7, bit 25, 288.5 ps); none in the tile. After: none in either level
+(the top's worst, ``_088627_``, at 288.0 ps in the flow and 288.131 ps in
+sign-off, 90.04% of the limit). Worst load: tile 21.7%, top 31.3% of the
+limits (sign-off: ``remap24896`` at 7.21 of 23.04 fF).
+
+On run 21's layouts the sign-off command's ``electrical``, ``slack`` and
+``clocks`` checks, each run with ``--only`` and its own ``--out``, passed:
+``idr_tile_1450`` 3 of 3 (setup +29.1 ps, hold +9.6 ps), and
+``idr_top_1450`` 3 of 3 (setup +3.2 ps at SS, hold +12.0 ps at FF,
+worst slew 288.1 ps at SS against 320 ps, worst load 7.21 of 23.04 fF,
+port registers 32.6 ps from the mean arrival against 34.5 ps); the top's
+``clocks`` check took 47 minutes. The project's checks of the grade passed in
+the same build: floorplan (tile and top), stage fill 580.8 ps, latency 17,
+SLVT 14.06% tile, 17.45% top and 15.25% flat, clone fan-out 24, flat timing
+(+2.7 ps setup at SS, +9.7 ps hold at FF), flat clock (102.1 ps of skew,
+455.5 ps of insertion), bumps, untimed arcs, the route check and the slack
+gate; the IR sum needs whole sign-off runs and was left to the release
+run. The grade's view checks passed as well (tile 0.43 ps, shift 0.43 ps;
+top 1.78 ps, shift 1.81 ps). The release run was started on commit
+``1b365b9`` once these had passed (``runs/release.rst``).
 
 The search's fault (all gates at once on one level) stays in the flows of
 release 1.2 and of release 1.3, where it gave every SRAM within 12.3 and
