@@ -350,7 +350,7 @@ that covers each finding, and results are recorded in runs/.
      - Sign-off ``goals`` (``die_area_um2``) of ``idr_tile_1450`` and
        ``idr_top_1450``, the project floorplan check of the grade
        (utilization setting, placed utilization, channels of at most 12 um),
-       and runs 11 to 13 of ``runs/grade_1450_closure.rst``.
+       and runs 11 to 21 of ``runs/grade_1450_closure.rst``.
    * - DR-25
      - No reference exists for the release 1.2 checksums. Release 1.2's build
        no longer exists and no record holds a checksum of its final DEF or
