@@ -110,4 +110,10 @@ eco-1450-18 top         eco       +2.9      0          +12.1     0          0   
 flat-1450-18            flat      +2.7      0          +9.7      n/a        n/a   n/a          grade_1450_closure.rst
 signoff-1450-18 tile    sign-off  +29.1     0          +9.6      0          0     3,675        grade_1450_closure.rst
 signoff-1450-18 top     sign-off  +3.2      0          +12.0     0          0     n/a          grade_1450_closure.rst
+eco-1450-19 top         eco       +3.0      0          +12.1     0          0     n/a          grade_1450_closure.rst
+route-1450-20 top       route     +22.7     0          -60.5     0          0     n/a          grade_1450_closure.rst
+eco-1450-21 top         eco       +2.9      0          +12.1     0          0     n/a          grade_1450_closure.rst
+flat-1450-21            flat      +2.7      0          +9.7      n/a        n/a   n/a          grade_1450_closure.rst
+signoff-1450-21 tile    sign-off  +29.1     0          +9.6      0          0     3,675        release.rst
+signoff-1450-21 top     sign-off  +3.2      0          +12.0     0          0     16,372       release.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

@@ -407,7 +407,10 @@ SLVT 14.06% tile, 17.45% top and 15.25% flat, clone fan-out 24, flat timing
 gate; the IR sum needs whole sign-off runs and was left to the release
 run. The grade's view checks passed as well (tile 0.43 ps, shift 0.43 ps;
 top 1.78 ps, shift 1.81 ps). The release run was started on commit
-``1b365b9`` once these had passed (``runs/release.rst``).
+``1b365b9`` once these had passed. It gave SIGNOFF PASS for both grade
+levels (27 and 30 checks passed), every project check of the grade passed
+with the floorplan check among them, and its final DEF of both levels
+equals run 21's (``runs/release.rst``).
 
 The search's fault (all gates at once on one level) stays in the flows of
 release 1.2 and of release 1.3, where it gave every SRAM within 12.3 and

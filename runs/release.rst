@@ -5,8 +5,114 @@ Release sign-off
 1. Release 1.3
 ==============
 
+``make signoff`` was run on a clean checkout of commit ``1b365b9`` (release
+1.3, the grade's tile at 68%), with an empty home folder and the installed
+tools, as ``make -j2 signoff``, beside a CI trial of the same commit. It
+built both levels of the 1.45 GHz grade from RTL to GDS, with their ECO
+stages, ran the sign-off command whole on ``idr_tile_1450`` and
+``idr_top_1450`` with ``--record``, checked the grade's hand-off views and
+computed its idle power beside them, and then ran the grade's project
+checks, its power on the workload at TT, the route check, the reset check,
+the scan shift simulation, equivalence, release 1.1's planted faults on the
+patched copy and release 1.2's rebuild. Every step passed, and make ended
+with status 0 after 144 minutes. The final DEF of both grade levels equals
+that of the working build of run 21 (runs record *1.45 GHz grade, closure of
+the top*), whose ``electrical``, ``slack`` and ``clocks`` checks had passed
+with ``--only`` before the run was started.
+
+Tile::
+
+  PASS  equiv        5 of 5 items passed, 309 s
+  PASS  electrical   13 of 13 items passed, 434 s
+  PASS  slack        30 of 30 items passed, 434 s
+  PASS  clocks       10 of 10 items passed, 915 s
+  PASS  ir           2 of 2 items passed, 1196 s
+  PASS  drc          3 of 3 items passed, 1225 s
+  PASS  mutants      2 of 2 items passed, 1274 s
+  SIGNOFF PASS idr_tile_1450: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 381 s
+  PASS  electrical   13 of 13 items passed, 1190 s
+  PASS  slack        36 of 36 items passed, 1194 s
+  PASS  ir           2 of 2 items passed, 2480 s
+  PASS  clocks       10 of 10 items passed, 3757 s
+  PASS  mutants      2 of 2 items passed, 4784 s
+  PASS  drc          3 of 3 items passed, 4958 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       24 of 24 items passed, 780 s
+  SIGNOFF PASS idr_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The electrical items at SS of both levels (``report.json``)::
+
+  idr_tile_1450  slew/func/SS         0 pins over; worst rebuffer230/A 0.2412 ns (at most 0.32)
+  idr_tile_1450  capacitance/func/SS  0 pins over; worst _24492_/Y 4.091 fF (at most 23.04)
+  idr_top_1450   slew/func/SS         0 pins over; worst _088627_/Y 0.2881 ns (at most 0.32)
+  idr_top_1450   capacitance/func/SS  0 pins over; worst remap24896/Y 7.206 fF (at most 23.04)
+
+Project checks of the grade (``build/checks_1450/``)::
+
+  CHECK floorplan_tile PASS 0 0
+  CHECK floorplan_top PASS 0 0
+  CHECK stage_fill PASS 580.8 482.8
+  CHECK latency PASS 17 21
+  CHECK slvt_share PASS 17.45 28
+  CHECK clone_fanout PASS 24 24
+  CHECK flat_timing PASS 2.7 0
+  CHECK clock_flat PASS 102.1/455.5 120/650
+  CHECK ir_sum PASS 2.624 3
+  CHECK bumps PASS 0 0
+  CHECK untimed_arcs PASS 0 0
+  checks: 11 passed, 0 failed
+
+The floorplan check's utilization rules::
+
+  ok    placed utilization 71.2% of 4974 um2 core (65% to 74%)
+  ok    utilization settings found: 1
+  ok    flow/idr_tile_1450/floorplan.tcl sets utilization 68.0% (68%)
+
+Views and power at TT (``build/views_checks_1450/summary.txt``)::
+
+  CHECK lef_tile PASS 0 0
+  CHECK lef_top PASS 0 0
+  CHECK liberty_tile PASS 0.43 1.5
+  CHECK liberty_tile_shift PASS 0.43 1.5
+  CHECK liberty_top PASS 1.78 3.0
+  CHECK liberty_top_shift PASS 1.81 3.0
+  CHECK power PASS 0.084435 none
+  CHECK power_idle PASS 0.084435 none
+  tt  total          internal   127.773  switching    51.172  leakage   2.852  total   181.797 mW    2153 mW/mm2
+  idle  tt  total          internal    23.718  switching     7.917  leakage   3.051  total    34.685 mW     411 mW/mm2
+
+Route, reset, scan, equivalence, faults and release 1.2, in the same run::
+
+  CHECK route_check PASS 0 0
+  CHECK route_check PASS 0 0
+  RESET CHECK PASS
+  SCAN PASS 4 chains, 4973 flip-flops, 1372 shift cycles
+  SCAN PASS 40 chains, 61745 flip-flops, 2874 shift cycles
+  release12: 6 files equal to the checksums of commit 656838d
+
+``make faults-1450`` caught all 16 of release 1.1's planted faults on the
+patched copy, each by its named run, and ``make equiv-1450`` proved both
+final netlists equal to their RTL (verdict equivalent, exit 0, at both
+levels).
+
+Power on the workload at SS and FF, computed after the run in the same
+build with ``make views-power-1450 POWER_CORNERS='ss ff'
+VIEWS_1450_OUT=build/views_power_corners_1450``, from the same activity as
+the TT run::
+
+POWER_SSFF_LINES
+
+1.1 Earlier build of commit ``c9bebb4`` (not declared)
+------------------------------------------------------
+
 ``make signoff`` was run on a clean checkout of commit ``c9bebb4`` (release
-1.3), with an empty home folder and the installed tools, as ``make -j2
+1.3's first build, with the tile at release 1.2's outline), with an empty home folder and the installed tools, as ``make -j2
 signoff``. It built both levels of the 1.45 GHz grade from RTL to GDS, with
 their ECO stages, ran the sign-off command whole on ``idr_tile_1450`` and
 ``idr_top_1450`` with ``--record``, checked the grade's hand-off views and

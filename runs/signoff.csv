@@ -15,18 +15,18 @@ idr_tile,timed_endpoints,20110
 idr_tile,wire_length_um,120607
 idr_tile_1450,bench_cycles,1518
 idr_tile_1450,bench_stream_slot_rate,1
-idr_tile_1450,cell_area_um2,3671
-idr_tile_1450,core_area_um2,4897.01
-idr_tile_1450,die_area_um2,5212.41
+idr_tile_1450,cell_area_um2,3675.41
+idr_tile_1450,core_area_um2,4973.53
+idr_tile_1450,die_area_um2,5290.79
 idr_tile_1450,excepted_endpoints,0
 idr_tile_1450,exceptions,2
-idr_tile_1450,hold_slack_ns,0.010893
+idr_tile_1450,hold_slack_ns,0.00957
 idr_tile_1450,period_ns,0.6897
-idr_tile_1450,power_mw,11.9832
-idr_tile_1450,setup_slack_ns,0.025167
+idr_tile_1450,power_mw,12.0649
+idr_tile_1450,setup_slack_ns,0.029055
 idr_tile_1450,synth_cells,19614
 idr_tile_1450,timed_endpoints,20106
-idr_tile_1450,wire_length_um,121527
+idr_tile_1450,wire_length_um,129510
 idr_top,bench_cycles,1518
 idr_top,bench_stream_slot_rate,1
 idr_top,cell_area_um2,16165.1
@@ -43,18 +43,18 @@ idr_top,timed_endpoints,93076
 idr_top,wire_length_um,1.10264e+06
 idr_top_1450,bench_cycles,1518
 idr_top_1450,bench_stream_slot_rate,1
-idr_top_1450,cell_area_um2,16337.3
+idr_top_1450,cell_area_um2,16371.8
 idr_top_1450,core_area_um2,83106
 idr_top_1450,die_area_um2,84434.5
 idr_top_1450,excepted_endpoints,0
 idr_top_1450,exceptions,2
-idr_top_1450,hold_slack_ns,0.011064
+idr_top_1450,hold_slack_ns,0.012045
 idr_top_1450,period_ns,0.6897
-idr_top_1450,power_mw,253.422
-idr_top_1450,setup_slack_ns,0.009586
+idr_top_1450,power_mw,253.89
+idr_top_1450,setup_slack_ns,0.003198
 idr_top_1450,synth_cells,72703
 idr_top_1450,timed_endpoints,93076
-idr_top_1450,wire_length_um,1.12588e+06
+idr_top_1450,wire_length_um,1.1437e+06
 idr_top_eco,bench_cycles,1518
 idr_top_eco,bench_stream_slot_rate,1
 idr_top_eco,cell_area_um2,16173.7
