@@ -381,7 +381,11 @@ shift models.
 The grade has release 1.2's function, outline of 204.66 x 412.56 um, pins,
 pin order, ports, supply pins and bump assumption, so the chip can take
 either grade without a change of its floorplan or wiring. It differs in the
-clock, in the timing models and in the figures below. ``make handoff``
+clock, in the timing models and in the figures below. Inside, its tiles are
+58.32 x 90.72 um (release 1.2: 57.456 x 90.72 um), sized at the
+specification's 68% start, and the top's centre channel between the tile
+columns is 9.29 um instead of 11.02 um; the east tile column, both logic
+bands and both SRAM strips stand where release 1.2 has them. ``make handoff``
 builds the grade's views into ``build/idr_top_1450/views/`` (LEF, Liberty of
 the functional mode at SS, TT and FF and of the shift mode at SS and FF,
 netlist, SPEF per corner and SDC per mode, the SDC with a period of
@@ -402,9 +406,9 @@ figures.
 ======= ============ ============ ============
 Corner  Least (ps)   Most (ps)    Skew (ps)
 ======= ============ ============ ============
-SS      352.5        440.7        88.2
-TT      279.2        336.9        57.7
-FF      236.7        283.1        46.4
+SS      353.4        455.5        102.1
+TT      277.2        350.3        73.1
+FF      235.8        294.7        58.9
 ======= ============ ============ ============
 
 The grade spends skew on purpose in three places. Every tile's clock pin
@@ -419,44 +423,53 @@ latest a register of tile 3 or 7.
 =============================================== ======== ========== ==========
 Part                                            Budget   SS         FF
 =============================================== ======== ========== ==========
-Six other tiles' registers (top tree at their   25 ps    19.6 ps    18.6 ps
+Six other tiles' registers (top tree at their   25 ps    29.1 ps    22.4 ps
 pins and their own trees)
-Delayed clocks of tiles 3 and 7 beyond them     50 ps    42.3 ps    26.8 ps
-Reset register ahead of the six tiles           45 ps    26.3 ps    1.0 ps
-SRAM gates, beyond the registers' range         0 ps     0 ps       0 ps
-Flat skew                                       120 ps   88.2 ps    46.4 ps
+Delayed clocks of tiles 3 and 7 beyond them     50 ps    42.6 ps    28.8 ps
+Reset register ahead of the six tiles           45 ps    30.4 ps    6.5 ps
+SRAM gates, beyond the registers' range         0 ps     0 ps       1.2 ps
+Flat skew                                       120 ps   102.1 ps   58.9 ps
 =============================================== ======== ========== ==========
 
-The top's registers lie between 352.5 and 392.9 ps at SS and the SRAM clock
-pins between 360.8 and 382.4 ps, inside the range. Each SRAM's clock gate is
-chosen by size, flavour and feed for an arrival 10 ps before release 1.0.1's
-at SS (6 ps at FF). The choice goes by arrival. The clock edges at the SRAM
-pins that result are given in the next table, at SS. They are 44.5 to
-80.7 ps, against 118 to 120 ps behind the ICGx2 gates of release 1.1.
+Two parts exceed their written share in this release: the six undelayed
+tiles span 29.1 ps at SS (tile 6 earliest at 383.8 ps, tile 4 latest at
+412.9 ps), and the earliest SRAM pin at FF stands 1.2 ps before the top's
+earliest register. The flat skew, which the specification limits, keeps
+17.9 ps of its 120 ps at SS. The top's registers lie between 353.4 and
+413.2 ps at SS and the SRAM clock pins between 365.1 and 390.1 ps, inside
+the range. Each SRAM's clock gate is chosen by size, flavour and feed for an
+arrival 10 ps before release 1.0.1's at SS (6 ps at FF), and measured again
+with all gates in place after each round of the search. The choice goes by
+arrival. The clock edges at the SRAM pins that result are given in the next
+table, at SS. They are 44.7 to 103.9 ps, against 118 to 120 ps behind the
+ICGx2 gates of release 1.1; the build of commit ``c9bebb4`` had 44.5 to
+80.7 ps.
 
 ========== ========================== ============= ============
 SRAM       Gate                       Arrival (ps)  Edge (ps)
 ========== ========================== ============= ============
-0, bank 0  ICGx5_ASAP7_75t_SL         360.8         44.5
-0, bank 1  ICGx3_ASAP7_75t_L          371.1         80.2
-1, bank 0  ICGx3_ASAP7_75t_L          382.4         80.7
-1, bank 1  ICGx4_ASAP7_75t_SL         365.0         53.2
-2, bank 0  ICGx5_ASAP7_75t_SL         374.5         45.6
-2, bank 1  ICGx5_ASAP7_75t_SL         370.8         44.8
-3, bank 0  ICGx4_ASAP7_75t_L          373.2         62.4
-3, bank 1  ICGx4_ASAP7_75t_L          372.5         61.9
-4, bank 0  ICGx3_ASAP7_75t_SL         375.4         70.8
-4, bank 1  ICGx4_ASAP7_75t_SL         367.2         53.3
-5, bank 0  ICGx4_ASAP7_75t_L          381.4         63.4
-5, bank 1  ICGx4_ASAP7_75t_L          368.2         61.5
-6, bank 0  ICGx5_ASAP7_75t_SL         373.4         46.3
-6, bank 1  ICGx5_ASAP7_75t_SL         372.3         44.7
-7, bank 0  ICGx3_ASAP7_75t_SL         368.6         71.9
-7, bank 1  ICGx5_ASAP7_75t_L          369.6         52.5
+0, bank 0  ICGx4_ASAP7_75t_L          367.4         62.9
+0, bank 1  ICGx5_ASAP7_75t_SL         390.1         44.7
+1, bank 0  ICGx2_ASAP7_75t_SL         383.8         102.0
+1, bank 1  ICGx3_ASAP7_75t_L          373.1         80.3
+2, bank 0  ICGx3_ASAP7_75t_SL         371.3         69.8
+2, bank 1  ICGx3_ASAP7_75t_SL         368.2         69.5
+3, bank 0  ICGx4_ASAP7_75t_L          371.4         62.5
+3, bank 1  ICGx4_ASAP7_75t_L          378.1         61.9
+4, bank 0  ICGx3_ASAP7_75t_L          373.2         82.0
+4, bank 1  ICGx4_ASAP7_75t_L          368.2         61.9
+5, bank 0  ICGx2_ASAP7_75t_SL         379.5         103.9
+5, bank 1  ICGx3_ASAP7_75t_L          371.6         80.5
+6, bank 0  ICGx4_ASAP7_75t_L          376.6         63.1
+6, bank 1  ICGx4_ASAP7_75t_SL         377.8         53.3
+7, bank 0  ICGx4_ASAP7_75t_SL         365.1         54.5
+7, bank 1  ICGx4_ASAP7_75t_SL         372.9         53.2
 ========== ========================== ============= ============
 
 The gates come from the grade's clock tree step
-(``build/idr_top_1450/cts/idr_top.srams.rpt``).
+(``build/idr_top_1450/cts/idr_top.srams.rpt``), and the arrivals and edges
+from the flat clock check of the routed block
+(``build/checks_1450/clock_flat.log``).
 
 10.3 Port timing
 ----------------
@@ -471,18 +484,17 @@ the grade against the budgets is given in the next table, as in section 4
 ================== =============== ===============
 Ports              Setup at SS     Hold at FF
 ================== =============== ===============
-``fit*`` in        +69.4 ps        +40.3 ps
-``rst_n`` in       +136.0 ps       +53.5 ps
-``vtx*`` out       +140.3 ps       +38.0 ps
-``err_*`` out      +157.5 ps       +61.6 ps
-``scan_in`` in     +128.2 ps       +47.9 ps
-``scan_out`` out   +104.5 ps       +57.9 ps
+``fit*`` in        +67.1 ps        +50.3 ps
+``rst_n`` in       +134.1 ps       +57.8 ps
+``vtx*`` out       +134.0 ps       +40.2 ps
+``err_*`` out      +173.2 ps       +71.1 ps
+``scan_in`` in     +120.6 ps       +58.2 ps
+``scan_out`` out   +125.6 ps       +42.6 ps
 ================== =============== ===============
 
 These are the least flat slacks of each group in the release run's view
-check at SS (setup) and FF (hold). The first issue of this section gave
-figures that do not match that run's log (``rst_n`` +120.5 and +62.4 ps,
-the others up to 1.2 ps off), and they are replaced.
+check of the functional mode: the setup and clock-to-output (max) arcs at
+SS and the hold and clock-to-output (min) arcs at FF.
 
 Flat timing counts the link budgets from the mean arrival of every register,
 the delayed tiles' included, which lies later than the mean of the top's own
@@ -517,9 +529,53 @@ from the whole sign-off runs ``build/signoff/idr_tile_1450`` and
 ======= =========== =========== ===========
 Rail    Tile        Top         Sum
 ======= =========== =========== ===========
-VDD     0.388%      1.969%      2.358%
-VSS     0.304%      2.184%      2.487%
+VDD     0.413%      1.980%      2.393%
+VSS     0.426%      2.198%      2.624%
 ======= =========== =========== ===========
 
-Each level is within its share, the top's ``VSS`` with 0.066% of margin.
+Each level is within its share, the top's ``VSS`` with 0.052% of margin
+(at tile 3's south edge).
 
+
+10.5 Slew and load
+------------------
+
+The sign-off limits are the kit's: 320 ps of slew on every pin of the
+kit's cells at every corner (the tiles' models allow 301 ps and up on their
+inputs), and each cell output's own load limit from its Liberty view. The
+flow keeps its own targets inside them, so that the difference between the
+flow's timer and the sign-off's does not decide a release:
+
+- The ECO stage of each grade level repairs every net whose slew or load
+  passes 90% of its limit (10% kept in hand), with the case analysis of
+  ``scan_en`` lifted while the repair runs, because the timer gives the
+  scan enable's buffer tree no slew while ``scan_en`` is held. The top does
+  it in a session at SS of its own, before its hold repair, and looks again
+  after its setup repair; the tile in its one ECO session. The repair is
+  open only to the nets past the target: on routed wires it would otherwise
+  buffer hundreds of nets into and over the tiles for sharper edges than
+  any limit asks (``runs/grade_1450_closure.rst``, run 19).
+- The flow's gate (``make slack-gate-1450``) reads the worst slew and the
+  worst load of each routed level, as percentages of their limits over both
+  modes' scenes with ``scan_en`` free, from the ECO summaries, and fails a
+  level past 95% unless ``signoff/pending`` lists it.
+- Before the ECO stage, the tile repairs slew with 10% in hand after its
+  timing repair on global routes, also with ``scan_en`` free. The top's
+  placement and tree steps repair slew and load without margin; keeping
+  10% there moved the whole top (run 20 of the same record).
+
+The worst figures of the release run are given in the next table, at SS,
+from the sign-off command's ``electrical`` check of each level.
+
+============= ============================ ============================
+Level         Worst slew (limit 320 ps)    Worst load
+============= ============================ ============================
+Tile          241.2 ps (75.4%)             4.09 of 23.04 fF (17.8%)
+Top           288.1 ps (90.0%)             7.21 of 23.04 fF (31.3%)
+============= ============================ ============================
+
+The top's worst slew sits at the flow's 90% target: the repair takes a net
+to its target and no further. Its worst nets before the repair were the
+SRAM write-data nets, each one INVx1 behind its register driving both banks
+of a sector (499 of the 512 such nets); the repair resized or buffered the
+six that passed 288 ps.
