@@ -29,8 +29,145 @@ track-duplicate merger*, section 12).
   of a rebuild of commit ``656838d`` (runs record *Release 1.2 rebuild
   checksums*). ``make signoff-release12`` signs it off again.
 
+- The grade's tile is sized at the specification's 68% start (58.32 x
+  90.72 um, 5,290.8 um2, under the locked 5,300 um2), and the top's centre
+  channel gives up the difference (9.29 um instead of 11.02 um) inside
+  release 1.2's top outline, with its pins and pin order.
+- Every net of both routed grade levels is repaired for slew and load in
+  their ECO stages where it passes 90% of its limit, with the case analysis
+  of ``scan_en`` lifted, and the flow's gate fails a routed level past 95%
+  (*Indigobird-DR integration notes*, section 10.5).
+
 Every figure of this release comes from one ``make signoff`` on a clean
-checkout of commit ``c9bebb4``, with the sign-off command 1.6d, unless it
+checkout of commit ``1b365b9``, with the sign-off command 1.6d, unless it
+says otherwise; the documents that state it are of later commits, which
+change records, documents and ``signoff/pending`` only. The run built both
+grade levels from RTL to GDS, ran the sign-off command whole on
+``idr_tile_1450`` and ``idr_top_1450`` with ``--record``, checked the
+grade's views, computed its power on the workload and at idle, ran the
+project's checks on the grade, the route check, the reset check, the scan
+shift simulation, equivalence and release 1.1's planted faults on the
+patched copy, and rebuilt release 1.2 and compared it with its checksums.
+It took 144 minutes at ``make -j2``, beside a CI trial of the same commit.
+Its results per level are given in the next table.
+
+============== ============================================================
+Level          Result of the sign-off command
+============== ============================================================
+idr_tile_1450  ``SIGNOFF PASS idr_tile_1450: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+idr_top_1450   ``SIGNOFF PASS idr_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, record``
+============== ============================================================
+
+The same run gave the results in the next table for the project's own
+checks. Excerpts of both sign-off reports are in the runs record *Release
+sign-off*, and the figures in the README's target table and in
+``runs/signoff.csv``.
+
+================================= =============================================
+Check                             Result
+================================= =============================================
+Project checks of the grade       11 of 11 passed, the floorplan check among
+                                  them (the tile starts at 67.8% and places at
+                                  71.2%)
+View checks (LEF, Liberty of      six of six PASS (Liberty worst 0.43 ps tile,
+both modes, both levels)          1.78 ps top, 1.81 ps top shift)
+Block power at TT, workload       181.80 mW, all activity names found
+Block power at TT, idle           34.69 mW, all activity names found
+Route check, both levels          PASS at both levels
+Reset check (four-state, patched  pass
+RTL)
+Scan shift simulation             pass, 4,973 and 61,745 flip-flops shifted
+Equivalence of the final          proved at both levels (``make equiv-1450``)
+netlists with the (patched) RTL
+Release 1.1's planted faults on    16 of 16 caught (``make faults-1450``); the
+the patched copy                  sign-off ``faults`` check of the top caught
+                                  all 24 with the clear's 8
+Release 1.2 at the head           six of six files equal to the checksums of
+                                  ``656838d`` (``make release12-check``)
+================================= =============================================
+
+The layouts of the release run equal those of run 21 of the runs record
+*1.45 GHz grade, closure of the top*, on which the sign-off command's
+``electrical``, ``slack`` and ``clocks`` checks had passed with ``--only``
+and the project's checks of the grade had passed before the run was
+started. The tile's and the top's slack, clocks and electrical figures are
+in the README's target table; the top's worst slew at SS is 288.1 ps
+against 320 ps and the tile's 241.2 ps.
+
+1.1 Power and energy against release 1.2
+----------------------------------------
+
+The grade's power at TT on the workload, with the activity of both whole
+sign-off runs, and at idle is given in the next table beside release 1.2's
+(``make views-power-1450`` and ``views-power-idle-1450``,
+``build/views_checks_1450/power.rpt`` and ``power_idle.rpt``). The energy per
+candidate is the workload power over eight candidates a cycle. The grade
+has no power target; the SLVT ceiling holds its leakage.
+
+=================== ================= =================
+Figure at TT        Release 1.2       Release 1.3
+=================== ================= =================
+Workload, block     165.05 mW         181.80 mW
+Workload, top       37.92 mW          41.54 mW
+Workload, SRAMs     40.20 mW          42.97 mW
+Workload, tiles     86.94 mW          97.31 mW
+Leakage             2.57 mW           2.85 mW
+Energy per          15.3 pJ           15.7 pJ
+candidate
+Idle, block         30.87 mW          34.69 mW
+=================== ================= =================
+
+The idle run of the grade clocks at 688 ps, the nearest period that its
+testbench takes (a multiple of 4 ps), so its figure reads about 0.25% high.
+
+The build of commit ``c9bebb4`` read 180.98 mW on the workload (15.6 pJ per
+candidate) and 35.14 mW at idle. The grade's power on the same workload at
+SS and FF was computed after the release run in the same build (``make views-power-1450 POWER_CORNERS='ss
+ff'``, ``build/views_power_corners_1450/power.rpt``). The SRAM macro's model
+has one set of tables, so its 42.97 mW is the same at every corner and is an
+estimate at SS and FF. Release 1.2's power at SS and FF was not computed;
+the build of commit ``c9bebb4`` read 160.59 mW at SS and 221.96 mW at FF.
+
+=================== ================= ================= =================
+Figure, workload    SS                TT                FF
+=================== ================= ================= =================
+Block               161.69 mW         181.80 mW         222.98 mW
+Top                 36.39 mW          41.54 mW          53.58 mW
+SRAMs (estimate)    42.97 mW          42.97 mW          42.97 mW
+Tiles               82.34 mW          97.31 mW          126.44 mW
+Leakage             7.41 mW           2.85 mW           2.56 mW
+Energy per          13.9 pJ           15.7 pJ           19.2 pJ
+candidate
+=================== ================= ================= =================
+
+
+1.2 Hand-off views
+------------------
+
+``make handoff`` builds the views of both grades. Those of the 1.45 GHz grade
+are in ``build/idr_top_1450/views/`` and ``build/idr_top_1450/final/``, with
+the grade's tile views in ``build/idr_tile_1450/views/``. The chip sees the
+grade as described in *Indigobird-DR integration notes*, section 10.
+
+1.3 Open items
+--------------
+
+The README lists the open items of both grades. ``signoff/pending`` holds
+three rows of the grade's top, all of the flow's own slack gate after
+placement and behind the tree, which the route stage and the ECO stage
+meet.
+
+1.4 The earlier build of commit ``c9bebb4`` (not declared)
+--------------------------------------------------------
+
+The grade was first built with its tile at release 1.2's outline of
+57.456 x 90.72 um. That build passed the sign-off command at both levels
+and is kept as it was, but it was not declared, because its tile started at
+68.9% against the specification's 68% and the grade's floorplan check
+failed. Its record follows as it was written.
+
+A first ``make signoff`` of the grade was run on a clean checkout of commit
+``c9bebb4``, with the sign-off command 1.6d, unless it
 says otherwise. The run built both grade levels from RTL to GDS, ran the
 sign-off command whole on ``idr_tile_1450`` and ``idr_top_1450`` with
 ``--record``, checked the grade's views, computed its power on the workload
@@ -111,68 +248,8 @@ before its clock pin. Its other 29 checks passed. Commit ``c9bebb4`` put a
 second buffer there, and the release run above was made on a new clean
 checkout.
 
-1.1 Power and energy against release 1.2
-----------------------------------------
 
-The grade's power at TT on the workload, with the activity of both whole
-sign-off runs, and at idle is given in the next table beside release 1.2's
-(``make views-power-1450`` and ``views-power-idle-1450``,
-``build/views_checks_1450/power.rpt`` and ``power_idle.rpt``). The energy per
-candidate is the workload power over eight candidates a cycle. The grade
-has no power target; the SLVT ceiling holds its leakage.
-
-=================== ================= =================
-Figure at TT        Release 1.2       Release 1.3
-=================== ================= =================
-Workload, block     165.05 mW         180.98 mW
-Workload, top       37.92 mW          41.56 mW
-Workload, SRAMs     40.20 mW          42.97 mW
-Workload, tiles     86.94 mW          96.47 mW
-Leakage             2.57 mW           2.83 mW
-Energy per          15.3 pJ           15.6 pJ
-candidate
-Idle, block         30.87 mW          35.14 mW
-=================== ================= =================
-
-The idle run of the grade clocks at 688 ps, the nearest period that its
-testbench takes (a multiple of 4 ps), so its figure reads about 0.25% high.
-
-The grade's power on the same workload at SS and FF was computed after the
-release run in the same build (``make views-power-1450 POWER_CORNERS='ss
-ff'``, ``build/views_power_corners_1450/power.rpt``). The SRAM macro's model
-has one set of tables, so its 42.97 mW is the same at every corner and is an
-estimate at SS and FF. Release 1.2's power at SS and FF was not computed.
-
-=================== ================= ================= =================
-Figure, workload    SS                TT                FF
-=================== ================= ================= =================
-Block               160.59 mW         180.98 mW         221.96 mW
-Top                 36.44 mW          41.56 mW          53.59 mW
-SRAMs (estimate)    42.97 mW          42.97 mW          42.97 mW
-Tiles               81.19 mW          96.47 mW          125.41 mW
-Leakage             7.30 mW           2.83 mW           2.55 mW
-Energy per          13.8 pJ           15.6 pJ           19.1 pJ
-candidate
-=================== ================= ================= =================
-
-
-1.2 Hand-off views
-------------------
-
-``make handoff`` builds the views of both grades. Those of the 1.45 GHz grade
-are in ``build/idr_top_1450/views/`` and ``build/idr_top_1450/final/``, with
-the grade's tile views in ``build/idr_tile_1450/views/``. The chip sees the
-grade as described in *Indigobird-DR integration notes*, section 10.
-
-1.3 Open items
---------------
-
-The README lists the open items of both grades. ``signoff/pending`` holds
-five rows of the grade's top, all of the flow's own slack gate after
-placement, behind the tree and at SS after routing, which the ECO stage
-meets.
-
-1.4 Building an earlier release
+1.5 Building an earlier release
 -------------------------------
 
 Release 1.2 builds at the head with ``make signoff-release12`` (the same

@@ -106,7 +106,9 @@ build with ``make views-power-1450 POWER_CORNERS='ss ff'
 VIEWS_1450_OUT=build/views_power_corners_1450``, from the same activity as
 the TT run::
 
-POWER_SSFF_LINES
+  ss  total          internal   114.603  switching    39.681  leakage   7.408  total   161.692 mW    1915 mW/mm2
+  ff  total          internal   154.361  switching    66.058  leakage   2.563  total   222.982 mW    2641 mW/mm2
+  CHECK power PASS 0.084435 none
 
 1.1 Earlier build of commit ``c9bebb4`` (not declared)
 ------------------------------------------------------
