@@ -290,7 +290,9 @@ module idr_top (
   logic [1:0]             word_write [8];
   logic [1:0]             write_ahead [8];
   logic [7:0]             write_id [8];
-  logic [63:0]            write_data [8];
+  logic [1:0]             sram_write [8];
+  logic [7:0]             sram_id [8];
+  logic [63:0]            sram_data [8];
   logic                   write_band [8];
   logic [11:0]            event_count [8];
   logic [62:0]            config_windows [8];
@@ -315,10 +317,11 @@ module idr_top (
   logic [1:0]             own_read [8];
   logic [1:0]             own_read_ahead [8];
   logic [1:0]             own_finish [8];
+  logic [1:0]             own_finish_ahead [8];
   logic [1:0]             own_release [8];
   logic [1:0]             band_read [8];
   logic [1:0]             band_read_ahead [8];
-  logic [1:0]             band_finish [8];
+  logic [1:0]             band_finish_ahead [8];
   logic [7:0]             read_address [8];
 
   logic                   fd_valid [8];
@@ -398,8 +401,6 @@ module idr_top (
       .link_cfg          (link_cfg[k]),
       .link_id           (link_id[k]),
       .link_data         (link_data[k]),
-      .ahead_valid       (stage_valid),
-      .ahead_cfg         (stage_cfg),
       .bank_free         (bank_free[k]),
       .bank_group        (bank_group[k]),
       .bank_active       (bank_active[k]),
@@ -407,7 +408,9 @@ module idr_top (
       .word_write        (word_write[k]),
       .write_ahead       (write_ahead[k]),
       .write_id          (write_id[k]),
-      .write_data        (write_data[k]),
+      .sram_write        (sram_write[k]),
+      .sram_id           (sram_id[k]),
+      .sram_data         (sram_data[k]),
       .write_band        (write_band[k]),
       .event_count       (event_count[k]),
       .config_windows    (config_windows[k]),
@@ -428,7 +431,9 @@ module idr_top (
         .word_write          (word_write[k][b]),
         .write_ahead         (write_ahead[k][b]),
         .write_id            (write_id[k]),
-        .write_data          (write_data[k]),
+        .sram_write          (sram_write[k][b]),
+        .sram_id             (sram_id[k]),
+        .sram_data           (sram_data[k]),
         .write_band          (write_band[k]),
         .event_number        (event_count[k]),
         .config_windows      (config_windows[k]),
@@ -438,10 +443,11 @@ module idr_top (
         .own_read            (own_read[k][b]),
         .own_read_ahead      (own_read_ahead[k][b]),
         .own_finish          (own_finish[k][b]),
+        .own_finish_ahead    (own_finish_ahead[k][b]),
         .own_address         (read_address[k]),
         .band_read           (band_read[PREVIOUS][b]),
         .band_read_ahead     (band_read_ahead[PREVIOUS][b]),
-        .band_finish         (band_finish[PREVIOUS][b]),
+        .band_finish_ahead   (band_finish_ahead[PREVIOUS][b]),
         .band_address        (read_address[PREVIOUS]),
         .valid_map           (valid_map[k][b]),
         .band_map            (band_map[k][b]),
@@ -475,6 +481,7 @@ module idr_top (
       .own_read         (own_read[k]),
       .own_read_ahead   (own_read_ahead[k]),
       .own_finish       (own_finish[k]),
+      .own_finish_ahead (own_finish_ahead[k]),
       .own_release      (own_release[k]),
       .band_count       (event_count[NEXT]),
       .band_tag         (tag[NEXT]),
@@ -488,7 +495,7 @@ module idr_top (
       .band_bank_active (bank_active[NEXT]),
       .band_read        (band_read[k]),
       .band_read_ahead  (band_read_ahead[k]),
-      .band_finish      (band_finish[k]),
+      .band_finish_ahead (band_finish_ahead[k]),
       .read_address     (read_address[k]),
       .fd_valid         (fd_valid[k]),
       .fd_header        (fd_header[k]),

@@ -12,7 +12,9 @@ module idr_top_bank (
   input  logic         word_write,
   input  logic         write_ahead,
   input  logic [7:0]   write_id,
-  input  logic [63:0]  write_data,
+  input  logic         sram_write,
+  input  logic [7:0]   sram_id,
+  input  logic [63:0]  sram_data,
   input  logic         write_band,
   input  logic [11:0]  event_number,
   input  logic [62:0]  config_windows,
@@ -24,12 +26,13 @@ module idr_top_bank (
   input  logic         own_read,
   input  logic         own_read_ahead,
   input  logic         own_finish,
+  input  logic         own_finish_ahead,
   input  logic [7:0]   own_address,
 
   // Band reader
   input  logic         band_read,
   input  logic         band_read_ahead,
-  input  logic         band_finish,
+  input  logic         band_finish_ahead,
   input  logic [7:0]   band_address,
 
   // Event state
@@ -57,29 +60,44 @@ module idr_top_bank (
   logic [255:0] band_next;
   logic         chip_enable;
   logic [7:0]   address;
-  logic         band_pending;
+  logic         own_busy;
+  logic         band_busy;
 
-  // Busy from the event start until both readers have finished
+  // Own pending flag and tag, for the band reader's permission
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      own_pending  <= 1'b0;
-      band_pending <= 1'b0;
-      tag          <= 12'd0;
+      own_pending <= 1'b0;
+      tag         <= 12'd0;
     end else if (event_start) begin
-      own_pending  <= 1'b1;
-      band_pending <= 1'b1;
-      tag          <= event_number;
+      own_pending <= 1'b1;
+      tag         <= event_number;
+    end else if (own_finish) begin
+      own_pending <= 1'b0;
+    end
+  end
+
+  // Busy from the event start until both readers have finished. The flags
+  // clear on the readers' finishes of the next cycle, so a bank is free for
+  // the store decision in the cycle of its last read. The SRAM write follows
+  // the store decision by one cycle and never meets that read.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      own_busy  <= 1'b0;
+      band_busy <= 1'b0;
+    end else if (event_start) begin
+      own_busy  <= 1'b1;
+      band_busy <= 1'b1;
     end else begin
-      if (own_finish) begin
-        own_pending <= 1'b0;
+      if (own_finish_ahead) begin
+        own_busy <= 1'b0;
       end
-      if (band_finish) begin
-        band_pending <= 1'b0;
+      if (band_finish_ahead) begin
+        band_busy <= 1'b0;
       end
     end
   end
 
-  assign free = ~own_pending & ~band_pending;
+  assign free = ~own_busy & ~band_busy;
 
   // Valid and band maps
   assign write_select = {255'd0, word_write} << write_id;
@@ -174,15 +192,14 @@ module idr_top_bank (
     snapshot_phi_offset <= config_phi_offset;
   end
 
-  // Single SRAM port, writer and readers kept apart by the busy flags. The
-  // writer's ID is the default address, so the late write decision only
-  // reaches the enables.
-  assign chip_enable = word_write | own_read | band_read;
-  assign address     = own_read ? own_address : (band_read ? band_address : write_id);
+  // Single SRAM port, writer and readers kept apart by the busy flags and
+  // the write register. The written ID is the default address.
+  assign chip_enable = sram_write | own_read | band_read;
+  assign address     = own_read ? own_address : (band_read ? band_address : sram_id);
 
   // SRAM clock gate. Its enable is registered here from the writer's and
   // both readers' accesses of the next cycle, so it is a superset of the
-  // chip enable that starts at a flip-flop beside the bank. The late write
+  // chip enable that starts at a flip-flop beside the bank. The store
   // decision stays off it. In a cycle without an access the macro is not
   // clocked and holds its read data, which no logic reads then.
   logic sram_access_next;
@@ -209,9 +226,9 @@ module idr_top_bank (
   idr_sram_256x64 u_sram (
     .clk          (sram_clk),
     .chip_enable  (chip_enable),
-    .write_enable (word_write),
+    .write_enable (sram_write),
     .address      (address),
-    .write_data   (write_data),
+    .write_data   (sram_data),
     .read_data    (read_data)
   );
 

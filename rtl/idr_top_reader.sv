@@ -18,6 +18,7 @@ module idr_top_reader (
   output logic [1:0]        own_read,
   output logic [1:0]        own_read_ahead,
   output logic [1:0]        own_finish,
+  output logic [1:0]        own_finish_ahead,
   output logic [1:0]        own_release,
 
   // Band sector banks
@@ -33,7 +34,7 @@ module idr_top_reader (
   input  logic [1:0]        band_bank_active,
   output logic [1:0]        band_read,
   output logic [1:0]        band_read_ahead,
-  output logic [1:0]        band_finish,
+  output logic [1:0]        band_finish_ahead,
 
   output logic [7:0]        read_address,
 
@@ -626,18 +627,15 @@ module idr_top_reader (
   assign band_read[0]   = read_from_band & ~read_bank;
   assign band_read[1]   = read_from_band & read_bank;
 
-  // A bank is released at the edge that samples its last read, or one cycle
-  // after the decision that its part is empty
+  // Own part released at the edge that samples its last read, or one cycle
+  // after the decision that the part is empty
   logic [1:0] own_empty_bank;
-  logic [1:0] band_empty_bank;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      own_empty_bank  <= 2'd0;
-      band_empty_bank <= 2'd0;
+      own_empty_bank <= 2'd0;
     end else begin
-      own_empty_bank  <= {own_empty & bank, own_empty & ~bank};
-      band_empty_bank <= {band_empty_finish & bank, band_empty_finish & ~bank};
+      own_empty_bank <= {own_empty & bank, own_empty & ~bank};
     end
   end
 
@@ -651,8 +649,13 @@ module idr_top_reader (
 
   assign own_finish[0]  = (own_read[0] & read_end) | own_empty_bank[0];
   assign own_finish[1]  = (own_read[1] & read_end) | own_empty_bank[1];
-  assign band_finish[0] = (band_read[0] & read_end) | band_empty_bank[0];
-  assign band_finish[1] = (band_read[1] & read_end) | band_empty_bank[1];
+
+  // Finishes of the next cycle, for the banks' busy flags: the inputs of the
+  // last read's registers, or the decision that a part is empty
+  assign own_finish_ahead[0]  = (own_read_ahead[0] & emit_end) | (own_empty & ~bank);
+  assign own_finish_ahead[1]  = (own_read_ahead[1] & emit_end) | (own_empty & bank);
+  assign band_finish_ahead[0] = (band_read_ahead[0] & emit_end) | (band_empty_finish & ~bank);
+  assign band_finish_ahead[1] = (band_read_ahead[1] & emit_end) | (band_empty_finish & bank);
 
   // ==========================================================================
   // Feeder register, in step with the SRAM output

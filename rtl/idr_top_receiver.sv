@@ -13,10 +13,6 @@ module idr_top_receiver (
   input  logic [7:0]  link_id,
   input  logic [63:0] link_data,
 
-  // Word kind one stage earlier, for the SRAM clock gates
-  input  logic        ahead_valid,
-  input  logic        ahead_cfg,
-
   // Bank status
   input  logic [1:0]  bank_free,
   input  logic [1:0][15:0] bank_group,
@@ -27,7 +23,9 @@ module idr_top_receiver (
   output logic [1:0]  word_write,
   output logic [1:0]  write_ahead,
   output logic [7:0]  write_id,
-  output logic [63:0] write_data,
+  output logic [1:0]  sram_write,
+  output logic [7:0]  sram_id,
+  output logic [63:0] sram_data,
   output logic        write_band,
   output logic [11:0] event_count,
   output logic [62:0] config_windows,
@@ -70,10 +68,10 @@ module idr_top_receiver (
   logic        first_word;
   logic        end_word;
   logic [1:0]  write_bank;
-  logic [1:0]  next_write_bank;
   logic        selected_free;
   logic        store_word;
   logic        candidate_store;
+  logic        write_clk;
   logic        link_event;
   logic        below_limit;
   logic        below_event_limit;
@@ -103,13 +101,34 @@ module idr_top_receiver (
   assign word_write     = {2{candidate_store}} & write_bank;
   assign write_id       = link_id;
 
-  // Banks that a candidate word may write in the next cycle: the word one
-  // stage earlier is a candidate, on the bank that will be the write bank.
-  // A superset of the next cycle's writes, since it leaves out the restart
-  // and the store decision.
-  assign next_write_bank = end_word ? {write_bank[0], write_bank[1]} : write_bank;
-  assign write_ahead     = {2{ahead_valid & ~ahead_cfg}} & next_write_bank;
-  assign write_data     = link_data;
+  // The SRAM takes a stored word one cycle after the maps, from registers
+  // beside the receiver. A bank is free for the store decision from the
+  // cycle of its last read, and the first word of the next event then
+  // reaches its SRAM one cycle after that read.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sram_write <= 2'b00;
+    end else begin
+      sram_write <= word_write;
+    end
+  end
+
+  idr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (candidate_word | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    sram_id   <= link_id;
+    sram_data <= link_data;
+  end
+
+  // Banks whose SRAM a candidate word may write in the next cycle: a
+  // candidate at the receiver, on the write bank. A superset of the next
+  // cycle's SRAM writes, since it leaves out the store decision.
+  assign write_ahead    = {2{candidate_word}} & write_bank;
 
   // Band bit against the event's own band limit. Both limits are compared
   // and the first word picks one last, to keep the word decode off the

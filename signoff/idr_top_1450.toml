@@ -113,7 +113,11 @@ patch = "build/faults_1450/patches/end_header_waits.patch"
 fails = "bench"
 
 [[fault]]
-patch = "build/faults_1450/patches/last_read_free.patch"
+patch = "build/faults_1450/patches/free_after_last_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/free_before_last_read.patch"
 fails = "bench"
 
 [[fault]]

@@ -12,7 +12,8 @@ FAULT_DIR   ?= tests/faults
 
 FAULTS ?= \
   end_header_waits:empty \
-  last_read_free:overflow \
+  free_after_last_read:spacing \
+  free_before_last_read:overflow \
   busy_bank_store:overflow \
   own_tag_skipped:overflow \
   band_release_skipped:partial \
