@@ -19,7 +19,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
  
    // Port edge at which a slot may leave, counted from the edge that samples
    // the event's last link word: six to the first read, seventeen to the port.
-@@ -92,6 +103,22 @@
+@@ -101,6 +112,22 @@
      int set_by;
    } flag_window_t;
  
@@ -42,7 +42,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
    // ==========================================================================
    // Field access
    // ==========================================================================
-@@ -220,7 +247,7 @@
+@@ -229,7 +256,7 @@
      config_t    snapshot;
      bit         stored;
      bit         ambiguous;
@@ -51,7 +51,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
      logic [63:0] word [256];
      bit         present [256];
      bit         band [256];
-@@ -231,16 +258,16 @@
+@@ -240,16 +267,16 @@
        this.snapshot    = snapshot;
        this.stored      = 1'b0;
        this.ambiguous   = 1'b0;
@@ -71,7 +71,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
        present[id] = 1'b1;
        word[id]    = data;
        band[id]    = in_band(data, snapshot);
-@@ -284,9 +311,12 @@
+@@ -293,9 +320,12 @@
      int           reset_edge;
      int           start_edge;
      sector_event  events [SECTORS][$];
@@ -86,7 +86,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
      int           own_done [SECTORS][$];
      int           band_done [SECTORS][$];
      int           own_words [SECTORS][$];
-@@ -297,12 +327,46 @@
+@@ -306,12 +336,46 @@
        this.reset_edge = reset_edge;
        this.start_edge = NEVER;
        for (int k = 0; k < SECTORS; k++) begin
@@ -136,7 +136,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
      function int event_count();
        int count = 0;
        for (int k = 0; k < SECTORS; k++) count = max_int(count, events[k].size());
-@@ -413,10 +477,21 @@
+@@ -422,10 +486,21 @@
          for (int k = 0; k < SECTORS; k++) begin
            word = word_at(words, t * SECTORS + k);
            if (word.valid && word.cfg) begin
@@ -160,7 +160,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
                case (word.id)
                  8'h00: registers[k].phi_offset        = word.data[13:0];
                  8'h01: registers[k].curvature_window  = word.data[14:0];
-@@ -425,6 +500,10 @@
+@@ -434,6 +509,10 @@
                  8'h04: registers[k].phi_window_const  = word.data[11:0];
                  8'h05: registers[k].phi_window_coef   = word.data[7:0];
                  8'h06: registers[k].band_limit        = word.data[11:0];
@@ -171,7 +171,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
                  default: ;
                endcase
              end
-@@ -510,12 +589,13 @@
+@@ -526,12 +605,13 @@
            if (current.stored) bank_event[k][n % 2] = n;
            else begin
              dropped_count++;
@@ -190,7 +190,7 @@ diff -ru a/tb/idr_model.sv b/tb/idr_model.sv
          end
  
          // Header words that the reader sends
-@@ -711,6 +791,92 @@
+@@ -742,6 +822,92 @@
            end
          end
        end
@@ -357,7 +357,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
        length         = 0;
        epoch_count    = 0;
        collisions     = 0;
-@@ -810,6 +846,8 @@
+@@ -847,6 +883,8 @@
        int n;
        description = "overflow bursts below D_min";
        drops_expected = 1'b1;
@@ -366,7 +366,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
        t = start_epoch(1, RESET_MINIMUM);
        t = configure(t, 7000);
        fill(counts, 2, 6);
-@@ -826,10 +864,24 @@
+@@ -863,10 +901,24 @@
              else counts[k] = (i == 0 && (k == 3 || k == 6)) ? 64 : random.range(3, 8);
              bands[k] = (counts[k] > 20) ? counts[k] / 2 : random.range(0, counts[k]);
            end
@@ -391,7 +391,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
          t += 420;
        end
        for (int i = 0; i < 3; i++) begin
-@@ -852,6 +904,19 @@
+@@ -889,6 +941,19 @@
        end
      endfunction
  
@@ -410,8 +410,8 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
 +
      // Event n+2 starts on links 2 and 6 against the last band read of event
      // n of their sector, which sectors 1 and 5 read after an own part of 20.
-     // A bank whose last read is sampled in the cycle of the first word is
-@@ -900,6 +965,7 @@
+     // A bank is free for a first word that reaches the receiver in the cycle
+@@ -937,6 +1002,7 @@
        int t;
        bit [7:0] pairs [4] = '{8'b0110_0110, 8'b1100_1100, 8'b1001_1001, 8'b0011_0011};
        description = "links stop alone and in pairs; stall flags and recovery";
@@ -419,7 +419,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
        t = stop_round(1, 11000, 8'(1 << random.range(0, 7)));
  
        // With links k and k+1 both stopped, err_stall[k] has the band wait of
-@@ -915,6 +981,14 @@
+@@ -952,6 +1018,14 @@
          fill(skews, 0, 16);
          t = send_all(t, counts, bands, skews) + 60;
        end
@@ -434,7 +434,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
      endfunction
  
      // Epoch whose last event never comes on the stopped links
-@@ -932,6 +1006,13 @@
+@@ -969,6 +1043,13 @@
          t = send_all(t, counts, bands, skews, 20, 2) + 60;
        end
        for (int k = 0; k < SECTORS; k++) silent[k] = 1'b0;
@@ -448,7 +448,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
        return t + STALL_LIMIT + 120;
      endfunction
  
-@@ -948,7 +1029,12 @@
+@@ -985,7 +1066,12 @@
        int count;
        int band_count;
        int start;
@@ -461,7 +461,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
        t = start_epoch(1, RESET_MINIMUM);
        t = configure(t, 1500);
        for (int n = 0; n < 4; n++) begin
-@@ -967,29 +1053,46 @@
+@@ -1004,29 +1090,46 @@
                  list[0].data = random_data(value, 1'b1);
                  again = '{id: list[0].id, data: random_data(value, 1'b0)};
                  list.insert(3, again);
@@ -509,7 +509,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
      endfunction
  
      // Configuration mid-event, wraparound, saturation, full events
-@@ -1004,6 +1107,7 @@
+@@ -1041,6 +1144,7 @@
        int address;
        config_t value;
        description = "configuration mid-event, wraparound, saturation, 256 candidates";
@@ -517,7 +517,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
        t = start_epoch(1, RESET_MINIMUM);
        t = configure(t, 16384 - 7 * 2048 - 300);
  
-@@ -1027,8 +1131,18 @@
+@@ -1064,8 +1168,18 @@
            counts[7] = 256;
            bands[7]  = 12;
          end
@@ -536,7 +536,7 @@ diff -ru a/tb/idr_scenario.sv b/tb/idr_scenario.sv
          // Writes on several links in the same gap cycle of their events
          for (int u = t + 2; u < finish; u++) begin
            written = 0;
-@@ -1093,9 +1207,16 @@
+@@ -1130,9 +1244,16 @@
        boundary = (masked + random.range(2, 6)) % SECTORS;
        running  = (boundary + 1) % SECTORS;
        if (running == masked) running = (running + 1) % SECTORS;
@@ -678,7 +678,7 @@ diff -ru a/tb/idr_tb.sv b/tb/idr_tb.sv
          if (flags[f][k] && capture < limit.set_after && !flag_reported[f][k]) begin
            fail($sformatf("edge %0d: %s[%0d] set, expected %s", capture, flag_name(f), k,
                           (limit.set_after >= NEVER) ? "low" : $sformatf("from edge %0d", limit.set_after)));
-@@ -553,10 +585,10 @@
+@@ -554,10 +586,10 @@
      $display("FIGURE cycles %0d", edge_number);
      lengths = "";
      foreach (reset_lengths[e]) lengths = {lengths, (e > 0) ? "," : "", $sformatf("%0d", reset_lengths[e])};

@@ -21,7 +21,9 @@ package idr_model_pkg;
   localparam int OWN_LATENCY  = 6 + 17;
 
   // The design issues that first read after five edges, not six, so a slot
-  // behind an idle reader leaves exactly one edge before its limit.
+  // behind an idle reader leaves exactly one edge before its limit. The
+  // schedule starts every own part with a candidate and no header at this
+  // edge, or when its reader comes free.
   localparam int OWN_ISSUE    = 5;
 
   // The latency rule holds only behind an idle reader: the previous event's
@@ -32,18 +34,25 @@ package idr_model_pkg;
   // Slack on the slow reader bound, for results that a reset must not lose
   localparam int DUE_SLACK    = 17 + 24;
 
+  // An event whose first word is sampled at edge E is stored when both
+  // readers have sampled their last read of the bank's previous event by
+  // edge E+2, and dropped when either samples it later.
+  localparam int STORE_MARGIN = 2;
+
   // Bounds on stage delays that the specification leaves open, in cycles.
   // Drops are predicted with both sets, and a scenario whose outcome differs
-  // between them is rejected before it runs.
+  // between them is rejected before it runs. own_delay starts an own part
+  // that has a header or no candidate, and ends the band wait on the
+  // neighbour's end count. free_delay and check_delay place the release of
+  // a part without a candidate against the first word.
   typedef struct {
     int own_delay;
-    int handover;
     int free_delay;
     int check_delay;
   } timing_t;
 
-  localparam timing_t FAST = '{own_delay: 2, handover: 0, free_delay: 0, check_delay: 4};
-  localparam timing_t SLOW = '{own_delay: 6, handover: 1, free_delay: 3, check_delay: 2};
+  localparam timing_t FAST = '{own_delay: 2, free_delay: 0, check_delay: 4};
+  localparam timing_t SLOW = '{own_delay: 6, free_delay: 3, check_delay: 2};
 
   typedef struct packed {
     logic        valid;
@@ -361,8 +370,8 @@ package idr_model_pkg;
     epoch_record  epochs [$];
     expect_t      expected [SECTORS][$];
     string        problems [$];
-    // Fates that a scenario sets, by event key, for first words that meet
-    // their bank in the cycle of its last read, where the bounds cannot decide
+    // Fates that a scenario sets, by event key, for first words placed
+    // against the last read of their bank. They hold whatever the bounds give.
     bit           pinned [int];
 
     int           dropped_count;
@@ -452,7 +461,12 @@ package idr_model_pkg;
       int      band_done [2][SECTORS];
       int      reader_free [2][SECTORS];
       int      free_before [2][SECTORS];
-      int      bank_free [2][SECTORS][$];
+      int      bank_read_end [2][SECTORS][$];
+      int      bank_empty_free [2][SECTORS][$];
+      bit      own_reads;
+      bit      band_reads;
+      int      previous;
+      int      delay;
       int      bank_event [SECTORS][2];
       bit      stuck [SECTORS];
       config_t tile_windows [SECTORS];
@@ -472,8 +486,9 @@ package idr_model_pkg;
       timing[1] = SLOW;
       for (int k = 0; k < SECTORS; k++) begin
         for (int s = 0; s < 2; s++) begin
-          reader_free[s][k] = epoch.start_edge;
-          bank_free[s][k]   = {};
+          reader_free[s][k]     = epoch.start_edge;
+          bank_read_end[s][k]   = {};
+          bank_empty_free[s][k] = {};
         end
         bank_event[k][0]    = -1;
         bank_event[k][1]    = -1;
@@ -495,7 +510,8 @@ package idr_model_pkg;
           current = epoch.events[k][n];
           for (int s = 0; s < 2; s++) begin
             if (bank_event[k][n % 2] < 0) stored[s] = 1'b1;
-            else stored[s] = bank_free[s][k][bank_event[k][n % 2]] <= current.first_edge + timing[s].check_delay;
+            else stored[s] = bank_read_end[s][k][bank_event[k][n % 2]] <= current.first_edge + STORE_MARGIN &&
+                             bank_empty_free[s][k][bank_event[k][n % 2]] <= current.first_edge + timing[s].check_delay;
           end
           if (pinned.exists(event_key(epoch.index, k, n))) begin
             stored[0] = pinned[event_key(epoch.index, k, n)];
@@ -550,7 +566,10 @@ package idr_model_pkg;
         for (int s = 0; s < 2; s++) begin
           for (int k = 0; k < SECTORS; k++) begin
             free_before[s][k] = reader_free[s][k];
-            ready = later(reader_free[s][k], after(epoch.last_edge(k, n), timing[s].own_delay));
+            delay = timing[s].own_delay;
+            if (n < epoch.events[k].size() && epoch.events[k][n].own_count() > 0 && own_headers[k] == 0)
+              delay = OWN_ISSUE;
+            ready = later(reader_free[s][k], after(epoch.last_edge(k, n), delay));
             if (ready >= NEVER) own_done[s][k] = NEVER;
             else if (epoch.events[k][n].stored)
               own_done[s][k] = ready + own_headers[k] + epoch.events[k][n].own_count();
@@ -563,14 +582,26 @@ package idr_model_pkg;
           for (int k = 0; k < SECTORS; k++) begin
             next  = (k + 1) % SECTORS;
             ready = later(own_done[s][k], after(epoch.last_edge(next, n), timing[s].own_delay));
+
+            // First band read in the cycle after the neighbour's last own read
             if (n < epoch.events[next].size() && epoch.events[next][n].stored)
-              ready = later(ready, after(own_done[s][next], timing[s].handover));
+              ready = later(ready, own_done[s][next]);
             band_done[s][k]   = after(ready, band_words[k]);
             reader_free[s][k] = band_done[s][k];
           end
-          for (int k = 0; k < SECTORS; k++)
-            bank_free[s][k].push_back(after(later(own_done[s][k], band_done[s][(k + SECTORS - 1) % SECTORS]),
-                                            timing[s].free_delay));
+
+          // Last reads of each bank, and releases of parts without a candidate
+          for (int k = 0; k < SECTORS; k++) begin
+            previous   = (k + SECTORS - 1) % SECTORS;
+            own_reads  = n < epoch.events[k].size() && epoch.events[k][n].own_count() > 0;
+            band_reads = n < epoch.events[k].size() && epoch.events[k][n].band_count() > 0;
+            bank_read_end[s][k].push_back(0);
+            bank_empty_free[s][k].push_back(0);
+            if (own_reads) bank_read_end[s][k][n] = after(own_done[s][k], -1);
+            else bank_empty_free[s][k][n] = after(own_done[s][k], timing[s].free_delay);
+            if (band_reads) bank_read_end[s][k][n] = later(bank_read_end[s][k][n], after(band_done[s][previous], -1));
+            else bank_empty_free[s][k][n] = later(bank_empty_free[s][k][n], after(band_done[s][previous], timing[s].free_delay));
+          end
         end
 
         // Waits that count towards a stall

@@ -758,7 +758,7 @@ package idr_scenario_pkg;
       end
     endfunction
 
-    // Events exactly D_min apart with the largest skew
+    // Events exactly D_min apart with the largest skew, then a full-rate train
     function void build_spacing();
       int counts [SECTORS];
       int bands [SECTORS];
@@ -767,7 +767,8 @@ package idr_scenario_pkg;
       int plan_bands [7][SECTORS];
       int t;
       int words;
-      description = "events at D_min with skew 16";
+      candidate_t list [$];
+      description = "events at D_min with skew 16, full-rate train with one band candidate";
       exact_spacing = 1'b1;
       t = start_epoch(1, RESET_MINIMUM);
       t = configure(t, 2000);
@@ -798,6 +799,42 @@ package idr_scenario_pkg;
         void'(send_all(t, counts, bands, skews, 20, 2));
         t += spacing;
       end
+
+      // Aligned train of ten events at own plus band, one band candidate
+      // each, in a new epoch whose only write is the band limit. The last
+      // band read of each event comes two edges after the first word of the
+      // event that takes its bank next, which must still be stored.
+      t = start_epoch(t + 100, RESET_MINIMUM);
+      for (int k = 0; k < SECTORS; k++) write(k, t, 6, 64'hfff);
+      t += 10;
+      train_first = 0;
+      train_last  = 9;
+      for (int n = 0; n < 10; n++) begin
+        for (int k = 0; k < SECTORS; k++) begin
+          single_band(list);
+          void'(send(k, t, list));
+        end
+        t += 11;
+      end
+    endfunction
+
+    // Ten candidates, one in band at phi -1 and nine of positive phi
+    function void single_band(ref candidate_t list[$]);
+      int ids [$];
+      int band_index;
+      int local_phi;
+      logic [63:0] data;
+      random_ids(10, ids);
+      band_index = random.range(0, 9);
+      list = {};
+      foreach (ids[i]) begin
+        data      = random.next();
+        local_phi = random.range(1, 2047);
+        if (i == band_index) local_phi = -1;
+        data[48:37] = local_phi[11:0];
+        list.push_back('{id: 8'(ids[i]), data: data});
+      end
+      shuffle(list);
     endfunction
 
     // Bursts below D_min, then aligned events
@@ -854,9 +891,9 @@ package idr_scenario_pkg;
 
     // Event n+2 starts on links 2 and 6 against the last band read of event
     // n of their sector, which sectors 1 and 5 read after an own part of 20.
-    // A bank whose last read is sampled in the cycle of the first word is
-    // still busy, so link 2, whose first word meets that read at the
-    // receiver, drops its event, and link 6, one edge later, stores it.
+    // A bank is free for a first word that reaches the receiver in the cycle
+    // of its last read, so link 6, whose first word meets that read at the
+    // receiver, stores its event, and link 2, one edge earlier, drops it.
     function int last_read_starts(int t, int n);
       // Last word of sector 1 at t + 19, its first own read five edges
       // later, then 20 own reads and the two band reads of sector 2
@@ -880,7 +917,7 @@ package idr_scenario_pkg;
         list = {};
         if (k == 2 || k == 6) begin
           void'(send(k, t + 10, list));
-          start = t + LAST_BAND_READ - INPUT_STAGES + (k == 6);
+          start = t + LAST_BAND_READ - INPUT_STAGES - (k == 2);
           pinned[event_key(epoch_count - 1, k, n + 2)] = (k == 6);
         end else begin
           void'(send(k, t + 150, list));

@@ -437,7 +437,7 @@ module idr_tb;
       fail($sformatf("edge %0d link %0d event %0d: %0d idle cycles inside the %s part", capture, k,
                      expected.event_number, capture - last_capture[k] - 1, expected.band ? "band" : "own"));
 
-    if (scenario.train_first >= 0 && epoch == model.epochs.size() - 1 && !expected.marker &&
+    if (scenario.train_first >= 0 && epoch == model.epochs.size() - 1 && !expected.marker && slot &&
         expected.event_number >= scenario.train_first && expected.event_number <= scenario.train_last) begin
       if (train_slots[k] == 0) train_first_capture[k] = capture;
       train_last_capture[k] = capture;
@@ -545,10 +545,11 @@ module idr_tb;
       for (int k = 0; k < SECTORS; k++) begin
         link_rate = (train_slots[k] == 0) ? 0.0 :
                     real'(train_slots[k]) / real'(train_last_capture[k] - train_first_capture[k] + 1);
+        if (link_rate < 1.0)
+          fail($sformatf("link %0d: slot rate %0.4f over the train, below one a cycle", k, link_rate));
         if (link_rate < rate) rate = link_rate;
       end
       $display("FIGURE stream_slot_rate %0.4f", rate);
-      if (rate < 1.0) fail($sformatf("slot rate %0.4f over the train, below one a cycle", rate));
     end
     $display("FIGURE cycles %0d", edge_number);
     lengths = "";
