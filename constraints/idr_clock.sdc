@@ -46,7 +46,7 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-if {$mode eq "shift"} {
-  # Shift mode: scan_en is held high for the whole shift.
-  set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode: scan_en is data. The chip's test controller raises it before a
+# shift and lowers it for the capture cycle, so it is timed at the shift
+# period from its port to every scan flip-flop's enable and every clock
+# gate's test enable, against its input budget.

@@ -33,22 +33,13 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 repair_design -slew_margin 10
 
-# scan_en is held by case analysis in both modes, and the timer then gives
-# the scan enable's buffer tree no slew at all, so the repairs above never
-# see it. In the 58.32 um tile ten of its pins reached 332 ps in sign-off
-# against 320. Its slew is repaired with the case analysis lifted, which is
-# then set again.
-foreach {mode value} {func 0 shift 1} {
-  set_mode $mode
-  unset_case_analysis [get_ports scan_en]
-}
-set_mode func
+# scan_en is held by case analysis in functional mode, where the timer then
+# gives the scan enable's buffer tree no slew, so the repairs above see it
+# only in shift mode. Its slew is repaired with the case analysis lifted,
+# which is then set again.
+lift_scan_enable_case
 repair_design -slew_margin 10
-foreach {mode value} {func 0 shift 1} {
-  set_mode $mode
-  set_case_analysis $value [get_ports scan_en]
-}
-set_mode func
+hold_scan_enable_case
 detailed_placement
 global_route -end_incremental
 check_placement

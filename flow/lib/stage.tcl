@@ -145,11 +145,11 @@ proc report_clock_tree {directory design} {
 # Slew and load
 # ============================================================================
 
-# scan_en is held by case analysis in both modes (0 in func, 1 in shift), and
-# the timer then gives its buffer tree no slew at all. The routed levels'
-# slew and load are repaired and reported with that case analysis lifted,
-# and it is set again afterwards.
-set scan_enable_cases {func 0 shift 1}
+# scan_en is held by case analysis in functional mode, and the timer then
+# gives its buffer tree no slew there. The routed levels' slew and load are
+# repaired and reported with that case analysis lifted, and it is set again
+# afterwards. In shift mode scan_en is data.
+set scan_enable_cases {func 0}
 
 proc lift_scan_enable_case {} {
   foreach {mode value} $::scan_enable_cases {
