@@ -175,15 +175,13 @@ tile-early: $(if $(wildcard $(BUILD)/idr_tile/place/idr_tile.def),,$(TILE_NETLIS
 top-early: tile-views $(if $(wildcard $(BUILD)/idr_top/place/idr_top.def),,$(TOP_NETLIST))
 	$(SIGNOFF) run signoff/idr_top.toml -j $(TOOL_THREADS) --early $(call early_input,idr_top)
 
-# The ECO's level is judged on its final DEF, since the ECO places its cells
-# on a routed top.
-eco-early: tile-views eco-src eco-synth eco-stage
-	$(SIGNOFF) run signoff/idr_top_eco.toml -j $(TOOL_THREADS) --early $(ECO_FINAL)/idr_top.def
+# The 1.35 GHz product's top reads release 1.2's tile views at every corner.
+eco-early: tile-views eco-src faults-1450-patches $(if $(wildcard $(BUILD)/idr_top_eco/place/idr_top.def),,$(ECO_NETLIST))
+	$(SIGNOFF) run signoff/idr_top_eco.toml -j $(TOOL_THREADS) --early $(call early_input,idr_top_eco,idr_top)
 
 # One sign-off run at a time, so the levels go in turn.
 early:
 	$(MAKE) tile-early
-	$(MAKE) top-early
 	$(MAKE) eco-early
 
 # The grade's levels, each on its placed DEF once there is one. The top reads
@@ -210,9 +208,10 @@ include flow/tile_1450.mk
 include flow/top_1450.mk
 include flow/release12.mk
 
-# The project's checks judge the released top, which since release 1.2 is
-# release 1.1's routed top after the error flag clear ECO. Placement and
-# floorplan checks read release 1.1's placed top, which the ECO keeps.
+# The project's checks judge the 1.35 GHz product's top, laid out from the
+# patched RTL with the grade's stage scripts.
+CHECK_TOP_DEF           := $(ECO_PD)/place/idr_top.def
+CHECK_TOP_FLOW          := $(wildcard flow/idr_top_1450/*.tcl flow/top_eco.mk)
 CHECK_TOP_NETLIST       := $(ECO_NETLIST)
 CHECK_FLAT_TOP_NETLIST  := $(ECO_PD)/views/idr_top.v
 CHECK_FLAT_TOP_SPEF     := $(ECO_PD)/views/idr_top_%.spef
@@ -220,8 +219,10 @@ CHECK_ARC_NETLISTS      := $(BUILD)/idr_tile/eco/idr_tile.v $(ECO_FINAL)/idr_top
 CHECK_TOP_ROUTED        := $(ECO_FINAL)/idr_top.def
 CHECK_IR_LEVELS         := idr_tile idr_top_eco
 CHECK_RTL               := $(ECO_SRC)/rtl
+BUMP_DEF                := $(ECO_PD)/floorplan/idr_top.def
 BUMP_TOML               := signoff/idr_top.toml signoff/idr_top_eco.toml
 VIEWS_TOP_DIR           := $(ECO_PD)/views
+VIEWS_TOP_FLOORPLAN     := $(ECO_PD)/floorplan/idr_top.def
 VIEWS_TOP_DEF           := $(ECO_FINAL)/idr_top.def
 POWER_TOP_ACTIVITY      := $(BUILD)/signoff/idr_top_eco/activity/activity.tcl
 SCAN_TOP_NETLIST        := $(ECO_FINAL)/idr_top.v
@@ -243,8 +244,7 @@ include tests/faults/grade/grade_faults.mk
 # Integration
 # ============================================================================
 
-FLOW_SUMMARIES = $(foreach stage,place cts route eco,$(BUILD)/idr_tile/$(stage)/idr_tile.summary $(BUILD)/idr_top/$(stage)/idr_top.summary) \
-  $(ECO_FINAL)/idr_top.summary
+FLOW_SUMMARIES = $(foreach stage,place cts route eco,$(BUILD)/idr_tile/$(stage)/idr_tile.summary $(ECO_PD)/$(stage)/idr_top.summary)
 
 # Negative flow slack fails unless signoff/pending names it.
 .PHONY: slack-gate ci
@@ -272,8 +272,8 @@ signoff-tile: tile-eco tile-views
 signoff-top: signoff-tile top-eco top-views top-gds
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_top
 
-# The released top: release 1.1's routed top after the error flag clear ECO
-signoff-top-eco: signoff-tile eco-src eco-synth eco-stage eco-views eco-gds
+# The 1.35 GHz product's top
+signoff-top-eco: signoff-tile eco-src faults-1450-patches eco-synth eco-stage eco-views eco-gds
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/idr_top_eco.toml -j $(TOOL_THREADS) --record --out $(BUILD)/signoff/idr_top_eco
 
 # The hand-off views are checked against the same final layout as the whole

@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------------
-# top_eco.mk : error flag clear ECO on the routed top
+# top_eco.mk : top level of the 1.35 GHz product
 # ----------------------------------------------------------------------------
 
-# Release 1.2 keeps release 1.1's RTL, testbench and flow. The function is
-# a patch of copies of the RTL and the testbench, and the layout change a
-# script on release 1.1's final routed top, which make rebuilds first.
+# The product's top is the RTL with the error flag clear patch, synthesized
+# at 740.7 ps with release 1.2's tile as a black box, and laid out from the
+# start with the stage scripts of the 1.45 GHz grade (flow/idr_top_1450/)
+# under the product's own constraints and tile views. Release 1.1's top flow
+# (flow/top.mk, flow/idr_top/) and the clear's functional ECO on its routed
+# top (flow/idr_top_eco/) are no longer part of the build.
 ECO_PD        := $(BUILD)/idr_top_eco
 ECO_SRC       := $(ECO_PD)/src
 ECO_PATCHES   := eco/rtl.patch eco/bench.patch
@@ -48,8 +51,8 @@ eco-bench: $(ECO_SRC)/patched
 # Synthesis of the patched RTL
 # ============================================================================
 
-# The reference of the ECO's equivalence and of the sign-off command's
-# equiv check. The layout keeps release 1.1's netlist with the patch.
+# The netlist that the stages lay out, and the reference of the sign-off
+# command's equiv check
 $(ECO_PD)/synth/inputs.sha1: $(ECO_SRC)/patched FORCE
 	$(call stamp,$(ECO_TOP_RTL) $(filter-out $(TOP_RTL) Makefile,$(TOP_SYNTH_INPUTS)),$(SYNTH_VERSION) slvt_limit=$(SLVT_LIMIT))
 
@@ -60,63 +63,81 @@ $(ECO_NETLIST): $(ECO_PD)/synth/inputs.sha1
 eco-synth: $(ECO_NETLIST)
 
 # ============================================================================
-# Start
+# Stages
 # ============================================================================
 
-# Release 1.1's final routed top, unchanged, which the frozen check compares
-# with the ECO's result.
-ECO_START_FILES := $(foreach ext,odb def v,$(ECO_PD)/start/idr_top.$(ext))
+ECO_THREADS   := 4
+ECO_FLOW_LIB  := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+ECO_SETTINGS  := threads=$(ECO_THREADS) sdc=$(TOP_FLOW_SDC) shift=$(TOP_SHIFT_SDC)
+ECO_COMMON    := flow/idr_top_1450/setup.tcl $(ECO_FLOW_LIB) \
+  $(TOP_SDC_FILES) $(TOP_TILE_VIEWS) $(SRAM_LIB) $(SRAM_LEF) tools/tools.mk
 
-$(ECO_START_FILES) &: $(TOP_PD)/eco/idr_top.odb
-	@mkdir -p $(ECO_PD)/start
-	@cp $(TOP_PD)/eco/idr_top.odb $(TOP_PD)/eco/idr_top.def $(TOP_PD)/eco/idr_top.v $(ECO_PD)/start/
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(ECO_PD) TOP_NETLIST=$(ECO_NETLIST) TOP_FINAL_STAGE=eco \
+  TOP_SDC=$(TOP_FLOW_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_THREADS=$(ECO_THREADS) TOP_TILE_LEF=$(TOP_TILE_LEF) \
+  TOP_TILE_LIB_SS=$(TOP_TILE_LIB_SS) TOP_TILE_LIB_FF=$(TOP_TILE_LIB_FF) TOP_TILE_LIB_TT=$(TOP_TILE_LIB_TT)
 
-# ============================================================================
-# Free sites
-# ============================================================================
-
-# Counted on release 1.1's final top, near the registers that the clear
-# decodes, near the flags and between them
-ECO_ROOM      := $(ECO_PD)/room/room.rpt
-
-$(ECO_ROOM): $(ECO_PD)/start/idr_top.odb flow/idr_top_eco/room.tcl
-	@mkdir -p $(@D)
-	@ROOM_ODB=$< ROOM_REPORT=$@ $(PNR) -exit flow/idr_top_eco/room.tcl > $(@D)/room.log 2>&1 \
-	  || { tail -20 $(@D)/room.log; exit 1; }
-	@cat $@
-
-.PHONY: eco-room
-eco-room: $(ECO_ROOM)
-
-# ============================================================================
-# ECO stage
-# ============================================================================
-
-# $(call eco_run,STEP): one step of flow/idr_top_eco/eco.tcl in a session
+# $(call eco_run,SCRIPT,LOG,VARIABLES)
 define eco_run
-@$(TOP_ENV) TOP_BUILD=$(ECO_PD) ECO_STEP=$(1) $(PNR) -exit flow/idr_top_eco/eco.tcl > $(ECO_FINAL)/eco_$(1).log 2>&1 \
-  || { grep -v '^read ' $(ECO_FINAL)/eco_$(1).log | tail -20; exit 1; }
-@grep -h '^eco:' $(ECO_FINAL)/eco_$(1).log
+@mkdir -p $(@D)
+@$(ECO_ENV) $(3) $(PNR) -exit flow/idr_top_1450/$(1).tcl > $(2) 2>&1 \
+  || { grep -v '^read ' $(2) | tail -20; exit 1; }
 endef
 
-$(ECO_FINAL)/inputs.sha1: $(ECO_PD)/start/idr_top.odb FORCE
-	$(call stamp,$< flow/idr_top_eco/eco.tcl $(TOP_COMMON),$(TOP_SETTINGS))
+# Each stage starts from the previous stage's database and reruns only when
+# the content of its inputs changes.
+$(ECO_PD)/floorplan/inputs.sha1: $(ECO_NETLIST) $(TOP_TILE_VIEWS) FORCE
+	$(call stamp,$(ECO_NETLIST) flow/idr_top_1450/floorplan.tcl flow/idr_top_1450/pdn.tcl \
+	  $(ECO_COMMON) $(KIT_LIBS_SS) $(KIT_LIBS_FF) $(KIT_TECH_LEF) $(KIT_CELL_LEFS),$(ECO_SETTINGS))
 
-# The patch with placement and routing, setup at SS, hold at FF, and a
-# last look at SS. The hold step writes the final database.
+$(ECO_PD)/floorplan/idr_top.odb: $(ECO_PD)/floorplan/inputs.sha1
+	$(call eco_run,floorplan,$(@D)/floorplan.log)
+	@cat $(@D)/idr_top.summary $(@D)/idr_top.macros.rpt
+
+$(ECO_PD)/place/inputs.sha1: $(ECO_PD)/floorplan/idr_top.odb FORCE
+	$(call stamp,$< flow/idr_top_1450/place.tcl $(ECO_COMMON),$(ECO_SETTINGS))
+
+$(ECO_PD)/place/idr_top.odb: $(ECO_PD)/place/inputs.sha1
+	$(call eco_run,place,$(@D)/place.log)
+	@cat $(@D)/idr_top.summary $(@D)/idr_top.chains.rpt
+	@head -6 $(@D)/idr_top.groups.rpt
+	@grep -h 'GRT-9010\|GRT-9011' $(@D)/place.log | tail -2
+
+$(ECO_PD)/cts/inputs.sha1: $(ECO_PD)/place/idr_top.odb FORCE
+	$(call stamp,$< flow/idr_top_1450/cts.tcl $(ECO_COMMON),$(ECO_SETTINGS))
+
+$(ECO_PD)/cts/idr_top.odb: $(ECO_PD)/cts/inputs.sha1
+	$(call eco_run,cts,$(@D)/cts.log)
+	@cat $(@D)/idr_top.summary $(@D)/idr_top.clock.rpt | grep -v '^  [^ ]*/clk '
+
+$(ECO_PD)/route/inputs.sha1: $(ECO_PD)/cts/idr_top.odb FORCE
+	$(call stamp,$< flow/idr_top_1450/route.tcl $(ECO_COMMON),$(ECO_SETTINGS))
+
+$(ECO_PD)/route/idr_top.odb: $(ECO_PD)/route/inputs.sha1
+	$(call eco_run,route,$(@D)/route.log)
+	@cat $(@D)/idr_top.summary
+	@grep -h 'GRT-9010\|GRT-9011\|overflow' $(@D)/route.log | tail -3
+
+# The last repairs on the routed top, each corner in a session of its own:
+# slew and load at SS, hold at FF, setup at SS, and FF timed again last.
+$(ECO_FINAL)/inputs.sha1: $(ECO_PD)/route/idr_top.odb FORCE
+	$(call stamp,$< flow/idr_top_1450/eco.tcl $(ECO_COMMON),$(ECO_SETTINGS))
+
 $(ECO_FINAL)/idr_top.odb: $(ECO_FINAL)/inputs.sha1
-	@mkdir -p $(@D)
 	@rm -f $(@D)/idr_top.summary
-	$(call eco_run,patch)
-	$(call eco_run,setup)
-	$(call eco_run,hold)
-	$(call eco_run,check)
-	@cat $(@D)/patch.line $(@D)/idr_top.summary
+	$(call eco_run,eco,$(@D)/eco_electrical.log,TOP_ECO_STEP=electrical)
+	$(call eco_run,eco,$(@D)/eco_hold.log,TOP_ECO_STEP=hold)
+	$(call eco_run,eco,$(@D)/eco_setup.log,TOP_ECO_STEP=setup)
+	$(call eco_run,eco,$(@D)/eco_check.log,TOP_ECO_STEP=check)
+	@cat $(@D)/idr_top.summary
 
 $(ECO_FINAL)/idr_top.def $(ECO_FINAL)/idr_top.v: $(ECO_FINAL)/idr_top.odb
 
-.PHONY: eco-stage
-eco-stage: $(ECO_FINAL)/idr_top.odb
+.PHONY: eco-floorplan eco-place eco-cts eco-route eco-stage
+eco-floorplan: $(ECO_PD)/floorplan/idr_top.odb
+eco-place:     $(ECO_PD)/place/idr_top.odb
+eco-cts:       $(ECO_PD)/cts/idr_top.odb
+eco-route:     $(ECO_PD)/route/idr_top.odb
+eco-stage:     $(ECO_FINAL)/idr_top.odb
 
 # ============================================================================
 # Layout stream
@@ -142,56 +163,58 @@ eco-gds: $(ECO_GDS)
 # Hand-off views
 # ============================================================================
 
-# The views of the ECO'd top, written by the top's own view script from
-# the ECO's final database, each corner in a session of its own.
+# The abstract, netlist and functional SDC in one session, the shift SDC in
+# another, and for each corner a timing model with its parasitics, each
+# corner in a session of its own. The shift models at SS and FF read the
+# parasitics of their corner and the tile's shift models.
 ECO_VIEWS := $(patsubst $(TOP_PD)/%,$(ECO_PD)/%,$(TOP_VIEWS))
 ECO_SHIFT_LIBS := $(patsubst $(TOP_PD)/%,$(ECO_PD)/%,$(TOP_SHIFT_LIBS))
 
 $(ECO_PD)/views/inputs.sha1: $(ECO_FINAL)/idr_top.odb FORCE
-	$(call stamp,$< flow/idr_top/views.tcl $(TOP_COMMON),$(TOP_SETTINGS) final=eco)
+	$(call stamp,$< flow/idr_top_1450/views.tcl $(ECO_COMMON),$(ECO_SETTINGS) final=eco)
 
 $(ECO_PD)/views/idr_top.lef $(ECO_PD)/views/idr_top.v $(ECO_PD)/views/idr_top_func.sdc &: $(ECO_PD)/views/inputs.sha1
-	$(call top_run,views,$(@D)/lef.log,TOP_VIEW=lef TOP_BUILD=$(ECO_PD))
+	$(call eco_run,views,$(@D)/lef.log,TOP_VIEW=lef)
 
 $(ECO_PD)/views/idr_top_shift.sdc: $(ECO_PD)/views/inputs.sha1
-	$(call top_run,views,$(@D)/shift.log,TOP_VIEW=shift TOP_BUILD=$(ECO_PD))
+	$(call eco_run,views,$(@D)/shift.log,TOP_VIEW=shift)
 
 $(ECO_PD)/views/idr_top_%.lib $(ECO_PD)/views/idr_top_%.spef &: $(ECO_PD)/views/inputs.sha1
-	$(call top_run,views,$(@D)/$*.log,TOP_VIEW=$* TOP_BUILD=$(ECO_PD))
+	$(call eco_run,views,$(@D)/$*.log,TOP_VIEW=$*)
 
 $(ECO_SHIFT_LIBS): $(ECO_PD)/views/idr_top_shift_%.lib: $(ECO_PD)/views/idr_top_%.spef $(TOP_SHIFT_SDC) \
   $(TOP_TILE_SHIFT_LIB_SS) $(TOP_TILE_SHIFT_LIB_FF)
-	$(call top_run,views,$(@D)/shift_$*.log,TOP_VIEW=shift_$* TOP_BUILD=$(ECO_PD) \
+	$(call eco_run,views,$(@D)/shift_$*.log,TOP_VIEW=shift_$* \
 	  TOP_TILE_LIB_SS=$(TOP_TILE_SHIFT_LIB_SS) TOP_TILE_LIB_FF=$(TOP_TILE_SHIFT_LIB_FF))
 
 # ============================================================================
 # Pictures
 # ============================================================================
 
-# The whole routed top, and the ECO's cells and nets over the placement
-$(ECO_PD)/views/idr_top.png: $(ECO_FINAL)/idr_top.odb flow/idr_top/picture.tcl
+# OpenROAD draws the placed top and the routed top from their DEFs, since it
+# cannot read the router's database.
+$(ECO_PD)/place/idr_top.png: $(ECO_PD)/place/idr_top.odb flow/idr_top_1450/picture.tcl
 	@test -n "$(OPENROAD)" || { echo "top_eco.mk: tools/tools.mk defines no OPENROAD command" >&2; exit 1; }
-	@mkdir -p $(@D)
-	@FLOW_HOME=$(FLOW_HOME) TOP_TILE_LEF=$(TOP_TILE_LEF) PICTURE_DEF=$(ECO_FINAL)/idr_top.def PICTURE_PNG=$@ \
-	  PICTURE_HEIGHT=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/idr_top/picture.tcl > $(@D)/picture.log 2>&1 \
+	@FLOW_HOME=$(FLOW_HOME) TOP_TILE_LEF=$(TOP_TILE_LEF) PICTURE_DEF=$(@D)/idr_top.def PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/idr_top_1450/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -20 $(@D)/picture.log; exit 1; }
 
-$(ECO_PD)/views/idr_top_eco_cells.png: $(ECO_FINAL)/idr_top.odb flow/idr_top_eco/picture.tcl
+$(ECO_PD)/views/idr_top.png: $(ECO_FINAL)/idr_top.odb flow/idr_top_1450/picture.tcl
 	@test -n "$(OPENROAD)" || { echo "top_eco.mk: tools/tools.mk defines no OPENROAD command" >&2; exit 1; }
 	@mkdir -p $(@D)
 	@FLOW_HOME=$(FLOW_HOME) TOP_TILE_LEF=$(TOP_TILE_LEF) PICTURE_DEF=$(ECO_FINAL)/idr_top.def PICTURE_PNG=$@ \
-	  PICTURE_HEIGHT=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/idr_top_eco/picture.tcl > $(@D)/cells_picture.log 2>&1 \
-	  || { tail -20 $(@D)/cells_picture.log; exit 1; }
+	  PICTURE_HEIGHT=700 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/idr_top_1450/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
 
 .PHONY: eco-views
-eco-views: $(ECO_VIEWS) $(ECO_PD)/views/idr_top.png $(ECO_PD)/views/idr_top_eco_cells.png
+eco-views: $(ECO_VIEWS) $(ECO_PD)/views/idr_top.png
 
 # ============================================================================
 # Equivalence
 # ============================================================================
 
-# The ECO's final netlist against the patched RTL, with the same black boxes
-# and scan settings as the top.
+# The final netlist against the patched RTL, with the tile and SRAM black
+# boxes and scan settings of release 1.1's top
 ECO_EQUIV_NETLIST ?= $(ECO_FINAL)/idr_top.v
 ECO_EQUIV_DIR     := $(ECO_PD)/equiv/$(notdir $(patsubst %/,%,$(dir $(ECO_EQUIV_NETLIST))))
 ECO_EQUIV_RTL     := $(ECO_TOP_RTL) model/fakeram_256x64.sv

@@ -55,12 +55,11 @@ step tile_gates_self make gates-selftest
 step reset_check    make reset-check
 step reset_self     make reset-check-selftest
 
-# Flow at full size, through detailed routing, the ECO stage of each level,
-# and the error flag clear on the routed top
-step flow           make tile-views top-views
+# The 1.35 GHz product's flow at full size, through detailed routing and the
+# ECO stage of each level
+step flow           make tile-views
 step flow_eco       make eco-synth eco-stage eco-views
 step equiv_tile     make tile-equiv TILE_EQUIV_NETLIST=build/idr_tile/eco/idr_tile.v
-step equiv_top      make top-equiv TOP_EQUIV_NETLIST=build/idr_top/eco/idr_top.v
 step equiv_eco      make eco-equiv
 step early          make early
 step route_check    make check-route

@@ -1,40 +1,16 @@
 # ----------------------------------------------------------------------------
-# idr_top_eco.toml : sign-off of the top after the error flag clear
+# idr_top_eco.toml : top level sign-off, 1.35 GHz product
 # ----------------------------------------------------------------------------
 
 include = "signoff/idr_top_eco.limits.toml"
 design  = "designs/idr_top_eco.json"
 
-# The patched RTL's own synthesis is the reference for equivalence, and the
-# layout is release 1.1's final top after the ECO stage.
+# The patched RTL copy, synthesized and laid out at 740.7 ps with the grade's
+# stage scripts in release 1.2's outline
 [files]
 synth = "build/idr_top_eco/synth/idr_top.v"
 def   = "build/idr_top_eco/eco/idr_top.def"
 gds   = "build/idr_top_eco/final/idr_top.gds"
-
-# ============================================================================
-# Frozen start
-# ============================================================================
-
-# Release 1.1's final routed top. The ECO adds the clear's gates in free
-# sites and reroutes only the nets that they touch, so every start cell
-# keeps its place, the clock tree, the pins and the outline.
-[frozen]
-start  = "build/idr_top_eco/start/idr_top.def"
-keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "functional ECO of release 1.2 on release 1.1's routed top"
-
-# ============================================================================
-# ECO targets
-# ============================================================================
-
-[[goal]]
-figure = "cells_added"
-max    = 250
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
 
 # ============================================================================
 # Modes
@@ -107,11 +83,13 @@ load_ff    = 5
 name  = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
 
+# Release 1.2's tile, whose whole run the levels check reads
 [[macro]]
-name = "idr_tile"
-lef  = "build/idr_tile/views/idr_tile.lef"
-gds  = "build/idr_tile/views/idr_tile.gds"
-lib  = { slow = "build/idr_tile/views/idr_tile_ss.lib", typical = "build/idr_tile/views/idr_tile_tt.lib", fast = "build/idr_tile/views/idr_tile_ff.lib" }
+name   = "idr_tile"
+lef    = "build/idr_tile/views/idr_tile.lef"
+gds    = "build/idr_tile/views/idr_tile.gds"
+lib    = { slow = "build/idr_tile/views/idr_tile_ss.lib", typical = "build/idr_tile/views/idr_tile_tt.lib", fast = "build/idr_tile/views/idr_tile_ff.lib" }
+report = "build/signoff/idr_tile/report.json"
 
 # ============================================================================
 # Scan
@@ -126,6 +104,77 @@ reason = "scan flip-flops are swapped in after the floorplan and chained by plac
 # ============================================================================
 # Planted faults
 # ============================================================================
+
+# Release 1.1's faults, moved onto the patched RTL copy by make
+# faults-1450-patches. The patches are built files, so that target must run
+# before this level's sign-off.
+[[fault]]
+patch = "build/faults_1450/patches/end_header_waits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/free_after_last_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/free_before_last_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/busy_bank_store.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/own_tag_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/band_release_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/drop_uncounted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/marker_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/band_count_live.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/band_permission_live.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/tile_offset_bit4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/tile_azimuth_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/tile_pointer_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/sram_gate_no_band.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/sram_gate_no_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/sram_gate_no_own.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/faults_1450/patches/sram_gate_late.patch"
+fails = "bench"
 
 # Each rule of the clear, as a change of the patched RTL copy that one run
 # of the patched bench must fail. A clear honoured before the link's restart
