@@ -8,12 +8,12 @@ Indigobird-DR bank protocol models
 Each sector of Indigobird-DR owns two banks, and the single SRAM port of a
 bank serves three requesters: the writer of the sector, the own reader of
 the same sector and the band reader of the sector before it. Event tags,
-the count of ended events, the two pending flags and the registered copies
-of the neighbour's state decide who may use a bank and whether an event was
-dropped. Two explicit-state models check this protocol with the Murphi
-checker rumur. They are kept in ``model/protocol/`` and run by
-``make model`` from the repository root (``model/protocol/model.mk``, which
-the top Makefile can include).
+the count of ended events, the own pending flag and the two busy flags of
+each bank and the registered copies of the neighbour's state decide who may
+use a bank and whether an event was dropped. Two explicit-state models
+check this protocol with the Murphi checker rumur. They are kept in
+``model/protocol/`` and run by ``make model`` from the repository root
+(``model/protocol/model.mk``, which the top Makefile can include).
 
 The message model (``bank_messages.m``) follows *Indigobird-DR
 track-duplicate merger*, sections 3.1, 3.2 and 4, with every step of every
@@ -73,7 +73,7 @@ Figure                         Value
 ============================== ==============================================
 States                         4,713,940
 Rules fired                    28,211,141
-Wall time, 4 threads           107 s
+Wall time, 4 threads           105 s
 Result                         No error, no deadlock, liveness holds
 ============================== ==============================================
 
@@ -127,8 +127,10 @@ Module               Registers held
 ==================== ========================================================
 ``idr_top_receiver`` ``restarted``, ``in_event``, ``event_stored``,
                      ``event_count``, ``write_bank``, configuration (one bit
-                     for the windows and one for ``phi_offset``)
-``idr_top_bank``     ``own_pending``, ``band_pending``, ``tag``,
+                     for the windows and one for ``phi_offset``), the SRAM
+                     write register (``sram_write``, ``sram_id``,
+                     ``sram_data``)
+``idr_top_bank``     ``own_pending``, ``own_busy``, ``band_busy``, ``tag``,
                      ``valid_map``, ``band_map``, ``valid_groups``,
                      ``valid_first``, ``valid_first_word``, snapshot, SRAM
                      words and the SRAM read register
@@ -137,8 +139,7 @@ Module               Registers held
                      ``event_number``, ``fresh``, ``remaining_groups``,
                      ``remaining_first``, part and bank selects, sent and
                      load registers, the two-entry queue, the read register,
-                     ``own_empty_bank``, ``band_empty_bank`` and the feeder
-                     register
+                     ``own_empty_bank`` and the feeder register
 Checker              Spec record of each event in use (fate, snapshot, valid
                      and band set), and what each tile has received
 ==================== ========================================================
@@ -152,10 +153,11 @@ loaded at the same edge. The one-hot select registers ``part_select``,
 same two signals and are kept as one pair, and ``word_select`` equals
 ``remaining_first``. ``idle_bank`` equals ``write_bank`` outside an event
 and is not held. Fields that nothing reads until they are loaded again (an
-empty queue entry, the read register and feeder ID while not valid, the
-SRAM read register after an idle cycle, the remaining groups of a fresh
-part, the words of a bank at its event start) are left undefined, so that
-any use of one stops the run.
+empty queue entry, the read register and feeder ID while not valid, the ID
+and data of the write register when no write follows, the SRAM read
+register after an idle cycle, the remaining groups of a fresh part, the
+words of a bank at its event start) are left undefined, so that any use of
+one stops the run.
 
 Each fitter sends events of three shapes: an empty event, an event of
 three candidates in two groups with two of them in band (``WIDE``), and an
@@ -175,8 +177,8 @@ every word at the feeder register.
 Check                                     Where
 ========================================= ===================================
 One request on each SRAM port in a cycle  Every bank, every cycle
-No write to a bank with a read queued or  Every write
-in flight
+No write to a bank with a read queued or  Every SRAM write, from the write
+in flight                                 register
 Own and band decisions agree with the     Every decision
 spec fate
 Band map copy equals the stored event at  Every band decision on a stored
@@ -191,6 +193,8 @@ Headers present exactly when the snapshot Feeder register, with the header
 differs, windows before own offset, band  data against the snapshot
 offset before the band part
 Busy bank holds a stored event            Invariant
+Bank free once both readers are past its  Invariant
+event and hold none of its reads
 Readers never pass their sectors          Invariant
 No deadlock                               rumur, stuttering detection
 ========================================= ===================================
@@ -205,26 +209,28 @@ next table. Figures come from the runs ``MODEL pipeline`` and
 =============== ====== ============= ============ ========== ================
 Run             Events Configuration States       Wall time  Result
 =============== ====== ============= ============ ========== ================
-pipeline        3      one word      2,570,105    129 s      No error
-pipeline_long   4      none          376,937      19 s       No error
+pipeline        3      one word      2,553,043    138 s      No error
+pipeline_long   4      none          375,694      21 s       No error
 =============== ====== ============= ============ ========== ================
 
 Three events are the fewest in which a bank is busy at the first word of
 its next event, so both runs contain dropped events, and the second run
-also a bank used again after a drop.
+also a bank used again after a drop. Both runs also contain events stored
+from a first word in the cycle of the last own read and of the last band
+read of their bank.
 
 3.4 Left out
 ------------
 
-The two input stages of each link, the repeat-ID flag, the error flags, the
-stall counters and the lag compare are not modelled. The stall counters
-only count, and a link that stops is covered by the fitter's freedom to
-stay idle. Configuration words inside an event, more than one
-configuration word a link and run, and idle cycles inside an event are left
-out, and a reset is taken only at the start of a run, from stale maps and
-SRAM words. Events of other shapes (one candidate, more than two groups) and
-a ring of three sectors were not run, because two sectors with three events
-already take about two minutes. Liveness was tried on a run of two events
+The two input stages of each link, the SRAM clock gates, the repeat-ID
+flag, the error flags, the stall counters and the lag compare are not
+modelled. The stall counters only count, and a link that stops is covered
+by the fitter's freedom to stay idle. Configuration words inside an event,
+more than one configuration word a link and run, and idle cycles inside an
+event are left out, and a reset is taken only at the start of a run, from
+stale maps and SRAM words. Events of other shapes (one candidate, more than
+two groups) and a ring of three sectors were not run, because two sectors
+with three events already take about two minutes. Liveness was tried on a run of two events
 and did not finish within 200 s, against 53 s without it, so the pipeline
 model relies on deadlock detection.
 
@@ -235,18 +241,29 @@ The specification left the following points open. Each was decided as the
 RTL behaves, and both models use the decision. The decisions now stand in
 *Indigobird-DR track-duplicate merger*, sections 3.2 and 3.6.
 
-#. The fate of an event is decided by the pending flags of its bank in the
-   cycle of its first word at the receiver. A bank whose last read is
-   sampled in that cycle is still busy, because the flags clear at the
-   next edge, so the event is dropped.
+#. The fate of an event is decided by the busy flags of its bank
+   (``own_busy``, ``band_busy``) in the cycle of its first word at the
+   receiver. The flags are set at the event start and cleared by the
+   readers' finishes of the next cycle (``own_finish_ahead``,
+   ``band_finish_ahead``), taken from the read register inputs of the last
+   read or from the decision that a part is empty. A bank whose last read
+   is sampled in the cycle of the first word is therefore free, and the
+   event is stored. The tag and the snapshot are written at the edge that
+   samples the first word and the maps at the edge that samples each stored
+   word. The SRAM takes each stored word one cycle later from the
+   receiver's write register (``sram_write``, ``sram_id``, ``sram_data``),
+   so the first write of the new event reaches the port in the cycle after
+   the last read. ``own_pending`` is set at the event start, clears at the
+   edge that samples the last own read and is used only for the band
+   permission.
 #. The own release reaches the band reader one cycle ahead of the pending
    flag. ``band_permission`` is registered from ``own_pending`` of the bank
    or from the emit of the last own read, so the first band read is sampled
    by the SRAM one cycle after the last own read, with no idle cycle and no
    overlap.
 #. The permission is per bank, not per event. This is safe because a bank
-   cannot start a new event while the band reader still has its band
-   pending flag set.
+   cannot start a new event before the edge that samples the band reader's
+   last read of it.
 #. A band reader whose band part is empty, or whose band event was
    dropped, sends its end header without waiting for reader k+1 to finish
    its own part. Section 3.2, step 4, says that it waits whenever the bank
@@ -254,14 +271,16 @@ RTL behaves, and both models use the decision. The decisions now stand in
    end header does not use, so the specification should limit the wait to
    a band part that is not empty.
 #. A stored event whose own part is empty still sends its windows and own
-   offset headers when the snapshot differs, and the bank is released one
-   cycle after the decision that the part is empty.
+   offset headers when the snapshot differs. ``own_busy`` clears at the
+   edge of the decision that the part is empty, and ``own_pending`` one
+   edge later.
 #. The band decision uses the copies of the neighbour's count, tags and
    band map, all loaded at the same edge, one cycle after the neighbour's
    bank was active. The copy of the count is one cycle late, so a band
    decision is one cycle later than a decision on the live count would be.
-#. After reset only the tags (to 0) and the pending flags are cleared. The
-   maps, groups, first-group registers and SRAM words keep stale contents.
+#. After reset only the tags (to 0), ``own_pending`` and the busy flags are
+   cleared. The maps, groups, first-group registers and SRAM words keep
+   stale contents.
    Events 0 and 1 after reset always find their banks free and are stored,
    so a tag of 0 left by reset never stands for a stored event 1, and the
    stale maps are cleared by the event start before any read.
@@ -317,14 +336,18 @@ has been corrected. It can be shown on the testbench. Link k+1 sends event n as 
 candidate, so reader k+1 is busy with its own part, while link k sends a
 short event n. Tile k must then show the marker cycle of event n while
 reader k+1 is still streaming its own part of event n, and no port
-collision or data error may follow. A second scenario pins decision 1: link
-k starts event n+2 in the cycle in which the last band read of event n of
-sector k is sampled, and the bench must see the drop flagged and the event
+collision or data error may follow. A second scenario pins decision 1 from
+both sides. On one link the first word of event n+2 reaches the receiver in
+the cycle in which the last band read of event n of its sector is sampled,
+and the bench must see the event stored. On another link it arrives one
+cycle earlier, and the bench must see the drop flagged and the event
 streamed as dropped on tiles k and k-1. Both scenarios stand inside the
 bench's twelve runs, the first in the run ``test=empty`` and the second in
-``test=overflow``. Each of them, and each of the nine planted faults, fails
-its run when planted in a copy of the RTL (``tests/faults/``, described in
-the runs record *Bench scenarios and survivors*).
+``test=overflow``. Each of them, and each planted fault of section 6.2
+except the two on the write register (``fault_pipeline_3`` and
+``fault_pipeline_5``), fails its run when planted in a copy of the RTL
+(``tests/faults/``, described in the runs record *Bench scenarios and
+survivors*).
 
 6. Running the models
 =====================
@@ -338,8 +361,8 @@ runs it with a limit of 300 s. It prints the states, rules and wall time of
 each run and exits nonzero on any error, deadlock, liveness failure or
 time-out. Generated files and logs go to ``build/model/``. The figures of
 sections 2.2 and 3.3 come from one run of ``make model``, which took 4 min
-39 s in all, and the pipeline run fired 7,740,676 rules and the
-pipeline_long run 1,130,536.
+52 s in all, and the pipeline run fired 7,696,867 rules and the
+pipeline_long run 1,131,992.
 
 6.2 Self-test
 -------------
@@ -366,8 +389,11 @@ fault_pipeline_1   Band reader takes the live count      Band map copy stale at 
                    instead of its copy
 fault_pipeline_2   Band permission ignores the own       Two requests on one SRAM port in a
                    pending flag                          cycle
-fault_pipeline_3   Writer starts an event on a busy bank Write to a bank that a reader still
-                                                         reads
+fault_pipeline_3   Write register loaded without the     Write to a bank that a reader still
+                   store decision, so a dropped event    reads
+                   writes its busy bank
 fault_pipeline_4   Band permission taken without its     Two requests on one SRAM port in a
                    register                              cycle
+fault_pipeline_5   SRAM write in the cycle of the store  Write to a bank that a reader still
+                   decision, without the write register  reads
 ================== ===================================== =====================================

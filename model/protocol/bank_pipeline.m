@@ -17,8 +17,10 @@ const
   -- Planted fault for the self-test, 0 in the real run
   -- 1 band reader takes the neighbour's count without the copy register
   -- 2 band permission ignores the own pending flag
-  -- 3 writer starts an event without checking that the bank is free
+  -- 3 write register loaded without the store decision, so that a dropped
+  --   event writes its busy bank
   -- 4 band permission taken from the neighbour without its register
+  -- 5 SRAM write in the cycle of the store decision, without its register
   FAULT    : 0;
 
 type
@@ -68,6 +70,9 @@ type
     write_bank   : bank_t;
     windows      : boolean;
     phi_offset   : boolean;
+    sram_write   : array [bank_t] of boolean;
+    sram_id      : address_t;
+    sram_data    : event_t;
   end;
 
   fitter_s : record
@@ -80,7 +85,8 @@ type
 
   bank_s : record
     own_pending      : boolean;
-    band_pending     : boolean;
+    own_busy         : boolean;
+    band_busy        : boolean;
     tag              : event_t;
     valid_map        : map_t;
     band_map         : map_t;
@@ -149,7 +155,6 @@ type
     read_bank        : bank_t;
     read_id          : address_t;
     own_empty_bank   : array [bank_t] of boolean;
-    band_empty_bank  : array [bank_t] of boolean;
 
     -- feeder register
     fd_valid         : boolean;
@@ -179,7 +184,6 @@ type
     own_read    : array [bank_t] of boolean;
     band_read   : array [bank_t] of boolean;
     own_finish  : array [bank_t] of boolean;
-    band_finish : array [bank_t] of boolean;
     own_release : array [bank_t] of boolean;
   end;
 
@@ -393,7 +397,6 @@ begin
     o.own_read[b]    := r.read_own & r.read_bank = b;
     o.band_read[b]   := r.read_from_band & r.read_bank = b;
     o.own_finish[b]  := (o.own_read[b] & r.read_end) | r.own_empty_bank[b];
-    o.band_finish[b] := (o.band_read[b] & r.read_end) | r.band_empty_bank[b];
     o.own_release[b] := o.own_finish[b] | (last_emit & r.head.bank = b);
   end;
   return o;
@@ -550,6 +553,7 @@ var
   outputs       : array [sector_t] of outputs_s;
   event_start   : array [sector_t] of array [bank_t] of boolean;
   word_write    : array [sector_t] of array [bank_t] of boolean;
+  sram_write    : array [sector_t] of array [bank_t] of boolean;
   bank_active   : array [sector_t] of array [bank_t] of boolean;
   first_word    : array [sector_t] of boolean;
   end_word      : array [sector_t] of boolean;
@@ -563,7 +567,6 @@ var
   w             : word_s;
   link_event    : boolean;
   candidate     : boolean;
-  free          : boolean;
   requests      : 0..3;
 
   -- reader step signals
@@ -581,6 +584,7 @@ var
   item : item_s;
   header_word : boolean;
   emits : array [sector_t] of boolean;
+  own_finish_ahead, band_finish_ahead : array [sector_t] of array [bank_t] of boolean;
   accessed : boolean;
 begin
   -- Link words from the fitters
@@ -647,8 +651,7 @@ begin
     link_event := w.candidate | w.last;
     first_word[k] := receiver[k].restarted & link_event & !receiver[k].in_event;
     end_word[k] := receiver[k].restarted & link_event & w.last;
-    free := !bank[k][receiver[k].write_bank].own_pending & !bank[k][receiver[k].write_bank].band_pending;
-    selected_free[k] := free | FAULT = 3;
+    selected_free[k] := !bank[k][receiver[k].write_bank].own_busy & !bank[k][receiver[k].write_bank].band_busy;
     for b : bank_t do
       bank_active[k][b] := receiver[k].restarted & link_event & receiver[k].write_bank = b;
       event_start[k][b] := bank_active[k][b] & !receiver[k].in_event & selected_free[k];
@@ -658,6 +661,11 @@ begin
         candidate := receiver[k].event_stored;
       end;
       word_write[k][b] := receiver[k].restarted & w.candidate & candidate & receiver[k].write_bank = b;
+      if FAULT = 5 then
+        sram_write[k][b] := word_write[k][b];
+      else
+        sram_write[k][b] := receiver[k].sram_write[b];
+      end;
     end;
 
     -- Spec fate of the event, its snapshot and its contents
@@ -680,18 +688,18 @@ begin
     end;
   end;
 
-  -- Port of each bank, one requester a cycle
+  -- Port of each bank at the SRAM access, one requester a cycle
   for k : sector_t do
     for b : bank_t do
       requests := 0;
-      if word_write[k][b] then requests := requests + 1; end;
+      if sram_write[k][b] then requests := requests + 1; end;
       if outputs[k].own_read[b] then requests := requests + 1; end;
       if outputs[previous(k)].band_read[b] then requests := requests + 1; end;
-      assert requests <= 1 "two requests on one SRAM port in a cycle";
-      if word_write[k][b] then
+      if sram_write[k][b] then
         assert !reader_holds(k, false, b) & !reader_holds(previous(k), true, b)
           "write to a bank that a reader still reads";
       end;
+      assert requests <= 1 "two requests on one SRAM port in a cycle";
     end;
   end;
 
@@ -700,10 +708,9 @@ begin
     for b : bank_t do
       w := word[k];
 
-      -- pending flags and tag
+      -- own pending flag and tag
       if event_start[k][b] then
         bank[k][b].own_pending := true;
-        bank[k][b].band_pending := true;
         bank[k][b].tag := receiver[k].event_count;
         bank[k][b].windows := receiver[k].windows;
         bank[k][b].phi_offset := receiver[k].phi_offset;
@@ -718,13 +725,8 @@ begin
         for g : group_t do
           bank[k][b].valid_groups[g] := false;
         end;
-      else
-        if outputs[k].own_finish[b] then
-          bank[k][b].own_pending := false;
-        end;
-        if outputs[previous(k)].band_finish[b] then
-          bank[k][b].band_pending := false;
-        end;
+      elsif outputs[k].own_finish[b] then
+        bank[k][b].own_pending := false;
       end;
 
       -- maps, groups and first group
@@ -746,16 +748,20 @@ begin
         bank[k][b].valid_first_word[w.id % BITS] := true;
       end;
 
-      -- SRAM, the writer's ID is the default address. The read register of
-      -- the macro is left undefined after an idle cycle, so that a use of a
-      -- stale read stops the run.
-      accessed := word_write[k][b] | outputs[k].own_read[b] | outputs[previous(k)].band_read[b];
+      -- SRAM, written from the receiver's write register. The read register
+      -- of the macro is left undefined after an idle cycle, so that a use of
+      -- a stale read stops the run.
+      accessed := sram_write[k][b] | outputs[k].own_read[b] | outputs[previous(k)].band_read[b];
       if !accessed then
         undefine bank[k][b].read_data;
       end;
-      if word_write[k][b] then
+      if sram_write[k][b] then
         undefine bank[k][b].read_data;
-        bank[k][b].data[w.id] := fitter[k].event - (w.last ? 1 : 0);
+        if FAULT = 5 then
+          bank[k][b].data[w.id] := fitter[k].event - (w.last ? 1 : 0);
+        else
+          bank[k][b].data[receiver[k].sram_id] := receiver[k].sram_data;
+        end;
       elsif outputs[k].own_read[b] then
         bank[k][b].read_data := old_bank[k][b].data[reader[k].read_id];
       elsif outputs[previous(k)].band_read[b] then
@@ -784,6 +790,22 @@ begin
     end;
     if first_word[k] then
       receiver[k].event_stored := selected_free[k];
+    end;
+
+    -- SRAM write register, ID and data undefined when no write follows
+    for b : bank_t do
+      if FAULT = 3 then
+        receiver[k].sram_write[b] := receiver[k].restarted & word[k].candidate & receiver[k].write_bank = b;
+      else
+        receiver[k].sram_write[b] := word_write[k][b];
+      end;
+    end;
+    if receiver[k].sram_write[0] | receiver[k].sram_write[1] then
+      receiver[k].sram_id := word[k].id;
+      receiver[k].sram_data := fitter[k].event - (word[k].last ? 1 : 0);
+    else
+      undefine receiver[k].sram_id;
+      undefine receiver[k].sram_data;
     end;
   end;
 
@@ -973,6 +995,14 @@ begin
       end;
     end;
 
+    -- finishes of the next cycle
+    for b : bank_t do
+      own_finish_ahead[k][b] := (emit & !r.head.header & !r.head.band & r.head.bank = b & emit_end)
+                              | (own_empty & bank_index = b);
+      band_finish_ahead[k][b] := (emit & !r.head.header & r.head.band & r.head.bank = b & emit_end)
+                               | (band_empty_finish & bank_index = b);
+    end;
+
     -- queue registers
     if pop then
       x.head_valid := r.tail_valid | push;
@@ -1026,7 +1056,6 @@ begin
     end;
     for b : bank_t do
       x.own_empty_bank[b] := own_empty & bank_index = b;
-      x.band_empty_bank[b] := band_empty_finish & bank_index = b;
     end;
 
     -- feeder register
@@ -1089,6 +1118,24 @@ begin
     end;
 
     reader[k] := x;
+  end;
+
+  -- Busy flags. They are updated after the readers, whose step signals
+  -- give the finishes of the next cycle.
+  for k : sector_t do
+    for b : bank_t do
+      if event_start[k][b] then
+        bank[k][b].own_busy := true;
+        bank[k][b].band_busy := true;
+      else
+        if own_finish_ahead[k][b] then
+          bank[k][b].own_busy := false;
+        end;
+        if band_finish_ahead[previous(k)][b] then
+          bank[k][b].band_busy := false;
+        end;
+      end;
+    end;
   end;
 
   -- Spec entries are dropped once both readers and tiles are past them
@@ -1190,10 +1237,16 @@ begin
     receiver[k].write_bank := 0;
     receiver[k].windows := false;
     receiver[k].phi_offset := false;
+    for b : bank_t do
+      receiver[k].sram_write[b] := false;
+    end;
+    undefine receiver[k].sram_id;
+    undefine receiver[k].sram_data;
 
     for b : bank_t do
       bank[k][b].own_pending := false;
-      bank[k][b].band_pending := false;
+      bank[k][b].own_busy := false;
+      bank[k][b].band_busy := false;
       bank[k][b].tag := 0;
       for a : address_t do
         bank[k][b].valid_map[a] := true;
@@ -1223,7 +1276,6 @@ begin
       end;
       reader[k].band_offset_copy[b] := false;
       reader[k].own_empty_bank[b] := false;
-      reader[k].band_empty_bank[b] := false;
       reader[k].fd_own_select[b] := false;
       reader[k].fd_band_select[b] := false;
     end;
@@ -1324,8 +1376,16 @@ invariant "readers never pass the sectors they read"
 invariant "a busy bank holds a stored event"
   forall k : sector_t do
     forall b : bank_t do
-      (bank[k][b].own_pending | bank[k][b].band_pending)
+      (bank[k][b].own_pending | bank[k][b].own_busy | bank[k][b].band_busy)
         -> (!isundefined(bank[k][b].label) & bank[k][b].label = bank[k][b].tag)
     end
   end;
 
+invariant "a bank that both readers are past is free"
+  forall k : sector_t do
+    forall b : bank_t do
+      (reader[k].event_number > bank[k][b].tag & reader[previous(k)].event_number > bank[k][b].tag
+       & !reader_holds(k, false, b) & !reader_holds(previous(k), true, b))
+        -> (!bank[k][b].own_busy & !bank[k][b].band_busy)
+    end
+  end;

@@ -47,4 +47,6 @@ model-selftest:
 	  "write to a bank that a reader still reads" FAULT=3 CONFIGURE=false || failed=1; \
 	$(MODEL_RUN) $(MODEL_PIPELINE) fault_pipeline_4 $(MODEL_FAULT_SETTINGS) \
 	  "two requests on one SRAM port" FAULT=4 CONFIGURE=false || failed=1; \
+	$(MODEL_RUN) $(MODEL_PIPELINE) fault_pipeline_5 $(MODEL_FAULT_SETTINGS) \
+	  "write to a bank that a reader still reads" FAULT=5 CONFIGURE=false || failed=1; \
 	exit $$failed
