@@ -54,6 +54,14 @@ driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 # Scan ports follow the period of the mode
+# scan_en is data in the shift mode only; the functional mode holds it at 0
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_pct = [0.0, 60.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name      = "scan_in*"
 input_pct = [0.0, 60.0]
