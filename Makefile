@@ -226,6 +226,8 @@ VIEWS_TOP_FLOORPLAN     := $(ECO_PD)/floorplan/idr_top.def
 VIEWS_TOP_DEF           := $(ECO_FINAL)/idr_top.def
 POWER_TOP_ACTIVITY      := $(BUILD)/signoff/idr_top_eco/activity/activity.tcl
 SCAN_TOP_NETLIST        := $(ECO_FINAL)/idr_top.v
+SCAN_TOP_REPORT         := $(ECO_PD)/cts/idr_top.chains.rpt
+ADDED_CELLS_TOP         := $(ECO_PD)
 RESET_RTL               := $(ECO_SRC)/rtl
 
 include scripts/checks.mk

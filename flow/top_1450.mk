@@ -99,14 +99,18 @@ $(TOP_1450_PD)/route/idr_top.odb: $(TOP_1450_PD)/route/inputs.sha1
 # nothing. Its database is the final one. Slew and load are repaired at SS,
 # hold at FF and setup at SS, each corner in a session of its own, and FF is
 # timed again last.
+# Feeder words into the tiles with less setup than this here, in ps, get
+# SLVT cells in the setup step, since flat timing reads them worse.
+TOP_1450_FEEDER_MARGIN := 25
+
 $(TOP_1450_PD)/eco/inputs.sha1: $(TOP_1450_PD)/route/idr_top.odb FORCE
-	$(call stamp,$< flow/idr_top_1450/eco.tcl $(TOP_1450_COMMON),$(TOP_1450_SETTINGS))
+	$(call stamp,$< flow/idr_top_1450/eco.tcl $(TOP_1450_COMMON),$(TOP_1450_SETTINGS) feeder=$(TOP_1450_FEEDER_MARGIN))
 
 $(TOP_1450_PD)/eco/idr_top.odb: $(TOP_1450_PD)/eco/inputs.sha1
 	@rm -f $(@D)/idr_top.summary
 	$(call top_run_1450,eco,$(@D)/eco_electrical.log,TOP_ECO_STEP=electrical)
 	$(call top_run_1450,eco,$(@D)/eco_hold.log,TOP_ECO_STEP=hold)
-	$(call top_run_1450,eco,$(@D)/eco_setup.log,TOP_ECO_STEP=setup)
+	$(call top_run_1450,eco,$(@D)/eco_setup.log,TOP_ECO_STEP=setup TOP_FEEDER_MARGIN=$(TOP_1450_FEEDER_MARGIN))
 	$(call top_run_1450,eco,$(@D)/eco_check.log,TOP_ECO_STEP=check)
 	@cat $(@D)/idr_top.summary
 

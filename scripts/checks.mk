@@ -486,12 +486,13 @@ checks-selftest:
 # pins that they delay, from the netlist of each stage
 ADDED_CELLS_STAGES := floorplan place cts route eco
 ADDED_CELLS_REPORT ?= $(BUILD)/checks/added_cells_top.rpt
+ADDED_CELLS_TOP    ?= $(BUILD)/idr_top
 
 .PHONY: report-added-cells added-cells-selftest
 report-added-cells:
 	@mkdir -p $(dir $(ADDED_CELLS_REPORT))
-	$(PYTHON) scripts/added_cells.py --synth $(BUILD)/idr_top/synth/idr_top.v \
-	  $(foreach stage,$(ADDED_CELLS_STAGES),--stage $(stage)=$(BUILD)/idr_top/$(stage)/idr_top.v) \
+	$(PYTHON) scripts/added_cells.py --synth $(ADDED_CELLS_TOP)/synth/idr_top.v \
+	  $(foreach stage,$(ADDED_CELLS_STAGES),--stage $(stage)=$(ADDED_CELLS_TOP)/$(stage)/idr_top.v) \
 	  --report $(ADDED_CELLS_REPORT)
 
 # A cell whose name gives no cause must fail the report.

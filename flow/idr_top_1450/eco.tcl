@@ -325,10 +325,62 @@ proc fast_link_inputs {margin} {
   return [llength $swapped]
 }
 
+# ============================================================================
+# Feeder words
+# ============================================================================
+
+# The top times a feeder word into a tile against the tile's timing model,
+# which carries no on-chip variation. On the grade's routed top such a word
+# from an east SRAM into tile 3 read +8 ps here and -10.3 ps in flat timing,
+# through an RVT AO332x1 of the feeder multiplexer. Cells on feeder paths
+# with less than TOP_FEEDER_MARGIN ps of setup here are swapped to the SLVT
+# cell of the same footprint, so that no wire changes. The last look at FF
+# checks the hold that this costs. A margin of 0 swaps nothing.
+proc fast_feeder_words {margin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped {}
+  if {$margin <= 0} {
+    return 0
+  }
+  set paths [find_timing_paths -path_delay max -to [get_pins u_tile*/fd_*] -slack_max $margin \
+    -group_path_count 4000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [string map {\\ {}} [get_full_name [$pin instance]]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || $name in $swapped} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match ICG* $master] || \
+          ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+        continue
+      }
+      set faster [$db findMaster ${base}SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      lappend swapped $name
+    }
+  }
+  return [llength $swapped]
+}
+
+set feeder_margin [expr {[info exists ::env(TOP_FEEDER_MARGIN)] ? $::env(TOP_FEEDER_MARGIN) : 0.0}]
+
 if {$eco_step eq "setup"} {
   set swapped [fast_link_inputs 25.0]
   lassign [worst_slacks] setup_before hold_before
   puts [format "eco: %d cells of link inputs swapped to LVT, setup %.1f ps, hold %.1f ps" \
+    $swapped $setup_before $hold_before]
+  set swapped [fast_feeder_words $feeder_margin]
+  lassign [worst_slacks] setup_before hold_before
+  puts [format "eco: %d cells of feeder words swapped to SLVT, setup %.1f ps, hold %.1f ps" \
     $swapped $setup_before $hold_before]
 }
 
