@@ -103,14 +103,17 @@ $(TOP_1450_PD)/route/idr_top.odb: $(TOP_1450_PD)/route/inputs.sha1
 # SLVT cells in the setup step, since flat timing reads them worse.
 TOP_1450_FEEDER_MARGIN := 25
 
+# Setup at SS that the ECO stage aims for, in ps, above 0 for flat timing
+TOP_1450_SETUP_MARGIN  := 12
+
 $(TOP_1450_PD)/eco/inputs.sha1: $(TOP_1450_PD)/route/idr_top.odb FORCE
-	$(call stamp,$< flow/idr_top_1450/eco.tcl $(TOP_1450_COMMON),$(TOP_1450_SETTINGS) feeder=$(TOP_1450_FEEDER_MARGIN))
+	$(call stamp,$< flow/idr_top_1450/eco.tcl $(TOP_1450_COMMON),$(TOP_1450_SETTINGS) feeder=$(TOP_1450_FEEDER_MARGIN) setup=$(TOP_1450_SETUP_MARGIN))
 
 $(TOP_1450_PD)/eco/idr_top.odb: $(TOP_1450_PD)/eco/inputs.sha1
 	@rm -f $(@D)/idr_top.summary
 	$(call top_run_1450,eco,$(@D)/eco_electrical.log,TOP_ECO_STEP=electrical)
 	$(call top_run_1450,eco,$(@D)/eco_hold.log,TOP_ECO_STEP=hold)
-	$(call top_run_1450,eco,$(@D)/eco_setup.log,TOP_ECO_STEP=setup TOP_FEEDER_MARGIN=$(TOP_1450_FEEDER_MARGIN))
+	$(call top_run_1450,eco,$(@D)/eco_setup.log,TOP_ECO_STEP=setup TOP_FEEDER_MARGIN=$(TOP_1450_FEEDER_MARGIN) TOP_SETUP_MARGIN=$(TOP_1450_SETUP_MARGIN))
 	$(call top_run_1450,eco,$(@D)/eco_check.log,TOP_ECO_STEP=check)
 	@cat $(@D)/idr_top.summary
 

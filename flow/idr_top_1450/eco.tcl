@@ -69,6 +69,11 @@ read_spef $eco_dir/$design.spef
 # 3 ps worse than the top alone.
 set hold_target 9.0
 
+# Setup aimed for at SS, in ps. The grade's top is timed flat with routed
+# tiles and the views' parasitics, which read a reader path of the grade
+# 6.7 ps worse than this stage's own extraction, so the grade aims above 0.
+set setup_target [expr {[info exists ::env(TOP_SETUP_MARGIN)] ? $::env(TOP_SETUP_MARGIN) : 0.0}]
+
 lassign [worst_slacks] setup_before hold_before
 puts [format "eco: %s at %s, before, setup %.1f ps, hold %.1f ps" $eco_step $corners $setup_before $hold_before]
 
@@ -91,7 +96,7 @@ proc repair_round {step} {
   if {$step eq "electrical"} {
     repair_electrical $::electrical_margin
   } elseif {$step eq "setup"} {
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -setup_margin $::setup_target
   } elseif {$step eq "reset"} {
     delay_reset_clock
   } elseif {$step eq "mend"} {
@@ -129,7 +134,7 @@ proc repair_round {step} {
 # it changed, and the new wires can leave a few ends short again, so up to
 # three rounds are run, and no further round once one gains nothing.
 proc needs_repair {step setup hold} {
-  expr {$step eq "hold" ? $hold < $::hold_target : $setup < 0}
+  expr {$step eq "hold" ? $hold < $::hold_target : $setup < $::setup_target}
 }
 
 proc repair_figure {step setup hold} {
@@ -333,9 +338,10 @@ proc fast_link_inputs {margin} {
 # which carries no on-chip variation. On the grade's routed top such a word
 # from an east SRAM into tile 3 read +8 ps here and -10.3 ps in flat timing,
 # through an RVT AO332x1 of the feeder multiplexer. Cells on feeder paths
-# with less than TOP_FEEDER_MARGIN ps of setup here are swapped to the SLVT
-# cell of the same footprint, so that no wire changes. The last look at FF
-# checks the hold that this costs. A margin of 0 swaps nothing.
+# with less than TOP_FEEDER_MARGIN ps of setup here, and the clock gates of
+# the SRAMs that launch them, are swapped to the SLVT cell of the same
+# footprint, so that no wire changes. The last look at FF checks the hold
+# that this costs. A margin of 0 swaps nothing.
 proc fast_feeder_words {margin} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -366,6 +372,29 @@ proc fast_feeder_words {margin} {
       }
       $inst swapMaster $faster
       lappend swapped $name
+    }
+
+    # The SRAM that launches the word is clocked earlier through an SLVT
+    # gate. The paths into its pins pay for that, and the setup rounds that
+    # follow repair them.
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set macro [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $start]]]]
+    if {$macro eq "NULL" || ![$macro isBlock] || [[$macro getMaster] getName] ne "fakeram_256x64"} {
+      continue
+    }
+    set clock_net [[$macro findITerm clk] getNet]
+    set gate [[$clock_net getFirstOutput] getInst]
+    set master [[$gate getMaster] getName]
+    if {[$gate getName] in $swapped || ![regexp {^(ICG.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+      continue
+    }
+    set faster [$db findMaster ${base}SL]
+    if {$faster ne "NULL"} {
+      $gate swapMaster $faster
+      lappend swapped [$gate getName]
     }
   }
   return [llength $swapped]
