@@ -10,7 +10,9 @@ before design work began. Every finding was shown with a concrete failing
 case, and the architecture was then fixed. Findings DR-01 to DR-13 come from
 that review, DR-14 to DR-17 from the review of release 1.1, DR-18 to DR-20
 from the error flag clear of release 1.2, DR-21 to DR-25 from the review of
-the 1.45 GHz speed grade of release 1.3, and PW-1 from the power record of
+the 1.45 GHz speed grade of release 1.3, DR-26 and DR-27 from faults found
+after release 1.3 in the bank turnaround and the timing of ``scan_en``, and
+PW-1 from the power record of
 release 1.0.1. A second reading of the revised architecture found R2-1 to
 R2-3, whose fixes changed the event spacing, the handling of dropped events
 and the restart rules. The fixes are part of *Indigobird-DR track-duplicate
@@ -315,9 +317,12 @@ that covers each finding, and results are recorded in runs/.
        of ``eco/bench.patch`` would pass ``lock``, and the documents would
        state a lock that did not exist.
      - medium
-     - ``eco/bench.patch`` of commit ``656838d`` is one of the locked files.
-     - The sign-off ``lock`` check of every level, which holds
-       ``eco/bench.patch``.
+     - The documents no longer call the testbench or ``eco/bench.patch``
+       locked. The lock holds the limits of every level, and the testbench
+       and the bench patch change only with the function of both speed
+       grades (DR-26).
+     - The sign-off ``lock`` check of every level, and the bench runs of
+       every level's sign-off.
    * - DR-23
      - The timing estimate was wrong. The period is 51.0 ps shorter with the
        same uncertainty, so release 1.2's layouts miss by 23.3 ps in the
@@ -363,6 +368,40 @@ that covers each finding, and results are recorded in runs/.
        12.3).
      - ``runs/release12_checksums.rst`` and the checksum comparison in
        ``make signoff`` (``make release12-check``).
+   * - DR-26
+     - The no-drop train with one band candidate drops every second event.
+       Aligned links, unchanged configuration, ten events of ten candidates
+       with one in band, first words 11 edges apart: a bank was busy until
+       the edge that samples its last band read, E + 2N + B + 3 for a first
+       word at edge E, while the store decision of event n+2 read the flags
+       at E + 2(N + B) + 2. With B = 1 the bank came free one cycle late, so
+       events 2, 4, 6 and 8 of every sector were dropped, ``err_overflow``
+       was 0xFF and the slot rate 0.60.
+     - error
+     - The bank is free for the store decision from the cycle of its last
+       read (busy flags cleared on the readers' finishes of the next cycle),
+       and the SRAM takes each stored word one cycle after the decision,
+       from a register beside the receiver, so that write never meets the
+       read (*Indigobird-DR track-duplicate merger*, section 3.6, rule 1).
+       The 23-cycle figure and the 17 cycles from read to slot are unchanged.
+     - Bench run test=spacing (the train, which fails on the RTL before the
+       change), run test=overflow (the boundary, stored in the cycle of the
+       last read and dropped an edge earlier), the planted faults
+       ``free_after_last_read`` and ``free_before_last_read``, and the
+       pipeline protocol model (*Indigobird-DR bank protocol models*).
+   * - DR-27
+     - ``scan_en`` is timed in no mode. Both clock constraints held it by
+       case analysis, 0 in ``func`` and 1 in ``shift``, so its input budgets
+       constrained nothing, the delay of the scan enable network to every
+       scan enable and clock gate test enable was never measured, and the
+       shift models carried no ``scan_en`` arc.
+     - error
+     - ``scan_en`` is data in the shift mode, timed at the shift period at
+       SS and FF against the top's 20% and the tile's 60% budgets, in the
+       flow from the clock tree on and in sign-off, and the shift models
+       carry its arcs (*Indigobird-DR integration notes*, section 4).
+     - Sign-off ``slack`` of every level in the shift mode and the view
+       checks of the shift models.
 
 3. Floorplan review
 ===================

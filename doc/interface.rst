@@ -214,13 +214,18 @@ Flag                 Set when
                      sector k are then undefined until reset and restart.
 ==================== =========================================================
 
-The clear by configuration word comes from the ECO patch of release 1.2
+The clear by configuration word comes from the patch of release 1.2
 (``eco/rtl.patch``). A configuration word on link k with ``fit<k>_id`` equal
 to 0x07 clears ``err_overflow[k]`` when ``fit<k>_data[0]`` is high and
 ``err_repeat[k]`` when ``fit<k>_data[1]`` is high. Like every configuration
 word it is ignored before the link's receiver has restarted (section 8). It
 may stand between the candidates of an event, which it neither ends nor
 disturbs. The flags of the other seven sectors are untouched.
+
+A wait starts 18 cycles before the reader's previous output cycle (slot,
+marker or header) reaches the port, and a wait in step 1 no earlier than the
+third edge after the edge that samples sector k+1's last word of the event.
+``err_stall`` rises at the 4,096th edge of the wait.
 
 No word clears ``err_stall[k]``. A stall marks a sector that is out of step,
 which only reset and restart recover, and several of its causes end while the
@@ -385,35 +390,41 @@ Figure                               Value     Condition
 ==================================== ========= ============================
 SRAM read of a candidate to its slot 17 cycles Always, limit 21
 Feeder word in the tile to the port  16 cycles Every word kind
-Last link word to the first own read 6 cycles  At most, reader idle
+Last link word to the first own read 5 cycles  Reader idle
 Feeder words a cycle, one tile       1         Sustained, any ``WINDOW``
-``stream_slot_rate``                 1.0       Train of back-to-back events
+``stream_slot_rate``                 1.0       Rate train, see below
 Event start skew S between two links 16 cycles At most, kept by the fitters
 ==================================== ========= ============================
 
-From the 6-cycle figure, the first own slot of an event reaches the port at
-most 23 cycles after the edge that samples the event's last link word, when
-the reader is idle and the configuration is unchanged. Each header word in
-front of the own part adds one cycle.
+From the 5-cycle figure, the first own slot of an event reaches the port 22
+cycles after the edge that samples the event's last link word, within the
+23 cycles that the chip may count on, when the reader is idle and the
+configuration is unchanged. Each header word in front of the own part adds
+one cycle. With reader k idle, the marker cycle of an event whose band part
+is empty or dropped reaches the port 23 cycles after the later of the edges
+that sample the event's last word on links k and k+1, or directly after the
+own slots if they end later.
 
 The rate figure ``stream_slot_rate`` is the number of output slots divided by
 every cycle from the first to the last slot of a train of at least four
-back-to-back events on every link. The train has equal own counts on all
-sectors, band parts that are not empty, partial last groups and unchanged
-configuration. The figure is the minimum over the eight output links.
+events whose first words are own plus band candidates apart, with the links
+aligned. The train has equal own counts on all sectors, band parts that are
+not empty, partial last groups and unchanged configuration. The figure is the
+minimum over the eight output links.
 
 No event is dropped when the first words of consecutive events on every link
 are at least D_min cycles apart.
 
-   D_min = max over k of T(k) + S + 12
+   D_min = max over k of max(T(k), max(N(k-1), N(k)) + ceil(B(k) / 2)) + S + 12
 
 T(k) counts, for reader k, the own candidates, the band candidates of sector
-k+1, the header words and one end header if the band part is empty. The margin
-of 12 cycles covers the receive pipeline, the write, the reader's start and
-the hand-over of the SRAM port. For example, 20 own and 4 band candidates with
-unchanged configuration give T = 24 and D_min = 52. Every link passes two
-input register stages before its receiver, so the skew at the pins is the
-skew at the receivers.
+k+1, the header words and one end header if the band part is empty. N(k) counts
+the candidates and header words of sector k's own part, and B(k) the band
+candidates of sector k. The margin of 12 cycles covers the receive pipeline,
+the write, the reader's start and the hand-over of the SRAM port. For example,
+20 own and 4 band candidates on every sector with unchanged configuration give
+T = 24 and D_min = 52. Every link passes two input register stages before its
+receiver, so the skew at the pins is the skew at the receivers.
 
 10. Shared resources and ordering
 =================================
@@ -430,9 +441,11 @@ because each event passes through them in a fixed order:
 2. Reader k reads the own part once sector k has counted the event as ended.
 3. Reader k-1 reads the band part once reader k has finished the own part.
 
-The bank is free once both readers have finished, and only then can the
-writer store the event two events later. An event that finds its bank still
-busy is not written at all (section 10.7). The valid map, the band map, the
+The bank is free for the writer's store decision from the cycle of its last
+read, and the SRAM takes each stored word one cycle after that decision, so
+the first word of the event two events later reaches the SRAM in the cycle
+after the last read. An event that finds its bank still busy is not written
+at all (section 10.7). The valid map, the band map, the
 snapshot and the tag of a bank follow the same order. Meanwhile the other bank
 of the sector is written with the next event, so a write and a read can stand
 in the same cycle only on different banks.
@@ -535,7 +548,9 @@ never reach the ports. The output link and flag values in reset are those of
 section 8. The configuration returns to zero. After edge 1 the fitters send
 the restart marker on all links, then the configuration, then event 0.
 Words that a fitter sends before the marker, including the tail of an event
-cut by the reset, are discarded.
+cut by the reset, are discarded. A link word sampled at least two edges before
+the first edge that samples ``rst_n`` low is received, and a later one is
+discarded with the reset.
 
 10.7 Overflow
 -------------
@@ -543,7 +558,15 @@ cut by the reset, are discarded.
 Event n of sector k finds its bank busy when reader k or reader k-1 has not
 yet finished event n-2 at the first word of event n. The event is then dropped
 whole, even if the bank becomes free before its last word, and
-``err_overflow[k]`` is set. The dropped event still counts as ended at its
+``err_overflow[k]`` is set. With its first word sampled at edge E, event n is
+dropped when a reader finishes event n-2 in the same bank at edge E+3 or
+later, and stored when both readers have finished it by edge E+2. A reader
+finishes a part with candidates at the edge that samples its last read, 17
+cycles before that slot reaches the port. A reader decides each part when at
+most one item is still queued ahead of its reads (a header, an end header, or
+the candidates of one block of 16 track IDs, a band block that waits for
+reader k+1 included), and it finishes a part that has no candidate one cycle
+after that decision. The dropped event still counts as ended at its
 last word, and configuration words that arrive during it still take effect.
 Event n+1 uses the other bank and is decided on its own.
 

@@ -118,10 +118,9 @@ snapshot and an event tag. A candidate is stored at address = track ID.
 The SRAM is clocked through a clock gate of its own, because the macro draws
 its clock-edge energy whatever its enables. The gate's enable is a flip-flop
 beside the bank, loaded with the bank's accesses of the next cycle: a
-candidate word one input stage ahead on the link whose write bank the bank
-will be, and the read register inputs of the own reader and of the band
-reader. It is a superset of the chip enable, because it leaves out the
-restart and the store decision. The SRAM's ``ce_in``, ``we_in`` and address
+candidate word at the receiver while the bank is its write bank, and the read
+register inputs of the own reader and of the band reader. It is a superset of
+the chip enable, because it leaves out the store decision. The SRAM's ``ce_in``, ``we_in`` and address
 are the same as without the gate. In a cycle without an access the macro is
 not clocked and holds its read data, and no logic uses the read data of such
 a cycle.
@@ -134,7 +133,13 @@ and rewrites its band bit (local phi at or below the snapshot's band limit).
 If the bank is still busy, the whole event is dropped, and ``err_overflow[k]``
 is set. A bank is busy from the first word of its event until both readers that
 use it have finished it: reader k with its own part and reader k-1 with its
-band part.
+band part. A reader decides each part when at most one item is still queued
+ahead of its reads (a header, an end header, or the candidates of one block
+of 16 track IDs, a band block that waits for reader k+1 included), and it
+finishes a part that has no candidate one cycle after that decision. The
+SRAM takes each stored word one cycle after the store decision, from a
+register beside the receiver, so a bank can take a new event from the
+cycle of its last read (section 3.6).
 
 A reader knows that event n of a sector was dropped when the sector has counted
 event n as ended and the bank n mod 2 does not hold tag n. Tags and event
@@ -216,8 +221,10 @@ least
 cycles apart. The margin of 12 cycles covers the receive pipeline, the write,
 the reader's start and the hand-over of the shared SRAM port. D_min is a
 sufficient spacing, not a necessary one. Aligned links with unchanged
-configuration and a spacing of exactly own plus band candidates keep every
-reader busy without a drop, which the workload run of the testbench checks.
+configuration, band parts that are not empty and a spacing of exactly own
+plus band candidates keep every reader busy without a drop, which the
+workload run of the testbench checks, and the spacing run with one band
+candidate an event.
 Spacing below D_min may drop events, and every drop is flagged and keeps the
 sectors aligned.
 
@@ -228,7 +235,11 @@ A link that stops sending stops its own tile and, through the band wait and
 the banks that stay busy, every other tile in turn. The block invents no event.
 Reader k counts the cycles that it waits in step 1 while sector k+1 has already
 counted event n as ended, and the cycles that it waits in step 4. When one such
-wait reaches 4,096 cycles, ``err_stall`` is set for the sector waited on.
+wait reaches 4,096 cycles, ``err_stall`` is set for the sector waited on. A
+wait starts 18 cycles before the reader's previous output cycle (slot, marker
+or header) reaches the port, and a wait in step 1 no earlier than the third
+edge after the edge that samples sector k+1's last word of the event.
+``err_stall`` rises at the 4,096th edge of the wait.
 The readers behind the stopped sector then block in turn on banks that stay
 busy, so ``err_stall`` spreads round the ring after the first flag. Recovery
 is reset and restart.
@@ -237,8 +248,8 @@ Each error flag rises within four cycles of the edge that samples the word
 that causes it. ``err_stall`` stays high until reset. ``err_overflow[k]`` and
 ``err_repeat[k]`` stay high until reset or until an ``error_clear`` word on
 link k clears them, with data bit 0 for the overflow flag and bit 1 for the
-repeat flag. This clear is added in release 1.2 by the ECO patch of the
-routed top (section 11). The word is ignored before the link has restarted,
+repeat flag. This clear was added in release 1.2 by the patch
+``eco/rtl.patch`` (section 11). The word is ignored before the link has restarted,
 may stand between the candidates of an event and leaves the other sectors'
 flags alone. A stall is never cleared by a word, because it marks a sector
 that is out of step, which only reset and restart recover, and several of its
@@ -259,21 +270,25 @@ neighbour's band reader follows the rules below, which the protocol models
 of the bank (*Indigobird-DR bank protocol models*) check for ownership,
 data, order and deadlock.
 
-1. An event's fate is decided by the pending flags of its bank in the cycle
-   of its first word at the receiver. A bank whose last read is sampled in
-   that cycle is still busy, so the event is dropped.
+1. An event's fate is decided by the busy flags of its bank in the cycle of
+   its first word at the receiver. The busy flags clear one edge before the
+   pending flags, so a bank whose last read is sampled in that cycle is free
+   and the event is stored, and one whose last read is sampled an edge later
+   is busy and the event is dropped. The SRAM takes each stored word one
+   cycle after the store decision, so that first write reaches the SRAM in
+   the cycle after the last read.
 2. The own reader's release reaches the band reader one cycle ahead of the
    bank's pending flag, so the first band read reaches the SRAM in the cycle
    after the last own read, with no idle cycle and no overlap.
 3. The band permission is held per bank, not per event. A bank cannot start
-   a new event while its band pending flag is set.
+   a new event before the band reader's last read of the bank.
 4. A stored event whose own part is empty still sends its windows and own
    offset headers when the snapshot differs, and releases the bank one cycle
    after the part is found empty.
 5. The band decision uses registered copies of the neighbour's count, tags
    and band map, all loaded at the same edge, one cycle after the
    neighbour's bank was active.
-6. Reset clears the tags (to 0) and the pending flags only. Maps, groups and
+6. Reset clears the tags (to 0) and the pending and busy flags only. Maps, groups and
    SRAM words keep stale contents. Events 0 and 1 after reset always find
    their banks free and are stored, so a tag of 0 left by reset never
    stands for event 1, and each event start clears its map before any read.
@@ -401,9 +416,8 @@ Cycle  Stage                                        Register
 Every stream word leaves the tile a fixed number of cycles after it is
 captured, so each candidate's slot reaches the port exactly 17 cycles after its
 SRAM read. With the reader idle and the configuration unchanged, the first own
-read of an event is issued (the SRAM samples its address) at most 6 cycles
-after the edge that samples the event's last link word. The design issues it
-after 5.
+read of an event is issued (the SRAM samples its address) 5 cycles after the
+edge that samples the event's last link word.
 
 The survivor loop takes one cycle. The kill of candidate i is the match with
 candidate i-1 and its survival, or the partial result for candidates i-2 to
@@ -423,8 +437,14 @@ are given in the next table.
 Mode   Period     scan_en    Use
 ====== ========== ========== ====================================
 func   740.7 ps   0          Normal operation
-shift  5.0 ns     1          Scan shift through every chain
+shift  5.0 ns     timed      Scan shift through every chain
 ====== ========== ========== ====================================
+
+In the shift mode ``scan_en`` is data. The chip's test controller raises it
+before a shift and lowers it for the capture cycle, and it is timed at the
+shift period from its pin to every scan flip-flop's enable and every clock
+gate's test enable against its input budget (*Indigobird-DR integration
+notes*, section 4).
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, both with 5% OCV,
 22 ps setup and 8 ps hold uncertainty. Every flip-flop is a scan flip-flop.
@@ -599,18 +619,25 @@ The RTL is frozen at commit ``9c38022``, after the reader changes that the
 first placements of the top called for. A later change of the RTL needs a
 reason from a report, a review or a failing test.
 
-Release 1.2 keeps the frozen RTL. Its one change of function, the clear of
-the error flags by a configuration word (section 3.5), is the patch
-``eco/rtl.patch``, which the build applies to a copy of the RTL and which is
-placed as a functional ECO on release 1.1's routed top. The patch adds no
-register. The reason for it is given in *Indigobird-DR design review*.
+The one change since is the bank turnaround of section 3.6, rule 1, for the
+failing train of *Indigobird-DR design review*, DR-26. It adds the SRAM write
+register beside each receiver (74 flip-flops and one clock gate a sector),
+and busy flags beside each bank's own pending flag, and it is part of every
+release built from the head.
+
+The clear of the error flags by a configuration word (section 3.5) is the
+patch ``eco/rtl.patch``, which the build applies to a copy of the RTL. The
+patch adds no register. The reason for it is given in *Indigobird-DR design
+review*. Release 1.2 placed it as a functional ECO on release 1.1's routed
+top. From releases 1.2.1 and 1.3.1 on, the top of both speed grades is
+synthesized from the patched copy and laid out from the start.
 
 12. Speed grade at 1.45 GHz
 ===========================
 
 Release 1.3 is a speed grade of the block at 1.45 GHz (period 689.7 ps), so
 that the processor can raise its trigger clock without a new block design. It
-has the function of release 1.2, which is the frozen RTL with the error flag
+has the function of the 1.35 GHz product, which is the RTL with the error flag
 clear patch (section 11), implemented again from synthesis at the shorter
 period. The grade is a drop-in for release 1.2. Its top has the same outline of
 204.66 x 412.56 um (section 9), the same pins in the same order, the same ports
@@ -694,30 +721,34 @@ its outline, and its centre channel gives up twice the 0.864 um of extra
 width, from 11.02 to 9.29 um, so that the east tile column's east edge, the
 east band and both SRAM strips stand where release 1.2 has them.
 
-The function is that of release 1.2 and is not changed. It is fixed by the
-locked testbench and by the clear's bench patch (``eco/bench.patch``), which is
-locked as well. The latency stays 17 cycles, because the testbench's reference
-model fixes the timing of every stage. A path that cannot close without a new
+The function is that of the 1.35 GHz product and is not changed by the grade.
+It is fixed by the testbench and by the clear's bench patch
+(``eco/bench.patch``), which change only with the function of both grades, as
+for the bank turnaround of section 3.6. The latency stays 17 cycles, because
+the testbench's reference model fixes the timing of every stage. A path that cannot close without a new
 pipeline stage needs a new testbench and is left to a later release.
 
-12.3 Release 1.2 at the head
-----------------------------
+12.3 The 1.35 GHz product at the head
+-------------------------------------
 
-Release 1.2 keeps building at the head of the project with the same final DEF
-and GDS at both levels. Every stage script of a level reads the setup of its
-own folder, and release 1.2's clock constraints fix 740.7 ps. The grade
-therefore has a flow folder of its own per level with every stage script
-(``flow/idr_tile_1450/``, ``flow/idr_top_1450/``) and its own clock and mode
-constraints. A file that release 1.2's stages read, in ``flow/lib/``,
-``flow/idr_tile/``, ``flow/idr_top/``, ``flow/idr_top_eco/``,
-``constraints/``, ``tools/`` or the make includes, changes only where release
-1.2's result stays the same.
+Release 1.2's layouts were built at commit ``656838d`` and are rebuilt there
+to their recorded checksums (runs record *Release 1.2 rebuild checksums*).
+The bank turnaround of section 3.6 changes the top's RTL and the timing of
+``scan_en`` changes the constraints of every level, so release 1.2.1 lays out
+both levels of the 1.35 GHz product again. Its tile is release 1.2's tile
+flow (``flow/idr_tile/``, 57.456 x 90.72 um) at 740.7 ps. Its top is the
+patched RTL copy, synthesized at 740.7 ps and laid out from the start with
+the grade's stage scripts (``flow/idr_top_1450/``) under the product's own
+constraints and tile views, in release 1.2's outline with its pins and pin
+order, and signed off as the level ``idr_top_eco``. Release 1.1's top flow
+(``flow/idr_top/``, ``flow/top.mk``) and the clear's functional ECO
+(``flow/idr_top_eco/``) stay in the repository and are no longer part of the
+build.
 
-Before the first flow change of the grade, release 1.2 is rebuilt once from
-commit ``656838d``, and the checksums of its final DEF and GDS are recorded for
-the tile and for the top after the clear ECO (``runs/release12_checksums.rst``).
-Every release run (``make signoff``) rebuilds release 1.2 at the head and
-compares its final DEF and GDS with these checksums, which must match.
+``make release12-check`` compares the final DEF, netlist and GDS of both
+levels of the 1.35 GHz product with the checksums recorded from release
+1.2.1's build (``runs/release12.sha1``), and every release run must match
+them.
 
 12.4 Timing closure
 -------------------
@@ -753,6 +784,11 @@ The implementation changes in the following order of expected gain.
    keeps, leaves clock edges of 118 to 120 ps at SS on the SRAM pins behind
    ICGx2.
 4. Repair after routing, then a scripted ECO stage on the routed database.
+   Because flat timing reads the top's feeder words and some reader paths 9
+   to 18 ps worse than the top's own timing, the ECO stage aims for 12 ps of
+   setup at SS and gives the cells of feeder words with less than 25 ps, and
+   the clock gates of the SRAMs that launch them, their SLVT twins of the
+   same footprint.
 
 12.5 Acceptance
 ---------------
