@@ -94,7 +94,7 @@ $(TOP_NETLIST): $(BUILD)/idr_top/synth/inputs.sha1
 .PHONY: tile-synth top-synth synth
 tile-synth: $(TILE_NETLIST)
 top-synth: $(TOP_NETLIST)
-synth: tile-synth top-synth
+synth: tile-synth eco-synth
 
 # ============================================================================
 # Equivalence
@@ -142,7 +142,7 @@ $(TOP_EQUIV_DIR).pass: $(TOP_EQUIV_DIR).sha1
 
 .PHONY: top-equiv equiv
 top-equiv: $(TOP_EQUIV_DIR).pass
-equiv: tile-equiv top-equiv
+equiv: tile-equiv eco-equiv
 
 # ============================================================================
 # Testbench
@@ -345,8 +345,8 @@ signoff: signoff-views-1450 signoff-power-1450 signoff-checks-1450 release12-che
 	  | tee $(BUILD)/views_checks_1450/summary.txt
 
 .PHONY: place route handoff
-place: tile-place top-place
-route: tile-route top-route
+place: tile-place eco-place
+route: tile-route eco-route
 
 # Hand-off views of both grades: GDS, LEF, Liberty per corner, netlist, SPEF
 # per corner and SDC per mode, in build/idr_top_eco/views/ and

@@ -11,22 +11,26 @@ hardened tiles and sixteen SRAM macros inside. It runs on one clock at
 The ports and their behaviour are given in *Indigobird-DR interface*, and
 the floorplan in *Indigobird-DR track-duplicate merger*, section 9.
 
-Release 1.2 is release 1.1's routed top with the error flag clear (section
-6.2) added as an ECO. The ECO adds 72 cells and reroutes 200 nets, and keeps
-the placement, clock tree, pins and outline of release 1.1. The ECO'd top is
-signed off as the level ``idr_top_eco``, beside release 1.1's tile.
+Release 1.2.1 is the 1.35 GHz product. Its top is synthesized from the RTL
+with the error flag clear (section 6.2) and laid out from the start with the
+stage scripts of the 1.45 GHz grade, in release 1.2's outline with its pins
+and pin order, and is signed off as the level ``idr_top_eco``, beside
+release 1.2's tile (``idr_tile``). Release 1.2's layout was release 1.1's
+routed top with the clear added as an ECO. Both speed grades free a bank for
+the store decision in the cycle of its last read (*Indigobird-DR
+track-duplicate merger*, section 3.6), and both time ``scan_en`` in the shift
+mode (section 4).
 
-Release 1.3 adds a speed grade of the same block at 1.45 GHz (689.7 ps),
+Release 1.3.1 is the speed grade of the same block at 1.45 GHz (689.7 ps),
 signed off as the levels ``idr_tile_1450`` and ``idr_top_1450``. Sections 2
-to 9 describe release 1.2, and section 10 gives what differs for the chip in
-the grade.
+to 9 describe the 1.35 GHz product, and section 10 gives what differs for
+the chip in the grade.
 
 Figures in these notes name the run that made them, as a make target and
-the report it writes under ``build/``. Every figure was measured in the one
-``make signoff`` of release 1.2 (*Indigobird-DR releases*), on the layout
-that its whole sign-off runs ``build/signoff/idr_tile`` and
-``build/signoff/idr_top_eco`` judged. Figures of earlier releases are named
-as such.
+the report it writes under ``build/``. Every figure of sections 2 to 9 was
+measured on the layouts of release 1.2.1 that its whole sign-off runs
+``build/signoff/idr_tile`` and ``build/signoff/idr_top_eco`` judged
+(*Indigobird-DR releases*). Figures of earlier releases are named as such.
 
 2. Outline and pins
 ===================
@@ -67,38 +71,39 @@ insertion and 120 ps of skew.
 ======= ============ ============ ============
 Corner  Least (ps)   Most (ps)    Skew (ps)
 ======= ============ ============ ============
-SS      358.5        429.3        70.8
-TT      275.8        328.4        52.6
-FF      229.6        274.3        44.7
+SS      343.0        435.5        92.5
+TT      274.1        335.6        61.5
+FF      227.4        282.3        54.9
 ======= ============ ============ ============
 
 ``make check-clock-flat``, ``build/checks/clock_flat.log``. The shift mode
-gives the same figures. The latest sinks are in tiles 3 and 7, whose clock
-pins carry two more buffers for the band reads that cross the die.
+gives the same figures. The top's tree spends skew on purpose in three
+places, as the grade's does (section 10.2): every tile's clock pin carries
+one more buffer than the tree gives it, tiles 3 and 7 carry three for their
+band reads across the die, and the reset register is fed from its tree path
+ahead of the mean, because its paths cross the die to every sector. The
+earliest sink is the reset register and the latest a register of tile 3 or
+7. The 120 ps are shared out as the next table gives (same run).
 
-The 120 ps of flat skew are shared out as the next table gives. The earliest
-sinks are registers of the other six tiles and the latest are registers of
-tile 3 or 7, so the flat skew is the spread of the six tiles' clock pins
-behind the top's tree, plus the delay of the clocks of tiles 3 and 7 beyond
-them, plus the tiles' own skew. The top's registers and the SRAM clock pins
-lie inside that range at both corners, so the SRAM gates add nothing to it.
+=============================================== ======== ========== ==========
+Part                                            Budget   SS         FF
+=============================================== ======== ========== ==========
+Six other tiles' registers (top tree at their   25 ps    26.0 ps    23.2 ps
+pins and their own trees)
+Delayed clocks of tiles 3 and 7 beyond them     50 ps    41.2 ps    26.3 ps
+Reset register ahead of the six tiles           45 ps    25.3 ps    5.4 ps
+SRAM gates, beyond the registers' range         0 ps     0 ps       0 ps
+Flat skew                                       120 ps   92.5 ps    54.9 ps
+=============================================== ======== ========== ==========
 
-=========================================== ======== ========== ==========
-Part                                        Budget   SS         FF
-=========================================== ======== ========== ==========
-Top tree, spread of the six tiles' pins     20 ps    9.5 ps     4.6 ps
-Delayed clocks of tiles 3 and 7             50 ps    45.0 ps    28.0 ps
-Tiles' own trees (bound 30 ps)              30 ps    16.3 ps    12.1 ps
-SRAM gates, beyond the registers' range     20 ps    0 ps       0 ps
-Flat skew                                   120 ps   70.8 ps    44.7 ps
-=========================================== ======== ========== ==========
-
-The tile figure is the spread of the registers of the tile that holds the
-latest sink. The SRAM clock pins arrive at 372.6 to 385.4 ps at SS and 238.7
-to 257.3 ps at FF, within the top registers' 360.9 to 401.3 ps and 229.7 to
-269.3 ps (same run). Thirteen of the sixteen SRAM clock pins keep their
-release 1.0.1 arrival within 10 ps at both corners, as in release 1.1 (runs
-record *SRAM clock gates*).
+The six undelayed tiles span 26.0 ps at SS (tile 1 earliest at 368.3 ps,
+tile 4 latest at 394.3 ps), 1.0 ps over their written share, while the flat
+skew, which the specification limits, keeps 27.5 ps of its 120 ps. The top's
+registers lie between 343.0 and 389.4 ps at SS and 227.4 and
+265.3 ps at FF, and the SRAM clock pins between 361.6 and 381.7 ps and 234.4
+and 250.3 ps, inside that range. Each SRAM's clock gate is chosen by size,
+flavour and feed for an arrival 10 ps before release 1.0.1's at SS (6 ps at
+FF), as in the grade.
 
 4. Port timing
 ==============
@@ -121,35 +126,43 @@ Ports              Max            Min        Driver and load
 
 The margin left inside the block against these budgets is given in the next
 table, as the worst slack of each port group, setup at SS and hold at FF in
-the functional mode. It comes from the flat block with every tile as its
-routed netlist, timed with the constraints of the timing models, that is
-without the driving cells and the 5% derates.
+the functional mode, and for ``scan_en`` in the shift mode, where it is
+timed as data. It comes from the flat block with every tile as its routed
+netlist, timed with the constraints of the timing models, that is without
+the driving cells and the 5% derates.
 
 ================== =============== ===============
 Ports              Setup at SS     Hold at FF
 ================== =============== ===============
-``fit*`` in        +97.2 ps        +33.8 ps
-``rst_n`` in       +177.2 ps       +45.3 ps
-``vtx*`` out       +152.4 ps       +50.4 ps
-``err_*`` out      +198.6 ps       +61.6 ps
-``scan_in`` in     +149.7 ps       +29.7 ps
-``scan_out`` out   +128.7 ps       +65.8 ps
+``fit*`` in        +106.6 ps       +44.4 ps
+``rst_n`` in       +124.2 ps       +77.9 ps
+``vtx*`` out       +167.9 ps       +44.7 ps
+``err_*`` out      +187.7 ps       +54.0 ps
+``scan_in`` in     +154.6 ps       +59.8 ps
+``scan_out`` out   +142.7 ps       +48.6 ps
+``scan_en`` in     +2,211.5 ps     +59.7 ps
 ================== =============== ===============
 
-``make views-liberty-top``, ``build/views_checks/liberty_top.log`` (column
-flat slack). ``scan_en`` is held low in the functional mode and is left out
-of the table. Its budget is met in the shift mode, which the sign-off timing
-judges. In the shift mode the least hold margin of each group is at most
-7.3 ps below the table's, the least being +29.4 ps on ``scan_in``
-(``build/views_checks/liberty_top_shift.log``), and setup has over 3 ns.
+``make views-liberty-top`` and ``views-liberty-top-shift``,
+``build/views_checks/liberty_top.log`` and ``liberty_top_shift.log``
+(column flat slack). ``scan_en`` reaches every scan flip-flop's enable and
+every clock gate's test enable through the top's buffers and each tile's
+tree in 1,381 ps at SS and 171 ps at FF (the arcs of the shift models), so
+its 20% budget of the 5 ns shift period leaves the margin in the table. The
+chip holds ``scan_en`` low in the functional mode. The functional models
+carry the same ``scan_en`` arcs, which at 740.7 ps would miss the 20%
+budget, so the chip must time the functional mode with ``scan_en`` held at
+0. In the shift mode the least hold margin of the other groups is at most
+8.1 ps below the table's, the least being +36.6 ps on ``vtx*``, and setup
+has over 3 ns.
 
 The block has Liberty models of both modes, the functional one at SS, TT and
 FF and the shift one at SS and FF. At SS and FF each agrees with flat timing
 of the same paths in its mode within 3 ps, the tolerance derived in the
-check: the functional models within 1.69 ps on 5,256 arcs and the shift
-models within 1.82 ps on 5,252 arcs (``make views-liberty-top`` and
+check: the functional models within 1.43 ps on 5,256 arcs and the shift
+models within 1.61 ps on 5,256 arcs (``make views-liberty-top`` and
 ``views-liberty-top-shift``). The shift models contain the tiles' shift
-models and hold ``scan_en`` high, so they carry no ``scan_en`` arc.
+models and carry the setup and hold arcs of ``scan_en``.
 
 5. Reset
 ========
@@ -195,7 +208,7 @@ can follow the first one (*Indigobird-DR interface*, sections 6 and 10).
 
 Slow control can clear ``err_overflow[k]`` and ``err_repeat[k]`` without a
 reset, which would drop every event in flight. The clear is the function that
-the ECO patch of release 1.2 adds. The fitter of sector k sends an
+the patch of release 1.2 adds. The fitter of sector k sends an
 ``error_clear`` word on link k at any time after the link's restart marker.
 It is a configuration word (``fit<k>_valid`` and ``fit<k>_cfg`` high) with
 ``fit<k>_id`` = 0x07, and ``fit<k>_data`` bit 0 high clears the overflow
@@ -240,7 +253,7 @@ The sign-off's IR analysis draws each SRAM at the power of its own Liberty
 view on the workload (2.4 to 2.7 mW, with the SRAM clock gates) plus the
 limits' 4 mW, so at about 6.6 mW, and each tile at the power of the tile's own sign-off run. The top's
 drop figures are therefore conservative by roughly the SRAMs' own view
-power, 41 mW of the 232 mW that the analysis draws.
+power, about 41 mW of the 236.2 mW that the analysis draws.
 
 The block's 3% static drop limit is shared as 1% inside a tile and 2% at the
 top. The measured drops are given in the next table.
@@ -248,22 +261,21 @@ top. The measured drops are given in the next table.
 ======= =========== =========== ===========
 Rail    Tile        Top         Sum
 ======= =========== =========== ===========
-VDD     0.329%      1.773%      2.102%
-VSS     0.345%      1.969%      2.314%
+VDD     0.324%      1.797%      2.121%
+VSS     0.358%      1.993%      2.351%
 ======= =========== =========== ===========
 
 The figures come from the whole sign-off runs ``build/signoff/idr_tile`` and
-``build/signoff/idr_top_eco`` of ``make signoff`` (``make check-ir-sum``,
+``build/signoff/idr_top_eco`` (``make check-ir-sum``,
 ``build/checks/ir_sum.log``). Both rails are within the block's 3% and each
-level within its share, the top's ``VSS`` with 0.031% of margin. The worst point of each rail is the node where
-the check draws a tile's whole current (``u_tile1`` on ``VDD``, ``u_tile3`` on
-``VSS``). The top's own standard cells, which are all instances but the tiles
-and SRAMs, see at most 1.22% (8.6 mV) on ``VDD`` and 1.01% (7.0 mV) on
-``VSS``. Both are clock buffers, the first beside tile 0 and the second
-beside an SRAM of sector 2. These are the largest drops of those cells in the
-per-instance voltages of ``build/signoff/idr_top_eco`` (``ir/VDD.voltage.csv``
-and ``ir/VSS.voltage.csv``), with the tiles and SRAMs told apart by their
-masters in the run's ``layout/final.def``.
+level within its share, the top's ``VSS`` with 0.007% of margin. The worst
+point of each rail is the node where the check draws a tile's whole current
+(``u_tile1`` on ``VDD``, ``u_tile3`` on ``VSS``). The top's own standard
+cells, which are all instances but the tiles, the SRAMs and the filler and
+tap cells, see at most 1.36% (9.5 mV) on ``VDD``, at the southeast corner,
+and 0.98% (6.9 mV) on ``VSS``, at the southwest corner, in the per-instance
+voltages of ``build/signoff/idr_top_eco`` (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``).
 
 7.3 Power
 ---------
@@ -275,31 +287,29 @@ macro's typical-only view and are estimates.
 ================================== ===============
 Figure                             Value at TT
 ================================== ===============
-Dynamic (internal and switching)   162.5 mW
-Leakage                            2.57 mW
-Total                              165.0 mW
-SRAMs within the total (est.)      40.2 mW
-Density over the die               1,955 mW/mm2
+Dynamic (internal and switching)   166.4 mW
+Leakage                            2.62 mW
+Total                              169.0 mW
+SRAMs within the total (est.)      40.6 mW
+Density over the die               2,001 mW/mm2
 ================================== ===============
 
 ``make views-power``, ``build/views_checks/power.rpt``. The block draws
-30.9 mW at idle at TT, reset, restarted and configured with no word on any
-link (``make views-power-idle``, ``build/views_checks/power_idle.rpt``), of
-which the SRAMs leak 2.1 mW. Release 1.1 drew 165.0 mW on the workload and
-30.9 mW at idle. The ECO adds 0.02 mW on the workload (165.05 against
-165.03 mW).
-
-The power at SS and FF was not computed for release 1.2. Release 1.0.1 drew
-164.4 mW at SS and 222.2 mW at FF. The parts of the power of releases 1.1
-and 1.0.1 are given in the runs record *Block power by part, workload and
-idle*, and why the sign-off's own total (232.2 mW) is higher in the runs
-record *Block power*.
+31.1 mW at idle at TT, reset, restarted and configured with no word on any
+link (``make views-power-idle``, ``build/views_checks/power_idle.rpt``).
+Release 1.2 drew 165.05 mW on the workload and 30.9 mW at idle. The bank
+turnaround's write registers and busy flags (592 flip-flops more than
+before) and the new layout add about 4 mW. The power at SS and FF was not computed for release
+1.2.1. The parts of the power of releases 1.1 and 1.0.1 are given in the runs
+record *Block power by part, workload and idle*, and why the sign-off's own
+total (236.2 mW for release 1.2.1) is higher in the runs record *Block
+power*.
 
 7.4 Threshold flavours
 ----------------------
 
-SLVT cells make up 9.0% of the block's standard cells (24,520 of 273,185)
-and 0.41 mW of their 0.52 mW leakage at TT, against a limit of 28% (same
+SLVT cells make up 9.7% of the block's standard cells (27,216 of 280,072)
+and 0.46 mW of their 0.57 mW leakage at TT, against a limit of 28% (same
 run).
 
 8. Test
@@ -307,7 +317,9 @@ run).
 
 Every flip-flop is a scan flip-flop. The block has 40 chains from
 ``scan_in[i]`` to ``scan_out[i]``, and shift runs at 5 ns (200 MHz) with
-``scan_en`` high. The port order and lengths are given in the next table.
+``scan_en`` high, which the chip raises before a shift and lowers for the
+capture cycle within its budget (section 4). The port order and lengths are
+given in the next table.
 
 =============== ==================== ============ ====================
 Chains          Flip-flops a chain   Inverting    Location
@@ -315,14 +327,14 @@ Chains          Flip-flops a chain   Inverting    Location
 0 to 31, even   1,243                yes          tile k, bits 4k to
                                                   4k+3
 0 to 31, odd    1,244                none         tile k
-32 to 38        2,745                yes          top
-39              2,746                none         top
+32 to 38        2,819                yes          top
+39              2,820                none         top
 =============== ==================== ============ ====================
 
 Every flip-flop of the block is on exactly one chain, the 110 copies of the
-tile's broadcast register included: 61,753 flip-flops, 4,974 in each tile
-and 21,961 in the top. ``make scan-sim`` shifts every chain of the routed
-netlists in simulation with the kit's cell models, 2,874 shift cycles, and
+tile's broadcast register included: 62,345 flip-flops, 4,974 in each tile
+and 22,553 in the top. ``make scan-sim`` shifts every chain of the routed
+netlists in simulation with the kit's cell models, 2,948 shift cycles, and
 counts every flip-flop (``build/scan_sim/top/scan.log``).
 An inverting chain delivers the complement of the bit shifted in, because
 the kit's scan flip-flop has only an inverted output.
@@ -336,8 +348,8 @@ SS, TT and FF and of the shift mode at SS and FF, netlist, SPEF per corner
 and SDC per mode. The top's GDS is ``build/idr_top_eco/final/idr_top.gds``,
 and the tile's views are in ``build/idr_tile/views/``. ``make signoff``
 checks them against the layout that it signs off and fails when a check
-fails. The next table gives the checks and their results in the release 1.2
-run (``build/views_checks/``).
+fails. The next table gives the checks and their results on the layouts of
+release 1.2.1 (``build/views_checks/``).
 
 ============================== ============================================ ========
 Target                         Judges                                       Result
@@ -347,30 +359,22 @@ Target                         Judges                                       Resu
 ``views-lef-top``              Top abstract against its routed and          PASS
                                floorplan DEF, with supply pins on M8 and M9
 ``views-liberty-tile``         Tile models against the tile's own routed    PASS
-                               timing, within 1.5 ps (worst 0.45 ps)
+                               timing, within 1.5 ps (worst 0.46 ps)
 ``views-liberty-tile-shift``   Tile shift models, the same way (worst       PASS
-                               0.45 ps)
+                               0.46 ps), ``scan_en`` arcs included
 ``views-liberty-top``          Top models against the flat block, within    PASS
-                               3 ps (worst 1.69 ps, 5,256 arcs)
+                               3 ps (worst 1.43 ps, 5,256 arcs)
 ``views-liberty-top-shift``    Top shift models against the flat block in   PASS
-                               the shift mode (worst 1.82 ps, 5,252 arcs)
-``views-selftest``             Each check on planted bad views, run after   PASS
-                               the release run on its build (5 of 5)
+                               the shift mode (worst 1.61 ps, 5,256 arcs),
+                               ``scan_en`` arcs included
 ============================== ============================================ ========
 
-The tile's models, and the top's shift models, are judged with the timer
-that wrote them. Run with OpenSTA on release 1.2's build
-(``make views-liberty-tile VIEWS_TIMER=sta`` with its own ``VIEWS_OUT``,
-``views_sta/liberty_tile.log``), the check fails on the setup arcs of
-``fd_end`` and ``fd_header``. Their models read 3.73 ps pessimistic at SS and
-1.92 ps at FF, and the other 652 arcs agree within 0.45 ps. Path reports of
-both ports in both timers (``report_checks -from`` the port, on the same
-netlist, parasitics and constraints) put 3.63 ps of the SS difference and
-1.91 ps of the FF one in the rising B1 to Y delay of one AO32x1_ASAP7_75t_R
-cell (``_29011_``), which both paths end through. With ``scan_en``
-held high, OpenSTA leaves the scan inputs of the kit's scan flip-flops
-unconstrained and finds no path to ``scan_out``, so it cannot judge the
-shift models.
+The tile's models and the top's models are judged with the timer that wrote
+them. A run with OpenSTA (``VIEWS_TIMER=sta``) and the check's planted bad
+views (``make views-selftest``) were not repeated on these layouts. On
+release 1.2's build OpenSTA read two setup arcs of the tile (``fd_end`` and
+``fd_header``) 3.73 ps pessimistic at SS, in one AO32x1_ASAP7_75t_R cell, and
+the planted bad views failed 5 of 5.
 
 10. Speed grade at 1.45 GHz
 ===========================
@@ -378,7 +382,7 @@ shift models.
 10.1 What the chip sees
 -----------------------
 
-The grade has release 1.2's function, outline of 204.66 x 412.56 um, pins,
+The grade has the 1.35 GHz product's function, outline of 204.66 x 412.56 um, pins,
 pin order, ports, supply pins and bump assumption, so the chip can take
 either grade without a change of its floorplan or wiring. It differs in the
 clock, in the timing models and in the figures below. Inside, its tiles are
@@ -391,8 +395,9 @@ the functional mode at SS, TT and FF and of the shift mode at SS and FF,
 netlist, SPEF per corner and SDC per mode, the SDC with a period of
 689.7 ps) and its GDS into ``build/idr_top_1450/final/idr_top.gds``, and the
 grade's tile views into ``build/idr_tile_1450/views/``. Figures in this
-section come from the ``make signoff`` of release 1.3 (*Indigobird-DR
-releases*), whose checks write under ``build/checks_1450/`` and
+section come from the layouts of release 1.3.1 that its whole sign-off runs
+``build/signoff/idr_tile_1450`` and ``build/signoff/idr_top_1450`` judged
+(*Indigobird-DR releases*), with the checks under ``build/checks_1450/`` and
 ``build/views_checks_1450/``.
 
 10.2 Clock
@@ -406,9 +411,9 @@ figures.
 ======= ============ ============ ============
 Corner  Least (ps)   Most (ps)    Skew (ps)
 ======= ============ ============ ============
-SS      353.4        455.5        102.1
-TT      277.2        350.3        73.1
-FF      235.8        294.7        58.9
+SS      341.4        444.4        103.0
+TT      269.2        344.9        75.7
+FF      228.2        291.3        63.1
 ======= ============ ============ ============
 
 The grade spends skew on purpose in three places. Every tile's clock pin
@@ -417,59 +422,58 @@ words that leave the SRAMs have about 25 ps more to reach the tiles, and
 tiles 3 and 7 carry three, for their band reads across the die. The reset
 register is fed from its tree path ahead of the mean, because its paths
 cross the die to every sector. The 120 ps are shared out as the next table
-gives, from the same run. The earliest sink is the reset register and the
-latest a register of tile 3 or 7.
+gives, from the same run. The earliest sink at SS is the reset register and
+the latest a register of tile 3.
 
 =============================================== ======== ========== ==========
 Part                                            Budget   SS         FF
 =============================================== ======== ========== ==========
-Six other tiles' registers (top tree at their   25 ps    29.1 ps    22.4 ps
+Six other tiles' registers (top tree at their   25 ps    30.4 ps    31.9 ps
 pins and their own trees)
-Delayed clocks of tiles 3 and 7 beyond them     50 ps    42.6 ps    28.8 ps
-Reset register ahead of the six tiles           45 ps    30.4 ps    6.5 ps
-SRAM gates, beyond the registers' range         0 ps     0 ps       1.2 ps
-Flat skew                                       120 ps   102.1 ps   58.9 ps
+Delayed clocks of tiles 3 and 7 beyond them     50 ps    41.2 ps    26.3 ps
+Reset register ahead of the six tiles           45 ps    31.4 ps    0.7 ps
+SRAM gates, beyond the registers' range         0 ps     0 ps       4.2 ps
+Flat skew                                       120 ps   103.0 ps   63.1 ps
 =============================================== ======== ========== ==========
 
-Two parts exceed their written share in this release: the six undelayed
-tiles span 29.1 ps at SS (tile 6 earliest at 383.8 ps, tile 4 latest at
-412.9 ps), and the earliest SRAM pin at FF stands 1.2 ps before the top's
-earliest register. The flat skew, which the specification limits, keeps
-17.9 ps of its 120 ps at SS. The top's registers lie between 353.4 and
-413.2 ps at SS and the SRAM clock pins between 365.1 and 390.1 ps, inside
-the range. Each SRAM's clock gate is chosen by size, flavour and feed for an
-arrival 10 ps before release 1.0.1's at SS (6 ps at FF), and measured again
-with all gates in place after each round of the search. The choice goes by
-arrival. The clock edges at the SRAM pins that result are given in the next
-table, at SS. They are 44.7 to 103.9 ps, against 118 to 120 ps behind the
-ICGx2 gates of release 1.1; the build of commit ``c9bebb4`` had 44.5 to
-80.7 ps.
+Two parts exceed their written share: the six undelayed tiles span 30.4 ps
+at SS (tile 1 earliest at 372.8 ps, tile 4 latest at 403.2 ps) and 31.9 ps
+at FF, and at FF the SRAM of sector 4, bank 1, stands 4.2 ps before the
+top's earliest register, because the ECO stage moved its gate to SLVT for
+the feeder words that it launches into tile 3. The flat skew, which the
+specification limits, keeps 17.0 ps of its 120 ps at SS. The top's registers
+lie between 341.4 and 392.8 ps at SS and the SRAM clock pins between 347.1
+and 374.5 ps. Each SRAM's clock gate is chosen by size, flavour and feed for
+an arrival 10 ps before release 1.0.1's at SS (6 ps at FF), and measured
+again with all gates in place after each round of the search. The choice
+goes by arrival. The clock edges at the SRAM pins that result are given in
+the next table, at SS. They are 44.9 to 119.3 ps.
 
 ========== ========================== ============= ============
 SRAM       Gate                       Arrival (ps)  Edge (ps)
 ========== ========================== ============= ============
-0, bank 0  ICGx4_ASAP7_75t_L          367.4         62.9
-0, bank 1  ICGx5_ASAP7_75t_SL         390.1         44.7
-1, bank 0  ICGx2_ASAP7_75t_SL         383.8         102.0
-1, bank 1  ICGx3_ASAP7_75t_L          373.1         80.3
-2, bank 0  ICGx3_ASAP7_75t_SL         371.3         69.8
-2, bank 1  ICGx3_ASAP7_75t_SL         368.2         69.5
-3, bank 0  ICGx4_ASAP7_75t_L          371.4         62.5
-3, bank 1  ICGx4_ASAP7_75t_L          378.1         61.9
-4, bank 0  ICGx3_ASAP7_75t_L          373.2         82.0
-4, bank 1  ICGx4_ASAP7_75t_L          368.2         61.9
-5, bank 0  ICGx2_ASAP7_75t_SL         379.5         103.9
-5, bank 1  ICGx3_ASAP7_75t_L          371.6         80.5
-6, bank 0  ICGx4_ASAP7_75t_L          376.6         63.1
-6, bank 1  ICGx4_ASAP7_75t_SL         377.8         53.3
-7, bank 0  ICGx4_ASAP7_75t_SL         365.1         54.5
-7, bank 1  ICGx4_ASAP7_75t_SL         372.9         53.2
+0, bank 0  ICGx5_ASAP7_75t_SL         363.3         44.9
+0, bank 1  ICGx4_ASAP7_75t_SL         366.6         54.2
+1, bank 0  ICGx5_ASAP7_75t_SL         362.3         45.2
+1, bank 1  ICGx4_ASAP7_75t_SL         353.5         53.4
+2, bank 0  ICGx2_ASAP7_75t_SL         362.0         101.9
+2, bank 1  ICGx2_ASAP7_75t_SL         359.4         101.9
+3, bank 0  ICGx2_ASAP7_75t_L          374.5         119.3
+3, bank 1  ICGx5_ASAP7_75t_SL         364.1         45.4
+4, bank 0  ICGx4_ASAP7_75t_SL         359.9         54.8
+4, bank 1  ICGx2_ASAP7_75t_SL         347.1         101.6
+5, bank 0  ICGx5_ASAP7_75t_SL         366.8         46.0
+5, bank 1  ICGx2_ASAP7_75t_L          363.5         117.7
+6, bank 0  ICGx4_ASAP7_75t_L          358.7         63.0
+6, bank 1  ICGx5_ASAP7_75t_L          363.9         51.5
+7, bank 0  ICGx2_ASAP7_75t_SL         362.9         103.0
+7, bank 1  ICGx2_ASAP7_75t_SL         360.6         101.5
 ========== ========================== ============= ============
 
 The gates come from the grade's clock tree step
-(``build/idr_top_1450/cts/idr_top.srams.rpt``), and the arrivals and edges
-from the flat clock check of the routed block
-(``build/checks_1450/clock_flat.log``).
+(``build/idr_top_1450/cts/idr_top.srams.rpt``), but for the gate of sector 4,
+bank 1, which the ECO stage moved to SLVT, and the arrivals and edges from
+the flat clock check of the routed block (``build/checks_1450/clock_flat.log``).
 
 10.3 Port timing
 ----------------
@@ -484,17 +488,21 @@ the grade against the budgets is given in the next table, as in section 4
 ================== =============== ===============
 Ports              Setup at SS     Hold at FF
 ================== =============== ===============
-``fit*`` in        +67.1 ps        +50.3 ps
-``rst_n`` in       +134.1 ps       +57.8 ps
-``vtx*`` out       +134.0 ps       +40.2 ps
-``err_*`` out      +173.2 ps       +71.1 ps
-``scan_in`` in     +120.6 ps       +58.2 ps
-``scan_out`` out   +125.6 ps       +42.6 ps
+``fit*`` in        +65.5 ps        +37.9 ps
+``rst_n`` in       +145.2 ps       +48.0 ps
+``vtx*`` out       +146.4 ps       +40.5 ps
+``err_*`` out      +169.2 ps       +50.5 ps
+``scan_in`` in     +128.9 ps       +59.3 ps
+``scan_out`` out   +108.6 ps       +50.9 ps
+``scan_en`` in     +2,299.0 ps     +74.8 ps
 ================== =============== ===============
 
-These are the least flat slacks of each group in the release run's view
-check of the functional mode: the setup and clock-to-output (max) arcs at
-SS and the hold and clock-to-output (min) arcs at FF.
+These are the least flat slacks of each group in the view check of the
+functional mode, and for ``scan_en`` of the shift mode
+(``build/views_checks_1450/liberty_top_shift.log``): the setup and
+clock-to-output (max) arcs at SS and the hold and clock-to-output (min) arcs
+at FF. As in the 1.35 GHz product, the chip must hold ``scan_en`` at 0 when it
+times the functional mode with the functional models.
 
 Flat timing counts the link budgets from the mean arrival of every register,
 the delayed tiles' included, which lies later than the mean of the top's own
@@ -529,12 +537,11 @@ from the whole sign-off runs ``build/signoff/idr_tile_1450`` and
 ======= =========== =========== ===========
 Rail    Tile        Top         Sum
 ======= =========== =========== ===========
-VDD     0.413%      1.980%      2.393%
-VSS     0.426%      2.198%      2.624%
+VDD     0.352%      1.975%      2.328%
+VSS     0.380%      2.193%      2.574%
 ======= =========== =========== ===========
 
-Each level is within its share, the top's ``VSS`` with 0.052% of margin
-(at tile 3's south edge).
+Each level is within its share, the top's ``VSS`` with 0.057% of margin.
 
 
 10.5 Slew and load
@@ -547,9 +554,10 @@ flow keeps its own targets inside them, so that the difference between the
 flow's timer and the sign-off's does not decide a release:
 
 - The ECO stage of each grade level repairs every net whose slew or load
-  passes 90% of its limit (10% kept in hand), with the case analysis of
-  ``scan_en`` lifted while the repair runs, because the timer gives the
-  scan enable's buffer tree no slew while ``scan_en`` is held. The top does
+  passes 90% of its limit (10% kept in hand), with the functional mode's
+  case analysis of ``scan_en`` lifted while the repair runs, because the
+  timer gives the scan enable's buffer tree no slew there while ``scan_en``
+  is held. The top does
   it in a session at SS of its own, before its hold repair, and looks again
   after its setup repair; the tile in its one ECO session. The repair is
   open only to the nets past the target: on routed wires it would otherwise
@@ -564,18 +572,17 @@ flow's timer and the sign-off's does not decide a release:
   placement and tree steps repair slew and load without margin; keeping
   10% there moved the whole top (run 20 of the same record).
 
-The worst figures of the release run are given in the next table, at SS,
-from the sign-off command's ``electrical`` check of each level.
+The worst figures of the sign-off runs of release 1.3.1 are given in the
+next table, at SS, from the sign-off command's ``electrical`` check of each
+level.
 
 ============= ============================ ============================
 Level         Worst slew (limit 320 ps)    Worst load
 ============= ============================ ============================
-Tile          241.2 ps (75.4%)             4.09 of 23.04 fF (17.8%)
-Top           288.1 ps (90.0%)             7.21 of 23.04 fF (31.3%)
+Tile          196.7 ps (61.5%)             5.25 of 23.04 fF (22.8%)
+Top           287.9 ps (90.0%)             6.14 of 23.04 fF (26.6%)
 ============= ============================ ============================
 
 The top's worst slew sits at the flow's 90% target: the repair takes a net
-to its target and no further. Its worst nets before the repair were the
-SRAM write-data nets, each one INVx1 behind its register driving both banks
-of a sector (499 of the 512 such nets); the repair resized or buffered the
-six that passed 288 ps.
+to its target and no further. Before the repair its worst net stood at
+104.2% of the limit.

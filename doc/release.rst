@@ -1,8 +1,129 @@
-===================================================
-Indigobird-DR releases 1.3, 1.2, 1.1, 1.0.1 and 1.0
-===================================================
+===================================================================
+Indigobird-DR releases 1.3.1, 1.2.1, 1.3, 1.2, 1.1, 1.0.1 and 1.0
+===================================================================
 
-1. Release 1.3
+1. Releases 1.2.1 and 1.3.1
+===========================
+
+Releases 1.2.1 (1.35 GHz, period 740.7 ps) and 1.3.1 (1.45 GHz, period
+689.7 ps) change both speed grades of Indigobird-DR in the same two ways,
+with the outline, pins, pin order, ports and bump assumption of releases 1.2
+and 1.3.
+
+- A bank is free for the store decision in the cycle of its last read, and
+  each receiver writes the SRAM one cycle after its decision from a gated
+  write register, so that write never meets the read (*Indigobird-DR
+  track-duplicate merger*, section 3.6, rule 1). An aligned train of events
+  at own plus band candidates with one band candidate an event dropped every
+  second event before, and the bench's run ``test=spacing`` now holds that
+  train, which must stream at slot rate 1.0 without a drop (*Indigobird-DR
+  design review*, DR-26).
+- ``scan_en`` is data in the shift mode, timed at 5 ns against its input
+  budgets (20% of the period at the top, 60% at the tile) at SS and FF, and
+  the shift models carry its arcs (DR-27).
+
+Both levels of both grades are laid out again. The 1.35 GHz product's tile
+is release 1.2's tile flow at its outline of 57.456 x 90.72 um, and its top
+(level ``idr_top_eco``) is the patched RTL copy synthesized at 740.7 ps and
+laid out from the start with the grade's stage scripts, in place of release
+1.1's routed top with the error flag clear as an ECO, which could not take
+the changed RTL. The grade's ECO stage aims for 12 ps of setup at SS and
+gives the cells of short feeder words, and the clock gates of the SRAMs that
+launch them, their SLVT twins, so that flat timing meets (runs record *Bank
+turnaround and scan enable timing*, runs 22 to 28).
+
+Every figure of these releases comes from the working build of commit
+``55ee0b1``, in which both grades were built from RTL to GDS and the
+sign-off command ran whole on all four levels with ``--record``; the view
+checks, power and project checks ran on the same layouts. A clean ``make
+signoff`` of the commit was not run. The results per level are given in the
+next table.
+
+============== ============================================================
+Level          Result of the sign-off command
+============== ============================================================
+idr_tile       ``SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+idr_top_eco    ``SIGNOFF PASS idr_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, record``
+idr_tile_1450  ``SIGNOFF PASS idr_tile_1450: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record``
+idr_top_1450   ``SIGNOFF PASS idr_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, record``
+============== ============================================================
+
+The project's own checks on the same layouts gave the results in the next
+table.
+
+================================= =============================================
+Check                             Result
+================================= =============================================
+Project checks, 1.35 GHz          10 of 10 passed (floorplan, stage fill,
+                                  latency, SLVT, clones, flat timing +16.4 ps
+                                  setup and +10.4 ps hold, flat clock, IR sum
+                                  2.351%, bumps, untimed arcs)
+Project checks, 1.45 GHz          11 of 11 passed, the floorplan check among
+                                  them (flat timing +2.1 ps setup and +7.6 ps
+                                  hold, IR sum 2.574% (VSS; VDD 2.328%))
+View checks, both grades          six of six PASS each (Liberty worst 0.46
+                                  and 0.44 ps tile, 1.43 and 1.18 ps
+                                  top, 1.61 and 1.25 ps top shift)
+Route check, both grades          PASS at both levels of each grade
+Reset check, both grades          pass (four-state, patched RTL)
+Scan shift simulation             pass, 62,345 and 62,337 flip-flops
+Equivalence of the final          proved at both levels of both grades
+netlists
+Planted faults                    17 of 17 on the RTL (``make faults``), 17 of
+                                  17 moved onto the patched copy
+                                  (``make faults-1450``), 8 of 9 of the clear
+                                  (``make eco-faults``, the listed miss
+                                  ``clear_before_restart``), and 25 of 25 in
+                                  the sign-off ``faults`` check of each top
+Bank protocol models              ``make model`` passes all three runs,
+                                  ``make model-selftest`` stops all ten planted
+                                  faults
+================================= =============================================
+
+1.1 Power against release 1.3
+-----------------------------
+
+The block's power at TT on the workload, with the activity of the whole
+sign-off runs, and at idle is given in the next table beside releases 1.2
+and 1.3 (``make views-power``, ``views-power-idle`` and their ``-1450``
+forms, ``build/views_checks/`` and ``build/views_checks_1450/``). The energy
+per candidate is the workload power over eight candidates a cycle. SRAM
+figures rest on the macro's one set of tables and are estimates.
+
+=================== ============ ============= ============ =============
+Figure at TT        Release 1.2  Release 1.2.1 Release 1.3  Release 1.3.1
+=================== ============ ============= ============ =============
+Workload, block     165.05 mW    168.99 mW     181.80 mW    182.73 mW
+Workload, top       37.92 mW     40.41 mW      41.54 mW     42.46 mW
+Workload, SRAMs     40.20 mW     40.63 mW      42.97 mW     43.43 mW
+Workload, tiles     86.94 mW     87.96 mW      97.31 mW     96.87 mW
+Leakage             2.57 mW      2.62 mW       2.85 mW      2.83 mW
+Energy per          15.3 pJ      15.6 pJ       15.7 pJ      15.8 pJ
+candidate
+Idle, block         30.87 mW     31.06 mW      34.69 mW     33.94 mW
+=================== ============ ============= ============ =============
+
+The bank turnaround's write registers and busy flags (592 flip-flops more
+than before, and eight clock gates) and the new layouts add 3.9 mW on the workload in the
+1.35 GHz product and 0.9 mW in the grade. SS and FF power were not computed
+for these releases.
+
+1.2 Open items
+--------------
+
+The README lists the open items of both grades. ``signoff/pending`` holds
+six rows, all of the flow's own slack gate before the ECO stage, which the
+ECO stages of both tops meet.
+
+1.3 Building an earlier release
+-------------------------------
+
+Release 1.3 builds from its commit with ``git checkout 1b365b9`` and ``make
+signoff``, which also rebuilds release 1.2 there and compares it with its
+checksums. Release 1.2 builds from its commit with ``git checkout 656838d``
+and ``make signoff``.
+
+2. Release 1.3
 ==============
 
 Release 1.3 of Indigobird-DR is a speed grade of release 1.2 at 1.45 GHz
@@ -24,10 +145,10 @@ track-duplicate merger*, section 12).
   tree path, and an ECO stage on the routed top that holds 9 ps of hold,
   sets the reset register's clock two buffers later and swaps the RVT cells
   of the link inputs short of 25 ps to LVT.
-- Release 1.2 keeps building at the head. ``make signoff`` rebuilds it and
+- At release 1.3's commit, ``make signoff`` also rebuilds release 1.2 and
   compares its final DEF, netlist and GDS at both levels with the checksums
   of a rebuild of commit ``656838d`` (runs record *Release 1.2 rebuild
-  checksums*). ``make signoff-release12`` signs it off again.
+  checksums*).
 
 - The grade's tile is sized at the specification's 68% start (58.32 x
   90.72 um, 5,290.8 um2, under the locked 5,300 um2), and the top's centre
@@ -94,7 +215,7 @@ started. The tile's and the top's slack, clocks and electrical figures are
 in the README's target table; the top's worst slew at SS is 288.1 ps
 against 320 ps and the tile's 241.2 ps.
 
-1.1 Power and energy against release 1.2
+2.1 Power and energy against release 1.2
 ----------------------------------------
 
 The grade's power at TT on the workload, with the activity of both whole
@@ -141,7 +262,7 @@ candidate
 =================== ================= ================= =================
 
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of both grades. Those of the 1.45 GHz grade
@@ -149,7 +270,7 @@ are in ``build/idr_top_1450/views/`` and ``build/idr_top_1450/final/``, with
 the grade's tile views in ``build/idr_tile_1450/views/``. The chip sees the
 grade as described in *Indigobird-DR integration notes*, section 10.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The README lists the open items of both grades. ``signoff/pending`` holds
@@ -157,7 +278,7 @@ three rows of the grade's top, all of the flow's own slack gate after
 placement and behind the tree, which the route stage and the ECO stage
 meet.
 
-1.4 The earlier build of commit ``c9bebb4`` (not declared)
+2.4 The earlier build of commit ``c9bebb4`` (not declared)
 --------------------------------------------------------
 
 The grade was first built with its tile at release 1.2's outline of
@@ -249,14 +370,15 @@ second buffer there, and the release run above was made on a new clean
 checkout.
 
 
-1.5 Building an earlier release
+2.5 Building an earlier release
 -------------------------------
 
-Release 1.2 builds at the head with ``make signoff-release12`` (the same
-layouts, checked by checksum in ``make signoff``), and from its commit with
-``git checkout 656838d`` and ``make signoff``.
+Release 1.3 builds from its commit with ``git checkout 1b365b9`` and ``make
+signoff``, which also rebuilds release 1.2 there and compares it with its
+checksums. Release 1.2 builds from its commit with ``git checkout 656838d``
+and ``make signoff``.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 of Indigobird-DR is release 1.1's hardened block with one change
@@ -319,7 +441,7 @@ Block power at TT, workload       165.05 mW, all activity names found
 Block power at TT, idle           30.87 mW, all activity names found
 ================================= =============================================
 
-2.1 The ECO
+3.1 The ECO
 -----------
 
 The sign-off command's ``frozen`` check compared the ECO'd top with release
@@ -359,7 +481,7 @@ clear's logic, which the planted faults cover. Line and branch coverage are
 clear that ``signoff/idr_top_eco.toml`` lists and saw each fail the
 patched bench.
 
-2.2 Power and cells against release 1.1
+3.2 Power and cells against release 1.1
 ---------------------------------------
 
 The block's power at TT and its placed cells are given in the next table,
@@ -374,14 +496,14 @@ Top placed cells                95,209          95,281
 Block placed cells              273,113         273,185
 =============================== =============== ===============
 
-2.3 Hand-off views
+3.3 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views of the ECO'd top into
 ``build/idr_top_eco/views/`` and its GDS into ``build/idr_top_eco/final/``,
 with the same files as in release 1.1. The tile's views are release 1.1's.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The pending list holds release 1.1's four rows, which the ECO keeps: the
@@ -402,7 +524,7 @@ release 1.0.1's. The items in the next list are open without a pending row.
 - The tile's mutant 5 survives, as in release 1.1 (design review MU-3).
 - The power at SS and FF was not computed for release 1.2.
 
-2.5 Building an earlier release
+3.5 Building an earlier release
 -------------------------------
 
 Release 1.1 stays buildable from its commit: ``git checkout 15edb48`` and
@@ -411,7 +533,7 @@ On the current commit, ``make signoff-top`` still signs off release 1.1's
 top, which is also the start of the ECO. Releases 1.0.1 and 1.0 are built
 the same way from ``ec6ea07`` and ``fdfd82d``.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -488,7 +610,7 @@ MU-3), and 30 of 30 and 20 of 20 in the top. Line and branch coverage are
 the bench. ``make gates`` shows every tile clock gate closed in each cycle
 without a word.
 
-3.1 Power and cells against release 1.0.1
+4.1 Power and cells against release 1.0.1
 -----------------------------------------
 
 The block's power at TT and its placed cells are given in the next table,
@@ -512,14 +634,14 @@ Block placed cells              280,602         273,113
 SRAM clock pins within 10 ps    (reference)     13 of 16        16 of 16
 =============================== =============== =============== ============
 
-3.2 Hand-off views
+4.2 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases, with the same
 files as in release 1.0.1 (section 3.1). The top's netlist now holds the
 SRAM clock gates.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The pending list holds four rows. Two are of the flow's own slack gate: the
@@ -543,7 +665,7 @@ open without a pending row.
 - Twelve counters in each tile are never reset and run at idle.
 - The DRC deck samples windows of the die in each run.
 
-3.4 Building an earlier release
+4.4 Building an earlier release
 -------------------------------
 
 Release 1.0.1 stays buildable from its commit: ``git checkout ec6ea07``
@@ -552,7 +674,7 @@ thread count, and repeated runs of one commit gave identical layouts (runs
 record *Release sign-off*). Release 1.0 is built the same way from
 ``fdfd82d``.
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
 Release 1.0.1 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -620,7 +742,7 @@ survivor changes no output under any input that the specification allows
 both levels, and the sign-off command planted the twelve RTL faults of
 ``tests/faults/`` and saw each fail the bench.
 
-4.1 Hand-off views
+5.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -643,7 +765,7 @@ Tile views                  ``build/idr_tile/views/``
 The integration notes (*Indigobird-DR integration*) give the figures that
 the chip needs, all from this run.
 
-4.2 Open items
+5.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the
@@ -667,7 +789,7 @@ The items in the next list are open without a pending row.
   1,244 in the tiles, so the shift length is set by the top.
 - The DRC deck samples windows of the die in each run.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of Indigobird-DR is the hardened block ``idr_top`` of commit
@@ -693,7 +815,7 @@ and ``make reset-check``) gave: 12 passed, 0 failed among the project checks, th
 the README's target table and in ``runs/signoff.csv``, and excerpts of both
 reports in the runs record *Release sign-off*.
 
-5.1 Hand-off views
+6.1 Hand-off views
 ------------------
 
 ``make`` builds the hand-off views from the routed databases. They are
@@ -720,7 +842,7 @@ compares each abstract with its routed DEF and each model with flat timing of
 the same paths. The integration notes (*Indigobird-DR integration*) give the
 figures that the chip needs.
 
-5.2 Open items
+6.2 Open items
 --------------
 
 The pending list of the sign-off configurations holds three rows, all of the

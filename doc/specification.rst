@@ -642,7 +642,7 @@ clear patch (section 11), implemented again from synthesis at the shorter
 period. The grade is a drop-in for release 1.2. Its top has the same outline of
 204.66 x 412.56 um (section 9), the same pins in the same order, the same ports
 and the same bump grid (*Indigobird-DR integration notes*, section 7.2).
-Release 1.2 remains the 1.35 GHz product.
+Release 1.2.1 is the 1.35 GHz product.
 
 12.1 Levels
 -----------
@@ -784,7 +784,7 @@ The implementation changes in the following order of expected gain.
    keeps, leaves clock edges of 118 to 120 ps at SS on the SRAM pins behind
    ICGx2.
 4. Repair after routing, then a scripted ECO stage on the routed database.
-   Because flat timing reads the top's feeder words and some reader paths 9
+   Because flat timing reads the top's feeder words and some reader paths 7
    to 18 ps worse than the top's own timing, the ECO stage aims for 12 ps of
    setup at SS and gives the cells of feeder words with less than 25 ps, and
    the clock gates of the SRAMs that launch them, their SLVT twins of the

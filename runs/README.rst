@@ -116,4 +116,20 @@ eco-1450-21 top         eco       +2.9      0          +12.1     0          0   
 flat-1450-21            flat      +2.7      0          +9.7      n/a        n/a   n/a          grade_1450_closure.rst
 signoff-1450-21 tile    sign-off  +29.1     0          +9.6      0          0     3,675        release.rst
 signoff-1450-21 top     sign-off  +3.2      0          +12.0     0          0     16,372       release.rst
+eco-1450-22 top         eco       -20.2     n/a        +11.0     0          0     n/a          bank_turnaround.rst
+eco-135-22 top (1.1)    eco       -39.6     -180.1     -46.7     0          0     n/a          bank_turnaround.rst
+eco-1450-23 top         eco       +0.7      0          +9.3      0          0     n/a          bank_turnaround.rst
+flat-1450-23            flat      -10.3     n/a        +9.4      n/a        n/a   n/a          bank_turnaround.rst
+eco-135-24 top          eco       +28.8     0          +13.2     0          0     n/a          bank_turnaround.rst
+flat-135-24             flat      +16.4     0          +10.4     n/a        n/a   n/a          bank_turnaround.rst
+signoff-135-24 tile     sign-off  +25.2     0          +10.1     0          0     3,636        bank_turnaround.rst
+signoff-135-24 top      sign-off  +28.8     0          +13.2     0          0     17,004       bank_turnaround.rst
+signoff-1450-24 tile    sign-off  +24.9     0          +10.7     0          0     3,681        bank_turnaround.rst
+eco-1450-26 top         eco       +1.8      0          +9.8      0          0     n/a          bank_turnaround.rst
+flat-1450-26            flat      -4.9      n/a        +9.9      n/a        n/a   n/a          bank_turnaround.rst
+eco-1450-27 top         eco       +8.6      0          +9.8      0          0     n/a          bank_turnaround.rst
+flat-1450-27            flat      -3.1      n/a        +9.9      n/a        n/a   n/a          bank_turnaround.rst
+eco-1450-28 top         eco       +12.2     0          +7.4      0          0     n/a          bank_turnaround.rst
+flat-1450-28            flat      +2.1      0          +7.6      n/a        n/a   n/a          bank_turnaround.rst
+signoff-1450-28 top     sign-off  +13.6     0          +7.4      0          0     16,746       bank_turnaround.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================
