@@ -747,7 +747,7 @@ build.
 
 ``make release12-check`` compares the final DEF, netlist and GDS of both
 levels of the 1.35 GHz product with the checksums recorded from release
-1.2.1's build (``runs/release12.sha1``), and every release run must match
+1.2.1's build (``runs/release121.sha1``), and every release run must match
 them.
 
 12.4 Timing closure
