@@ -29,8 +29,10 @@ the chip in the grade.
 Figures in these notes name the run that made them, as a make target and
 the report it writes under ``build/``. Every figure of sections 2 to 9 was
 measured on the layouts of release 1.2.1 that its whole sign-off runs
-``build/signoff/idr_tile`` and ``build/signoff/idr_top_eco`` judged
-(*Indigobird-DR releases*). Figures of earlier releases are named as such.
+``build/signoff/idr_tile`` and ``build/signoff/idr_top_eco`` judged in the
+release run, one ``make -j2 signoff signoff-release12`` on a clean checkout
+of commit ``1beb2c2`` (*Indigobird-DR releases*, section 1). Figures of
+earlier releases are named as such.
 
 2. Outline and pins
 ===================
@@ -397,7 +399,8 @@ netlist, SPEF per corner and SDC per mode, the SDC with a period of
 grade's tile views into ``build/idr_tile_1450/views/``. Figures in this
 section come from the layouts of release 1.3.1 that its whole sign-off runs
 ``build/signoff/idr_tile_1450`` and ``build/signoff/idr_top_1450`` judged
-(*Indigobird-DR releases*), with the checks under ``build/checks_1450/`` and
+in the same release run of commit ``1beb2c2`` (*Indigobird-DR releases*,
+section 1), with the checks under ``build/checks_1450/`` and
 ``build/views_checks_1450/``.
 
 10.2 Clock

@@ -32,12 +32,17 @@ gives the cells of short feeder words, and the clock gates of the SRAMs that
 launch them, their SLVT twins, so that flat timing meets (runs record *Bank
 turnaround and scan enable timing*, runs 22 to 28).
 
-Every figure of these releases comes from the working build of commit
-``55ee0b1``, in which both grades were built from RTL to GDS and the
-sign-off command ran whole on all four levels with ``--record``; the view
-checks, power and project checks ran on the same layouts. A clean ``make
-signoff`` of the commit was not run. The results per level are given in the
-next table.
+Every figure of these releases comes from one ``make -j2 signoff
+signoff-release12`` on a clean checkout of commit ``1beb2c2``, with an empty
+home folder and the installed tools (the later commits change documents and
+records only). It built both levels of both grades from RTL to GDS, ECOs
+included, ran the sign-off command whole on all four levels with
+``--record``, ran the view checks, power and project checks of both grades
+on the same layouts, and compared the 1.35 GHz product's final DEF, netlist
+and GDS with release 1.2.1's checksums (``runs/release121.sha1``): all six
+were equal. Make ended with status 0 after 250 minutes (runs record
+*Release sign-off*, section 1). The results per level are given in the next
+table.
 
 ============== ============================================================
 Level          Result of the sign-off command
@@ -48,14 +53,16 @@ idr_tile_1450  ``SIGNOFF PASS idr_tile_1450: 27 passed; not applicable: frozen, 
 idr_top_1450   ``SIGNOFF PASS idr_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, record``
 ============== ============================================================
 
-The project's own checks on the same layouts gave the results in the next
-table.
+The project's own checks on the same layouts, in the same run, gave the
+results in the next table. ``make faults`` and the bank protocol models,
+which read no layout, ran in a second clean checkout of the same commit.
 
 ================================= =============================================
 Check                             Result
 ================================= =============================================
-Project checks, 1.35 GHz          10 of 10 passed (floorplan, stage fill,
-                                  latency, SLVT, clones, flat timing +16.4 ps
+Project checks, 1.35 GHz          11 of 11 passed (floorplan of tile and
+                                  top, stage fill, latency, SLVT, clones,
+                                  flat timing +16.4 ps
                                   setup and +10.4 ps hold, flat clock, IR sum
                                   2.351%, bumps, untimed arcs)
 Project checks, 1.45 GHz          11 of 11 passed, the floorplan check among

@@ -132,4 +132,8 @@ flat-1450-27            flat      -3.1      n/a        +9.9      n/a        n/a 
 eco-1450-28 top         eco       +12.2     0          +7.4      0          0     n/a          bank_turnaround.rst
 flat-1450-28            flat      +2.1      0          +7.6      n/a        n/a   n/a          bank_turnaround.rst
 signoff-1450-28 top     sign-off  +13.6     0          +7.4      0          0     16,746       bank_turnaround.rst
+signoff-135-29 tile     sign-off  +25.2     0          +10.1     0          0     3,636        release.rst
+signoff-135-29 top      sign-off  +28.8     0          +13.2     0          0     17,004       release.rst
+signoff-1450-29 tile    sign-off  +24.9     0          +10.7     0          0     3,681        release.rst
+signoff-1450-29 top     sign-off  +13.6     0          +7.4      0          0     16,746       release.rst
 ======================= ========= ========= ========== ========= ========== ===== ============ ========================

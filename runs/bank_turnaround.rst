@@ -191,9 +191,9 @@ builds. Commits ``6acd980`` and ``326190d`` mend both, and a trial of commit
 
 Release 1.1's top flow and the clear's functional ECO were not run again
 after run 22. They stay in the repository and are no longer part of the
-build, the release run or CI. No clean ``make signoff`` or ``make
-signoff-release12`` of the final commit was run: the figures are those of
-the working build. SS and FF power, OpenSTA's reading of the views and the
+build, the release run or CI. The release run of these layouts, one ``make
+-j2 signoff signoff-release12`` on a clean checkout, is recorded in the runs
+record *Release sign-off*, section 1. SS and FF power, OpenSTA's reading of the views and the
 views' planted bad inputs were not run on these layouts. The cause of the
 difference between flat timing and the ECO stage's timing on the reader
 path of run 26 was not traced.

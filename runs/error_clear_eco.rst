@@ -118,4 +118,4 @@ The release run rebuilt release 1.1's top from a clean checkout, and the ECO
 stage gave the same figures on it as the trial (72 cells, 192 nets, setup
 +148.0 ps and hold +56.2 ps on the new paths). The sign-off command then
 passed every check of ``idr_top_eco`` with the clear's eight faults listed
-(runs record *Release sign-off*, section 1).
+(runs record *Release sign-off*, section 3).

@@ -2,7 +2,81 @@
 Release sign-off
 =================
 
-1. Release 1.3
+1. Releases 1.2.1 and 1.3.1
+===========================
+
+``make -j2 signoff signoff-release12`` was run as one make call on a clean
+checkout of commit ``1beb2c2``, with an empty home folder and the installed
+tools. It built both levels of both grades from RTL to GDS, ECOs included,
+ran the sign-off command whole with ``--record`` on ``idr_tile``,
+``idr_tile_1450``, ``idr_top_eco`` and ``idr_top_1450`` in that order (one at
+a time, under the lock), the view checks and idle power of both grades,
+block power at TT, and the project checks, route checks, reset checks, scan
+shift simulations, equivalence and planted faults of both grades, and
+compared the 1.35 GHz product with ``runs/release121.sha1``. Every step
+passed, and make ended with status 0 after 250 minutes (peak resident 13 GB
+for one process). ``make faults`` and ``make model model-selftest``, which
+read no layout, ran in a second clean checkout of the same commit (21
+minutes): 17 of 17 faults caught, the three model runs passed, and all ten
+planted model faults were stopped.
+
+The run's final DEF, netlist and GDS of all four levels equal those of the
+working build of commit ``55ee0b1`` file for file (``sha1sum``; for the
+product, ``make release12-check``), and the four ``report.json`` files
+differ from that build's only in run times, folder names, the order of the
+``faults`` items and the count of locked files that the ``lock`` check found
+(9 against 5, none missing or changed). ``runs/signoff.csv`` was rewritten by
+``--record`` with the same content.
+
+Sign-off command::
+
+  SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS idr_tile_1450: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS idr_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  SIGNOFF PASS idr_top_1450: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Timing figures of ``report.json`` (setup at SS / hold at FF, func)::
+
+  idr_tile       +25.2 / +10.1 ps   skew 14.8 ps   IR 0.358%
+  idr_top_eco    +28.8 / +13.2 ps   skew 46.0 ps   IR 1.993%
+  idr_tile_1450  +24.9 / +10.7 ps   skew 15.8 ps   IR 0.380%
+  idr_top_1450   +13.6 /  +7.4 ps   skew 48.1 ps   IR 2.193%
+
+Project checks (``build/checks/``, ``build/checks_1450/``)::
+
+  1.35 GHz  floorplan_tile, floorplan_top, stage_fill 627.2, latency 17,
+            slvt_share 18.43, clone_fanout 24, flat_timing +16.4 / +10.4,
+            clock_flat 92.5/435.5, ir_sum 2.351, bumps, untimed_arcs:
+            checks: 11 passed, 0 failed
+  1.45 GHz  floorplan_tile, floorplan_top, stage_fill 580.8, latency 17,
+            slvt_share 16.86, clone_fanout 24, flat_timing +2.1 / +7.6,
+            clock_flat 103.0/444.4, ir_sum 2.574, bumps, untimed_arcs:
+            checks: 11 passed, 0 failed
+
+Views and power at TT (``build/views_checks/summary.txt``,
+``build/views_checks_1450/summary.txt``)::
+
+  1.35 GHz  lef_tile, lef_top PASS; liberty_tile 0.46, shift 0.46 (1.5);
+            liberty_top 1.43, shift 1.61 (3.0); power, power_idle PASS
+            tt total 168.987 mW (2001 mW/mm2), idle 31.055 mW
+  1.45 GHz  lef_tile, lef_top PASS; liberty_tile 0.44, shift 0.44 (1.5);
+            liberty_top 1.18, shift 1.25 (3.0); power, power_idle PASS
+            tt total 182.733 mW (2164 mW/mm2), idle 33.936 mW
+
+Route, reset, scan, equivalence, faults and release 1.2.1, in the same run::
+
+  CHECK route_check PASS 0 0          (four times, both levels of each grade)
+  RESET CHECK PASS                    (both grades, patched RTL)
+  SCAN PASS 4 chains, 4974 flip-flops, 1372 shift cycles
+  SCAN PASS 40 chains, 62345 flip-flops, 2948 shift cycles
+  SCAN PASS 4 chains, 4973 flip-flops, 1372 shift cycles
+  SCAN PASS 40 chains, 62337 flip-flops, 2948 shift cycles
+  equivalence: verdict equivalent, exit 0 (product top; grade tile and top)
+  make eco-faults: 8 caught, clear_before_restart listed miss
+  make faults-1450: 17 of 17 caught
+  release12: 6 files equal to the checksums of release 1.2.1
+
+2. Release 1.3
 ==============
 
 ``make signoff`` was run on a clean checkout of commit ``1b365b9`` (release
@@ -110,7 +184,7 @@ the TT run::
   ff  total          internal   154.361  switching    66.058  leakage   2.563  total   222.982 mW    2641 mW/mm2
   CHECK power PASS 0.084435 none
 
-1.1 Earlier build of commit ``c9bebb4`` (not declared)
+2.1 Earlier build of commit ``c9bebb4`` (not declared)
 ------------------------------------------------------
 
 ``make signoff`` was run on a clean checkout of commit ``c9bebb4`` (release
@@ -213,7 +287,7 @@ activity as the TT run::
   ff  total          internal   154.572  switching    64.840  leakage   2.552  total   221.964 mW    2629 mW/mm2
   CHECK power PASS 0.084435 none
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 ``make signoff`` was run once on a clean checkout of commit ``656838d``
@@ -310,7 +384,7 @@ sign-off run, found a level's run by the report's top module, which the
 ECO's level shares with release 1.1's top. Both scripts were mended and the
 run started again from a clean checkout.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 ``make signoff`` was run once on a clean checkout of commit ``15edb48``
@@ -387,10 +461,10 @@ the flat clock check on the release 1.0.1 build. They gave the SRAM clock
 arrivals of the runs record *SRAM clock gates* and the cell counts of the
 runs record *Top cells added beyond synthesis*.
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
-4.1 Run
+5.1 Run
 -------
 
 ``make signoff`` was run once on a clean checkout of commit ``ec6ea07``
@@ -404,7 +478,7 @@ The layout is identical to that of the run on commit ``709dc37`` before it
 (the same DEF and netlist of each level, by checksum), which differed only
 in the testbench and the make targets.
 
-4.2 Tile
+5.2 Tile
 --------
 
 ::
@@ -418,7 +492,7 @@ in the testbench and the make targets.
   PASS  mutants      2 of 2 items passed, 878 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-4.3 Top
+5.3 Top
 -------
 
 ::
@@ -433,7 +507,7 @@ in the testbench and the make targets.
   PASS  faults       12 of 12 items passed, 294 s
   SIGNOFF PASS idr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-4.4 Views, power and project checks
+5.4 Views, power and project checks
 -----------------------------------
 
 ::
@@ -467,7 +541,7 @@ in the testbench and the make targets.
     tt  level sram        16 internal    58.117  switching     0.000  leakage   2.062  total    60.179 mW
     tt  level tiles   177904 internal    54.450  switching    32.275  leakage   0.171  total    86.895 mW
 
-4.5 Afterwards on the same build
+5.5 Afterwards on the same build
 --------------------------------
 
 The power at SS and FF was computed after the run from its build, by
@@ -477,10 +551,10 @@ planted bad views of this layout (5 passed, 0 failed, each planted view
 failing its check). The power figures are in the runs record *Block power*
 and in the integration notes.
 
-5. Release 1.0 run
+6. Release 1.0 run
 ==================
 
-5.1 Run
+6.1 Run
 -------
 
 ``make signoff`` was run once on a clean checkout of commit
@@ -489,7 +563,7 @@ both levels from RTL to GDS, ran the sign-off command whole on each level
 with ``--record``, and then the project's checks. The tile's run took
 837 s and the top's 3346 s at four threads.
 
-5.2 Tile
+6.2 Tile
 --------
 
 ::
@@ -503,7 +577,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        1 of 1 items passed, 0 s
   SIGNOFF PASS idr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-5.3 Top
+6.3 Top
 -------
 
 ::
@@ -518,7 +592,7 @@ with ``--record``, and then the project's checks. The tile's run took
   PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS idr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-5.4 Project checks
+6.4 Project checks
 ------------------
 
 ::
@@ -539,7 +613,7 @@ with ``--record``, and then the project's checks. The tile's run took
   CHECK untimed_arcs PASS 0 0
   checks: 12 passed, 0 failed
 
-5.5 Earlier run
+6.5 Earlier run
 ---------------
 
 The run before it, on commit ``5b411c5`` with five rows of cuts in the top's

@@ -30,16 +30,18 @@ release 1.1's routed top with the clear added as an ECO.
 The next table holds each target of both grades (*Indigobird-DR
 track-duplicate merger*, section 12, and the block requirements) against
 its measured figure. Every figure of releases 1.2.1 and 1.3.1 comes from
-the working build of commit `55ee0b1` (the later commits change documents,
-records and make's aggregate targets only), in which both grades were built from RTL to GDS, the sign-off
-command ran whole with `--record` on `idr_tile`, `idr_top_eco`,
-`idr_tile_1450` and `idr_top_1450` (`build/signoff/<level>`, recorded in
-`runs/signoff.csv`), and the views, power and project checks ran on the same
-layouts (runs record *Bank turnaround and scan enable timing*). No clean
-`make signoff` of that commit was run. Beside them stand the figures of
-release 1.3 (the `make signoff` of commit `1b365b9`). Setup at SS and hold at
-FF of every path that starts or ends at an SRAM rest on the macro's typical
-view (25 C, 0.7 V) with the constraints' derate of 1.10 late and 0.90 early,
+one `make -j2 signoff signoff-release12` on a clean checkout of commit
+`1beb2c2`, with an empty home folder (the later commits change documents and
+records only). That run built both levels of both grades from RTL to GDS,
+ECOs included, ran the sign-off command whole with `--record` on `idr_tile`,
+`idr_top_eco`, `idr_tile_1450` and `idr_top_1450` (`build/signoff/<level>`,
+recorded in `runs/signoff.csv`), ran the view checks, power and project
+checks of both grades on the same layouts, and compared the 1.35 GHz product
+with release 1.2.1's checksums (runs record *Release sign-off*, section 1).
+Beside them stand the figures of release 1.3 (the `make signoff` of commit
+`1b365b9`). Setup at SS and hold at FF of every path that starts or ends at
+an SRAM rest on the macro's typical view (25 C, 0.7 V) with the constraints'
+derate of 1.10 late and 0.90 early,
 so those figures are estimates on that view, the feeder words from the SRAMs
 into the tiles among them.
 
@@ -78,18 +80,21 @@ into the tiles among them.
 | Placed cells | reported | 22,331 | 99,314 | 277,962 block | 22,296 | 101,704 | 280,072 block | 22,434, 96,776, 276,248 | sign-off `placement` |
 | 1.35 GHz product at the head | checksums of release 1.2.1 | | | | | | 6 of 6 files equal | (release 1.2's, 6 of 6) | `make release12-check` |
 
-**Releases 1.2.1 and 1.3.1 are signed off.** The sign-off command gave
-SIGNOFF PASS for `idr_tile` (27 passed), `idr_top_eco` (30 passed),
-`idr_tile_1450` (27 passed) and `idr_top_1450` (30 passed), among them
-`slack`, `clocks`, `electrical`, `ir`, `levels`, `equiv`, `goals` and
-`faults`, and the project checks, view checks, route checks, reset checks,
-scan shift simulations and equivalence of both grades passed on the same
-layouts. The setup and hold figures of paths through the SRAMs are estimates
-on the macro's typical view with its 10% derate (above). These are figures
-of the working build; a clean `make signoff` of the commit was not run, and
-`make release12-check` compares the 1.35 GHz product with checksums taken
-from this build. Antennas are not checked, because the kit has no antenna
-rules.
+**Releases 1.2.1 and 1.3.1 are signed off.** In the one `make -j2 signoff
+signoff-release12` on a clean checkout of commit `1beb2c2`, the sign-off
+command gave SIGNOFF PASS for `idr_tile` (27 passed), `idr_top_eco` (30
+passed), `idr_tile_1450` (27 passed) and `idr_top_1450` (30 passed), among
+them `slack`, `clocks`, `electrical`, `ir`, `levels`, `equiv`, `goals` and
+`faults`; the project checks, view checks, route checks, reset checks, scan
+shift simulations and equivalence of both grades passed on the same layouts,
+`make faults-1450` caught 17 of 17 faults and `make eco-faults` 8 of 9 with
+its one listed miss, the 1.35 GHz product's six final files equalled release
+1.2.1's checksums (`make release12-check`), and make ended with status 0
+after 250 minutes. The layouts equal those of the working build of commit
+`55ee0b1`, from which the checksums were taken, file for file. The setup
+and hold figures of paths through the SRAMs are estimates on the
+macro's typical view with its 10% derate (above). Antennas are not checked,
+because the kit has no antenna rules.
 
 Figures within 5% of their limit, and what holds each there:
 
